@@ -1,0 +1,73 @@
+{
+  "top": "head_channel",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/skid_buffer.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/crc32_beat.sv",
+    "rtl/block_receiver.sv",
+    "rtl/merge_control.sv",
+    "rtl/slice_memory.sv",
+    "rtl/corner_turn.sv",
+    "rtl/column_port.sv",
+    "rtl/head_lanes.sv",
+    "rtl/head_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "warbler_rru_tb",
+    "files": [
+      "rtl/gf256_pkg.sv",
+      "rtl/reset_sync.sv",
+      "rtl/syndrome_unit.sv",
+      "rtl/erasure_solver.sv",
+      "rtl/erasure_lane.sv",
+      "rtl/codeword_pipeline.sv",
+      "rtl/command_parser.sv",
+      "rtl/slice_sequencer.sv",
+      "rtl/warbler_rru.sv",
+      "tb/warbler_rru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_channel0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/warbler_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/head_channel/config.mk",
+    "sdc": [
+      "constraints/head_channel.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

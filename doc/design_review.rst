@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases came later from reading the plan and the requirements. Each row
+gives the failing case, its severity, the fix (or why there is none) and the
+testbench run or script that covers it. Bench runs are named by their
+``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``out_ready`` low for 3 to 8 cycles mid-sweep. Ready reached the
+       sequencer late through three stations while about 14 codewords were in
+       a column path that could not stall.
+     - high
+     - Every station and partition port register is a 2-entry skid with
+       registered ready. SRAM reads issue only against free room in the
+       corner turn and column queue. The spine pipeline advances on one local
+       enable.
+     - ``backpressure`` (low for 1, 3 and 20 cycles at every offset in a
+       column group, and random ``out_ready``), with every codeword checked
+       against the model
+   * - R2
+     - Slice 6's first block reaches a head before DECODE 5 while the other
+       buffer is free. One quality table served two slices and either erased
+       slice 5 or mixed slice 4 bytes into slice 6.
+     - high
+     - Opening a slice seals the open one and latches its erasure bits per
+       buffer before the table is cleared. Close of a sealed slice completes
+       at once.
+     - ``early_next_slice``, and early blocks in ``workload``
+   * - R3
+     - A flagged or corrupt block with a stray slice id opened an orphan
+       slice, and a second one took the other buffer, so the next real slice
+       waited for ever.
+     - high
+     - The CRC covers the header beat. A CRC-failed block is dropped. A slice
+       opens only on a CRC-good block with a newer id or on its close request.
+       Stale ids are dropped.
+     - ``stray_blocks``
+   * - R4
+     - In shift, every zero passing through a partition's reset retiming
+       register reset that partition and corrupted 16 of 20 chains.
+     - high
+     - In ``test_mode`` every block's reset comes straight from ``rst_n``
+       through a mux after the top's synchronizer and after each partition's
+       retiming register.
+     - scan shift simulation through all 20 chains with zeros through the
+       reset registers (not yet built)
+   * - R5
+     - Counted from DECODE the slice took 608 cycles, and a header of the
+       slice racing the close request stretched the close without bound.
+     - high
+     - The ordering rule for DECODE is specified. A header of the slice
+       accepted after DECODE is dropped. ``slice_cycles`` counts from DECODE.
+       Column requests follow the close request at once and wait in the
+       partitions, and codewords wait at the lanes for the coefficients.
+     - ``workload`` (``slice_cycles`` and ``close_cycles``), ``close_race``
+       with the last 0, 1 and 2 blocks of the slice on head 3
+   * - R6
+     - The rule "an output pin at the height of the input it continues" put
+       ``inner_head_out0`` opposite ``outer_head_in1``, which no straight wire
+       to the neighbour could meet.
+     - medium
+     - Pins follow lanes. Ports that share a height on one edge use Metal3 and
+       Metal5.
+     - floorplan check in CI (joined pins at one height in both
+       orientations), bus plan
+   * - R7
+     - The latency table left out the macro's sampling cycle and the output
+       skid.
+     - medium
+     - Table recounted to 16 cycles, 4 to spare.
+     - ``workload`` (``latency_cycles``, first column of a group)
+   * - R8
+     - The first floorplan gave 52.6% and 45.9% utilization and a 2.65:1 die.
+     - medium
+     - Outline recomputed from the first synthesis.
+     - floorplan check in CI (utilization of both levels, aspect ratio)
+   * - R9
+     - The SRAM read path has about 1.0 ns of slack at slow. A macro and its
+       capture registers on separate branches, one behind a clock gate, could
+       take 0.8 ns of skew and fail.
+     - medium
+     - Each macro's clock pin and its capture registers hang on one leaf
+       branch with no clock gate. Local skew budget 0.2 ns.
+     - placed and routed partition timing at slow, and the skew script for
+       macro-to-capture skew (not yet built)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A head loses every block of slice 5 to CRC errors. Slice 6 then arrived
+       as a non-successor id and its good blocks were dropped, so slice 6 was
+       lost as well.
+     - high
+     - A CRC-good block up to 7 ids ahead opens and seals each missing slice
+       with all tracks erased (waiting for a buffer if needed), then opens its
+       own slice. Only older ids are dropped.
+     - ``lost_slice``
+   * - S2
+     - With DECODE 6 queued and ``out_ready`` low at the end of slice 5, the
+       next solve could overwrite the coefficients of codewords still in the
+       lanes.
+     - high
+     - The sequencer starts the next slice only when the last codeword of the
+       previous one has entered the correction register, and the datapath
+       holds map, coefficients, pass count and fail flag until then.
+     - ``boundary_stall``
+   * - S3
+     - After reset, one head lost slice 0 and its first good block carried id
+       1. No rule then let close 0 complete, and decoding hung.
+     - high
+     - Every head starts at slice 0 after reset (newest id 15). A later id
+       first opens the missing slices as erased.
+     - ``lost_slice``
+   * - S4
+     - CONFIG lanes in use contradicted the pass rule, and the bad-block
+       threshold contradicted the erasure rule.
+     - medium
+     - Lanes in use range from 3 to ``LANES``, are latched with each DECODE
+       and set the pass rule. The threshold field is removed, since one block
+       without a good copy erases its track.
+     - ``lanes_config``, ``commands``
+
+Further findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The plan counts dropped blocks, but the block has no status port, so a
+       counter would have no reader and synthesis would remove it.
+     - low
+     - No drop counter is built. Drops show as erased tracks. A status path
+       would need a port that the plan does not have.
+     - none (listed as open)
+   * - F2
+     - The latency and close figures start at an event inside the spine, which
+       a testbench that sees only the ports cannot observe.
+     - medium
+     - The interface fixes when the close and the first group request leave
+       the sequencer on an idle decoder, and an assertion in the RTL checks it,
+       so the bench derives both figures from port events.
+     - ``workload``, and the assertion in every run

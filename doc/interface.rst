@@ -1,0 +1,338 @@
+Warbler-RRU interface
+=====================
+
+Warbler-RRU takes four head streams of C2-corrected blocks, keeps the best
+copy of every block of a slice, and on a DECODE command sends the slice out
+as 512 RS(32,26) codewords with the erased tracks filled in. Everything in
+this note is seen at the ports of ``warbler_rru`` and is what the testbench
+checks. The partition ports and the inner pipeline are in the plan.
+
+There is one clock, ``clk``. Every port is sampled or driven on its rising
+edge. A stream transfer happens in a cycle in which ``valid`` and ``ready``
+are both high. A sender must hold ``valid`` and its data until the transfer,
+and may not withdraw them. A receiver may drop ``ready`` in any cycle.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 120 MHz (8.333 ns), 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asserted asynchronously
+   * - ``headP_data``
+     - in
+     - 32
+     - head ``P`` (0 to 3) beat
+   * - ``headP_valid``
+     - in
+     - 1
+     - head ``P`` beat valid
+   * - ``headP_last``
+     - in
+     - 1
+     - last beat of a packet (the CRC beat)
+   * - ``headP_ready``
+     - out
+     - 1
+     - head ``P`` beat accepted
+   * - ``cmd_data``
+     - in
+     - 32
+     - command beat
+   * - ``cmd_valid``
+     - in
+     - 1
+     - command beat valid
+   * - ``cmd_ready``
+     - out
+     - 1
+     - command beat accepted
+   * - ``out_data``
+     - out
+     - 208
+     - codeword data bytes, track ``k`` (0 to 25) in bits ``8k+7:8k``
+   * - ``out_valid``
+     - out
+     - 1
+     - codeword valid
+   * - ``out_last``
+     - out
+     - 1
+     - codeword of column 511, the last of its slice
+   * - ``out_fail``
+     - out
+     - 1
+     - the slice has more erased tracks than the code can fill
+   * - ``out_ready``
+     - in
+     - 1
+     - codeword accepted
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 20
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - scan chain outputs
+
+Tracks and slices
+-----------------
+
+A slice is 32 tracks of 512 bytes. Head ``P`` carries tracks ``8P`` to
+``8P+7``. Byte ``c`` of every track forms column ``c`` (0 to 511), which is
+one codeword of RS(32,26) over GF(256) with the field polynomial
+x^8+x^4+x^3+x^2+1. Track ``t`` holds the symbol at locator alpha^(31-t), with
+alpha = 0x02. Tracks 0 to 25 are data and tracks 26 to 31 parity. The
+generator roots are alpha^0 to alpha^5, so a column ``c_t`` satisfies
+``sum over t of c_t * alpha^(j(31-t)) = 0`` for ``j`` = 0 to 5.
+
+Each track is sent as 8 blocks of 64 bytes. Block ``b`` of a track holds
+its bytes ``64b`` to ``64b+63``. Slice ids are 4 bits and count up by one per
+slice, modulo 16. After reset the first slice is slice 0.
+
+Head packets
+------------
+
+A block travels as one packet of 18 beats on its head's stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - beat
+     - bits
+     - content
+   * - 0
+     - ``3:0``
+     - slice id
+   * - 0
+     - ``6:4``
+     - track within the head (0 to 7)
+   * - 0
+     - ``9:7``
+     - block within the track (0 to 7)
+   * - 0
+     - ``15:10``
+     - corrected-symbol count from the C2 decoder
+   * - 0
+     - ``16``
+     - uncorrectable flag
+   * - 0
+     - ``31:17``
+     - reserved, covered by the CRC and otherwise ignored
+   * - 1 to 16
+     - ``31:0``
+     - data bytes ``4(i-1)`` to ``4(i-1)+3`` of the block in beat ``i``, lowest byte in bits ``7:0``
+   * - 17
+     - ``31:0``
+     - CRC, with ``last`` high
+
+The CRC is CRC-32 of IEEE 802.3 (reflected, polynomial 0x04C11DB7, initial
+value and final XOR 0xFFFFFFFF) over 68 bytes: the four bytes of the header
+beat, lowest first, then the 64 data bytes. It equals zlib's ``crc32`` of
+those bytes.
+
+A packet is the run of beats up to and including one with ``last`` high. A
+packet of other than 18 beats, or whose CRC does not match, is dropped. A
+dropped packet has no other effect, since its header cannot be trusted.
+
+Copies and slices
+-----------------
+
+Each head keeps, for the slice being merged, the best copy of each of its 64
+blocks. A copy is good when its uncorrectable flag is clear. A copy replaces
+the kept one when there is none yet, when it is good and the kept one is not,
+or when both are good and it has fewer corrected symbols. Otherwise the kept
+copy stays, so a tie or a second flagged copy changes nothing.
+
+A track of a slice is erased when one or more of its 8 blocks has no good
+copy kept.
+
+For every head, ``n`` is the newest slice id seen. It is 15 after reset, so
+that slice 0 comes next. A packet whose CRC matches, with slice id ``s``, is
+taken by ``d = (s - n) mod 16``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``d``
+     - outcome
+   * - 0
+     - merged into slice ``n`` if that slice is still open, else dropped
+   * - 1 to 7
+     - slice ``n`` is sealed, slices ``n+1`` to ``s-1`` are opened and sealed
+       with all 8 tracks erased, slice ``s`` is opened and the copy merged
+   * - 8 to 15
+     - dropped as stale
+
+Sealing fixes the erased tracks of a slice. A sealed slice takes no more
+copies. Each head holds at most two slices in its buffers, open or sealed or
+in decode. A packet that needs a third waits, with ``headP_ready`` low, until
+the oldest slice of that head has been sent out. Other heads go on.
+
+Commands
+--------
+
+Commands are packets on the command stream. The first beat is a header, and
+a payload of ``length`` beats follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``31:28``
+     - opcode
+   * - ``27:24``
+     - length, the number of payload beats that follow
+   * - ``23:0``
+     - operands
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - command
+     - opcode
+     - operands
+   * - CONFIG
+     - 0x1
+     - ``2:0`` lanes in use, 3 to ``LANES``. Other operand bits are ignored.
+   * - DECODE
+     - 0x2
+     - ``3:0`` slice id. Other operand bits are ignored.
+
+Both commands have length 0. Packets are taken in order:
+
+- A packet with any other opcode is unknown. Its header and payload are
+  consumed and ignored.
+- A CONFIG or DECODE with a nonzero length is malformed, and is consumed and
+  ignored with its payload.
+- A CONFIG whose lanes in use lie outside 3 to ``LANES`` is ignored.
+- A DECODE whose slice id is not the expected one is ignored. The expected id
+  is 0 after reset and advances by one with each DECODE that is taken.
+- A DECODE that is taken uses the lanes in use set by the last CONFIG taken
+  before it (``LANES`` after reset).
+
+The block holds one taken DECODE ahead of the slice in decode. While that
+place is full, the next command header waits, and ``cmd_ready`` drops once the
+stations in front of the parser are full.
+
+Ordering rule. The buffer manager sends DECODE for slice ``s`` only after
+the last beat of slice ``s`` was accepted on all four heads. A copy of slice
+``s`` whose 18 beats were all accepted before DECODE ``s`` was accepted is
+always merged or judged by the rules above. A copy of slice ``s`` whose header
+is accepted after DECODE ``s`` is dropped. For a copy that is partly accepted
+when DECODE ``s`` is accepted the outcome is free (merged or dropped).
+
+Decoding
+--------
+
+For each DECODE taken, the block sends exactly 512 codewords on the output
+stream, columns 0 to 511 in order, with ``out_last`` high on column 511.
+Slices come out in the order of their DECODEs.
+
+Let ``e`` be the number of erased tracks of the slice over all 32 tracks.
+
+- For ``e`` at most 6, the block computes the syndromes ``S_j`` for ``j`` = 0
+  to ``e-1`` of each column as it is stored, solves the ``e`` erased values, and
+  adds each value to its erased data track. ``out_fail`` is low. When the kept
+  copies are those of a codeword, the output is that codeword's data.
+- For ``e`` above 6, ``out_fail`` is high on all 512 codewords. The bytes of
+  tracks that are not erased are the kept copies, and the bytes of erased
+  tracks are undefined.
+
+The bytes of a track that is not erased are always the kept copy, and every
+erased data track of a slice with ``e`` at most 6 is filled. The number of
+lanes in use only sets the rate. With ``d`` erased data tracks and ``d`` above
+the lanes in use, each codeword takes two cycles in the lanes, so the slice
+runs at half rate.
+
+Timing of a slice
+-----------------
+
+A slice is sent at one codeword per cycle while ``out_ready`` is high, after
+the close, the solve and the first codeword's latency. The following are
+bounds of the design and are measured by the testbench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - figure
+     - bound
+     - measured
+   * - ``slice_cycles``
+     - 600
+     - from the acceptance of DECODE to the acceptance of the slice's last
+       codeword, with ``out_ready`` high, the decoder idle when DECODE is
+       accepted, and one pass
+   * - ``latency_cycles``
+     - 20
+     - from the request for a group of columns leaving the sequencer to the
+       first of its codewords on the output, without contention
+   * - ``close_cycles``
+     - 24
+     - from the acceptance of DECODE to the time from which the first column
+       request can be served
+   * - ``two_pass_cycles``
+     - none
+     - as ``slice_cycles``, for a slice with more erased data tracks than
+       lanes in use
+
+The sequencer sends the close request of a slice three cycles after its
+DECODE is accepted on an idle decoder, and the request for the first group
+of four columns in the cycle after. The testbench takes the request as
+leaving in that fourth cycle. With no erased track and no block in progress
+on any head, the first codeword of the slice then appears ``4 +
+latency_cycles`` cycles after DECODE is accepted. ``close_cycles`` is
+measured as the cycles from DECODE acceptance to the first codeword, less
+``latency_cycles`` of the idle case.
+
+Reset
+-----
+
+There is one clock domain, so a reset always resets the whole block.
+``rst_n`` low resets every slice, buffer state, the expected DECODE id, the
+lanes in use and every stream station at once. The codewords in flight and
+the packets partly received are lost. Memory contents are not cleared and are
+undefined.
+
+While ``rst_n`` is low and until the logic behind a port has left reset,
+``headP_ready`` and ``cmd_ready`` are low and ``out_valid`` is low, so no port
+accepts a transfer while in reset. The release is synchronized, so ready rises
+within 8 cycles of ``rst_n`` rising. A beat offered from the first cycle in
+which ready is high is accepted as any other. After a reset a sender starts a
+new packet with its header beat.
+
+Test
+----
+
+In functional operation ``scan_en`` and ``test_mode`` are 0. In scan shift
+both are 1, and every register lies on one of the 20 chains from
+``scan_in[i]`` to ``scan_out[i]``. In ``test_mode`` every reset comes straight
+from ``rst_n``, so shifting a zero through a reset register resets nothing. A
+reset must follow a shift before traffic.

@@ -1,0 +1,263 @@
+Warbler-RRU plan
+================
+
+Warbler-RRU recovers the read data of a helical-scan tape formatter and
+decodes its C3 code. Each of four heads delivers C2-corrected blocks with a
+CRC and a quality tag. The block keeps the best copy of every block of a
+slice, marks a track erased when one of its blocks has no good copy, and then
+sends the slice out as 512 RS(32,26) codewords with the erased data tracks
+filled in. It is built in IHP SG13G2 for 120 MHz (8.333 ns) at the slow
+corner, 1.08 V and 125 C.
+
+The design has two levels. The partition ``head_channel`` (about 14,000
+cells and four 512x32 SRAMs) serves one head and is hardened once and placed
+four times. The top ``warbler_rru`` (about 16,000 cells, no SRAM) holds the
+spine logic, the four partition instances and the die pins. The port-level
+behaviour is in the interface note. This note covers the structure, the
+floorplan, the clocking and the budgets.
+
+Data flow
+---------
+
+Head ``P`` carries tracks ``8P`` to ``8P+7``. Its blocks arrive as 18-beat
+packets on a 32-bit stream. The partition of that head checks the CRC,
+compares each copy with the kept one, writes the better copy into the slice
+memory and keeps one erasure bit per track. On DECODE the top sends a close
+request to all four partitions, which answer with their 8 erasure bits. The
+top solves the erasure system once per slice and then requests the 128
+column groups of the slice. Each group read returns four columns, one byte of
+every track per cycle. The spine lands a codeword when all four column
+streams are valid, computes its syndromes, runs the erasure-value lanes,
+corrects the erased data bytes and sends the 26 data bytes out.
+
+Every station on a crossing bus and every partition port register is a
+2-entry skid buffer with registered ready. Partitions issue SRAM reads only
+against free room in their column queues, so no capture register or corner
+turn stage ever holds, and back-pressure from ``out_ready`` walks back one
+stage per cycle with no loss.
+
+Partition ``head_channel``
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - job
+   * - head lanes
+     - one skid per input lane, own lane selected by ``place_east``
+   * - block receiver
+     - header decode, CRC-32 over 32-bit beats, one 64-byte staging buffer
+   * - merge control
+     - quality table of the open slice, write decision, commit, slice open,
+       seal and close, erasure bits per buffer
+   * - slice memory
+     - four ``sram_512x32``, registered address and data, capture registers
+       at the macro pins
+   * - corner turn
+     - turns two-track words into one byte of each track per cycle
+   * - column port
+     - request and close handling, column queue, one station each for the
+       outer neighbour's requests and columns
+   * - stations
+     - output stream and command stream feedthroughs
+
+Slice memory. Buffer A is macros 0 and 1, buffer B macros 2 and 3. One buffer
+merges while the other decodes. Word ``w`` (0 to 127) of track ``t`` lies in
+bank ``(t+w) mod 2`` at address ``64t + w/2``, the skewed conflict-free
+mapping of "Design and Realization of High Performance Parallel FFT
+Processor", section 4.2, cut down to two banks. A commit writes words ``w``
+and ``w+1`` of one track in one cycle, and a group read fetches word ``g`` of
+tracks ``2k`` and ``2k+1`` in cycle ``k``. Neither ever hits one bank twice.
+A block commits in 8 cycles after its CRC beat, which frees the staging words
+before the next block overwrites them, so a head never waits during a slice.
+
+Corner turn. A group read delivers, over four cycles, four bytes of two
+tracks per cycle. The corner turn is a delay commutator in the manner of
+"Design and implementation of hyper-speed FFT processor", section 3.2,
+figure 3: lane delays, a rotating switch and the mirrored delays turn the
+4x4 array of two-track bytes so that column ``4g+j`` leaves in cycle ``j``.
+Back-to-back groups stream without a gap, with 12 two-track byte registers
+instead of a ping-pong array of 64.
+
+Slice handoff. A head keeps at most two slices, one open and one sealed or in
+decode. The rules for opening, sealing, closing and dropping are in the
+interface note. A close request completes once no block of that slice is in
+progress. A buffer is released when the top has issued the last group read of
+its slice.
+
+Top ``warbler_rru``
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - job
+   * - reset synchronizer
+     - ``reset_sync`` wrapper, then the ``test_mode`` bypass mux
+   * - command parser
+     - CONFIG and DECODE packets, unknown and malformed packets, one DECODE
+       place
+   * - slice sequencer
+     - close broadcast, group requests, one slice at a time
+   * - erasure solver
+     - Gauss-Jordan on the e x e Vandermonde system with the identity, one row
+       update per cycle, pivot inverse by table
+   * - syndrome unit
+     - six syndromes per codeword by constant-multiplier XOR trees
+   * - lanes
+     - ``LANES`` erasure-value lanes, six GF multipliers and a six-input sum
+       each
+   * - correction
+     - adds each lane value to its erased data byte and registers the
+       codeword as the first entry of the output station
+   * - head stations
+     - one skid for each of heads 2 and 3 between the inner partitions
+
+The spine pipeline advances on one local enable. The lanes serve erased data
+tracks only. With more erased data tracks than lanes in use, a codeword takes
+two cycles in the lanes. With more than six erased tracks no correction is
+done and ``out_fail`` is set.
+
+Latency and slice time
+----------------------
+
+The latency from a group request leaving the sequencer to the first codeword
+of that group at the output, for the farthest partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - stage
+   * - 0
+     - request in the spine's request station
+   * - 1
+     - request station of the inner partition
+   * - 2
+     - request register of the outer partition
+   * - 3
+     - SRAM address register
+   * - 4
+     - macro samples the address
+   * - 5 to 8
+     - capture registers, one track pair per cycle
+   * - 9
+     - corner-turn output, head of the column queue
+   * - 10
+     - column station of the inner partition
+   * - 11
+     - spine landing
+   * - 12
+     - syndromes
+   * - 13
+     - lanes
+   * - 14
+     - correction register, first entry of the output station
+   * - 15
+     - output station of the east inner partition
+   * - 16
+     - output station of the east outer partition, at the port
+
+That leaves 4 of the 20 cycles. A slice takes the close (3 cycles to the
+spine's request station, a few cycles in the partitions and 3 back), the
+solve (about ``e*e`` row updates plus set-up, under 48 cycles for ``e`` = 6),
+three stages from the lanes to the port and 511 more codewords, about 580
+cycles against the 600 allowed. Column requests follow the close at once and
+wait in the partitions' queues, so the solve and the first group read
+overlap.
+
+Floorplan
+---------
+
+The die is P0, P1, spine, P2 and P3 from west to east. P0 and P1 are placed
+R0 and P2 and P3 are placed MY, so every partition's inner side faces the
+spine and column, request and status traffic runs one way in every placement.
+Head streams enter on the west die edge in head order, within P0's corridor
+band. The output and command streams leave and enter on the east edge within
+P3's band. ``clk``, ``rst_n`` and the test pins are on the north edge.
+
+Partition. The four macros (416.64 x 191.34 um, R0 and MX only) stand in a
+column along the outer edge as two facing pairs. Each pair shares one pin
+channel for its address, data and capture registers. The pairs fill the
+southern two thirds. The northern third is the corridor band, the full width
+of the partition, for the head lanes and the stations. The merge and
+corner-turn logic sit in the strip between the macros and the inner edge.
+The outline comes from the first synthesis at 54% utilization.
+
+Pins follow lanes. ``inner_head_out k`` sits at the height of ``outer_head_in
+k``, and ``outer_head_out0`` at the height of ``inner_head_in0``, so the
+one-lane shift is a short jog inside the band and neighbours meet with
+straight wires across the channel. Request, column and stream ports follow the
+same rule. Two ports at one height on one edge use Metal3 and Metal5. The bus
+plan gives each crossing bus.
+
+Top. The spine lies between P1 and P2. Channels between partitions are at
+most 40 um, and a 40 um band along the die edges carries the pins, the clock
+trunk and the test routing. The top's outline comes from the partitions'
+outline and the spine at 52% utilization.
+
+Clocking
+--------
+
+There is one clock, ``clk``, from the formatter's clock block through the
+north pin. A balanced trunk runs along the north band to the four partition
+clock pins, each at the centre of its partition's north edge so that both
+orientations share it, and to the spine tree. No useful skew is used, since
+the insertion cap leaves none to borrow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - budget
+     - target
+     - source
+   * - insertion, die pin to any flop or SRAM
+     - 5.1 ns
+     - requirement
+   * - insertion inside a partition
+     - 3.0 ns
+     - requirement
+   * - die pin to a partition's ``clk`` pin
+     - 2.1 ns
+     - 5.1 less 3.0
+   * - skew over all flops and SRAMs
+     - 0.8 ns
+     - requirement
+   * - skew between a macro and its capture registers
+     - 0.2 ns
+     - read-path slack
+
+The SRAM clock-to-output is 6.45 ns at slow, 6.76 ns with the 5% derate, and
+a scan flop needs about 0.32 ns of setup, so the capture register has about
+1.0 ns of slack after the 0.25 ns uncertainty. It sits at the macro pins with
+no logic in front, and each macro's clock pin and its 32 capture registers
+hang on one leaf branch with no clock gate between them.
+
+Power
+-----
+
+Partitions route Metal1 to Metal5 and carry their grid on Metal5 straps,
+which cross the macros' Metal4 supply pins, and on TopMetal1 straps, which
+are the partition's supply pins. The top routes signals up to TopMetal1 and
+joins the partitions and its own grid with TopMetal2 straps. The static IR
+drop limit of 3% per rail is shared out as 1.5% in the partition and 1.5% in
+the top, since the drops add.
+
+Test
+----
+
+Every register is a scan flop and every clock gate is a ``clock_gate``
+wrapper on ``sg13g2_slgcp_1``, enabled by ``scan_en`` in shift. In
+``test_mode`` the reset of every block comes straight from ``rst_n``, through
+a mux after the top's synchronizer and after each partition's retiming
+register, since those registers are scan flops and would otherwise pulse the
+reset during shift. Each partition has four chains and the spine four, on
+``scan_in[19:0]`` and ``scan_out[19:0]``. Mode ``shift`` holds ``scan_en`` and
+``test_mode`` at 1 by case analysis, and mode ``func`` holds them at 0. A
+reset must follow a shift before traffic.

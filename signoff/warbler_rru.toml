@@ -1,0 +1,20 @@
+include = "signoff/warbler_rru.limits.toml"
+design = "designs/warbler_rru.json"
+
+[files]
+synth = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/1_2_yosys.v"
+odb = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/6_final.odb"
+gds = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/warbler_rru.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/warbler_rru.sdc"]
+vars = { MODE = "shift" }
