@@ -241,12 +241,20 @@ The block holds one taken DECODE ahead of the slice in decode. While that
 place is full, the next command header waits, and ``cmd_ready`` drops once the
 stations in front of the parser are full.
 
-Ordering rule. The buffer manager sends DECODE for slice ``s`` only after
-the last beat of slice ``s`` was accepted on all four heads. A copy of slice
-``s`` whose 18 beats were all accepted before DECODE ``s`` was accepted is
-always merged or judged by the rules above. A copy of slice ``s`` whose header
-is accepted after DECODE ``s`` is dropped. For a copy that is partly accepted
-when DECODE ``s`` is accepted the outcome is free (merged or dropped).
+Ordering rules. The buffer manager follows two rules:
+
+- DECODE for slice ``s`` is sent only after the last beat of slice ``s`` was
+  accepted on all four heads.
+- A block of slice ``s`` is sent only after the last codeword of slice
+  ``s-6`` (modulo 16) was accepted, and no copy is sent of a slice more than 8
+  slices older than the newest slice sent. A head then never takes a new id
+  for an old one or the reverse.
+
+A copy of slice ``s`` whose 18 beats were all accepted before DECODE ``s`` was
+accepted is always judged by the rules above. A copy of slice ``s`` accepted
+later breaks the first rule. It is merged if it reaches its partition before
+the close request of ``s`` and dropped otherwise, so for it the outcome is
+free. A copy of a slice whose codewords have begun to leave is always dropped.
 
 Decoding
 --------

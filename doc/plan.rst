@@ -261,3 +261,38 @@ reset during shift. Each partition has four chains and the spine four, on
 ``scan_in[19:0]`` and ``scan_out[19:0]``. Mode ``shift`` holds ``scan_en`` and
 ``test_mode`` at 1 by case analysis, and mode ``func`` holds them at 0. A
 reset must follow a shift before traffic.
+
+Protocol model
+--------------
+
+The slice handoff between the buffer manager, a head's merge control and the
+sequencer is model-checked with Rumur (``make model``, outside CI). The model
+``model/slice_handoff.m`` has one head, both buffers, the block receiver as
+header, decision and commit steps, the one-place DECODE queue and the
+sequencer's close, read and release. It checks that one buffer holds one
+slice and at most one is open or in decode, that every commit lands in its
+own open slice, that each closed slice's erasure bits equal the copies that
+were sent, that slices close in DECODE order, and that no state deadlocks.
+It runs at the smallest size at which requests collide: ids modulo 8 with 3
+ahead (16 and 7 in the design), two tracks of one block and two buffers, in
+94,532 states.
+
+It leaves out the beats, the CRC, the corrected-symbol counts (a copy is
+good, flagged or corrupt), the 128 group reads (one release stands for
+them), the other heads and the output stream. A block enters the receiver as
+soon as it is sent, which holds because the lane stations hold fewer beats
+than one packet.
+
+Two decisions came from its counterexamples and are now in the interface and
+the RTL:
+
+- A late copy of an old slice can alias as a newer id once the ids wrap. The
+  buffer manager therefore sends no copy of a slice more than 8 older than
+  its newest, and no block of slice ``s`` before slice ``s-6`` has come out.
+- A close can move a head's newest id while a packet is being received. The
+  stale test is taken at the header beat and kept to the CRC beat, or an old
+  id judged late looks ahead and opens slices.
+
+The counterexamples are in the testbench as late copies in ``stray_blocks``.
+Removing the close's wait for a block in progress, the header-beat stale
+test or the free-buffer wait each makes the model fail.
