@@ -1,0 +1,488 @@
+import random
+import zlib
+from itertools import product
+
+import pytest
+
+import make_cases
+import warbler_model as model
+from warbler_model import Beat, Command, CommandParser, HeadChannel
+
+
+def slow_multiply(a, b):
+    result = 0
+    while b:
+        if b & 1:
+            result ^= a
+        b >>= 1
+        a <<= 1
+        if a & 0x100:
+            a ^= 0x11D
+    return result
+
+
+def bitwise_crc(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ (0xEDB88320 if crc & 1 else 0)
+    return crc ^ 0xFFFFFFFF
+
+
+def random_codeword(rng):
+    return model.encode([rng.getrandbits(8) for _ in range(model.DATA_TRACKS)])
+
+
+def block_bytes(seed):
+    return bytes(random.Random(seed).getrandbits(8) for _ in range(model.BLOCK_BYTES))
+
+
+def packet(slice_id, track=0, block=0, corrected=0, flagged=False, data=None, reserved=0):
+    return model.parse_packet(model.build_packet(slice_id, track, block, corrected, flagged,
+                                                 data if data is not None else block_bytes(slice_id), reserved))
+
+
+# FIELD
+
+def test_field_tables():
+    assert model.EXP[0] == 1
+    assert model.EXP[1] == 0x02
+    assert model.EXP[8] == 0x1D
+    assert sorted(model.EXP[:255]) == list(range(1, 256))
+    rng = random.Random(1)
+    for _ in range(2000):
+        a = rng.randrange(256)
+        b = rng.randrange(256)
+        assert model.gf_mul(a, b) == slow_multiply(a, b)
+    for a in range(1, 256):
+        assert model.gf_mul(a, model.gf_inv(a)) == 1
+
+
+# CODE
+
+def test_encoder_gives_zero_syndromes():
+    rng = random.Random(2)
+    for _ in range(200):
+        codeword = random_codeword(rng)
+        assert model.syndromes(codeword) == [0] * 6
+
+
+def test_generator_roots():
+    for j in range(6):
+        value = 0
+        for coefficient in model.GENERATOR:
+            value = model.gf_mul(value, model.EXP[j]) ^ coefficient
+        assert value == 0
+
+
+def test_locators_follow_track_order():
+    assert model.LOCATORS[31] == 1
+    assert model.LOCATORS[26] == model.EXP[5]
+    assert model.LOCATORS[0] == model.EXP[31]
+
+
+@pytest.mark.parametrize("count", range(0, 7))
+def test_erasure_decoding_restores_data(count):
+    rng = random.Random(10 + count)
+    for _ in range(150):
+        codeword = random_codeword(rng)
+        erased = sorted(rng.sample(range(model.TRACKS), count))
+        stored = list(codeword)
+        for track in erased:
+            stored[track] = rng.getrandbits(8)
+        corrected, fail = model.decode_column(stored, erased)
+        assert not fail
+        assert corrected[:model.DATA_TRACKS] == codeword[:model.DATA_TRACKS]
+
+
+def test_parity_only_erasures_leave_data():
+    rng = random.Random(3)
+    codeword = random_codeword(rng)
+    stored = list(codeword)
+    for track in (26, 29, 31):
+        stored[track] ^= 0x5A
+    corrected, _ = model.decode_column(stored, [26, 29, 31])
+    assert corrected[:model.DATA_TRACKS] == codeword[:model.DATA_TRACKS]
+
+
+def test_fill_uses_the_first_e_syndromes():
+    # On a column that is not a codeword the filled bytes are those that zero S_0 to S_(e-1), and they do not
+    # depend on the stored bytes of the erased tracks.
+    rng = random.Random(4)
+    for count in (1, 2):
+        for _ in range(4):
+            column = [rng.getrandbits(8) for _ in range(model.TRACKS)]
+            erased = sorted(rng.sample(range(model.DATA_TRACKS), count))
+            corrected, _ = model.decode_column(column, erased)
+            other = list(column)
+            for track in erased:
+                other[track] = rng.getrandbits(8)
+            assert model.decode_column(other, erased)[0] == corrected
+            solutions = []
+            for values in product(range(256), repeat=count):
+                trial = list(column)
+                for track, value in zip(erased, values):
+                    trial[track] = value
+                if model.syndromes(trial, count) == [0] * count:
+                    solutions.append(trial)
+            assert solutions == [corrected]
+
+
+def test_more_than_six_erasures_fail():
+    rng = random.Random(5)
+    codeword = random_codeword(rng)
+    corrected, fail = model.decode_column(codeword, list(range(7)))
+    assert fail
+    assert corrected == codeword
+
+
+def test_solver_inverse():
+    rng = random.Random(6)
+    for count in range(1, 7):
+        erased = sorted(rng.sample(range(model.TRACKS), count))
+        matrix = model.erasure_matrix(erased)
+        inverse = model.invert(matrix)
+        for r in range(count):
+            for c in range(count):
+                total = 0
+                for k in range(count):
+                    total ^= model.gf_mul(matrix[r][k], inverse[k][c])
+                assert total == (1 if r == c else 0)
+
+
+def test_passes():
+    assert model.passes([0, 1, 2], 3) == 1
+    assert model.passes([0, 1, 2, 3], 3) == 2
+    assert model.passes([0, 1, 2, 26, 27, 28], 3) == 1
+    assert model.passes([0, 1, 2, 3, 4, 5], 6) == 1
+    assert model.passes(range(8), 3) == 1
+
+
+# CRC AND PACKETS
+
+def test_crc_known_values():
+    assert zlib.crc32(b"123456789") == 0xCBF43926
+    assert bitwise_crc(b"123456789") == 0xCBF43926
+    assert model.packet_crc(0, bytes(64)) == bitwise_crc(bytes(68))
+    header = model.header_word(5, 3, 6, 12, True, 0x1234)
+    data = block_bytes(7)
+    assert model.packet_crc(header, data) == bitwise_crc(header.to_bytes(4, "little") + data)
+
+
+def test_packet_layout():
+    data = bytes(range(64))
+    beats = model.build_packet(9, 5, 3, 40, True, data, reserved=0x7FFF)
+    assert len(beats) == 18
+    assert [beat.last for beat in beats] == [False] * 17 + [True]
+    assert beats[0].word == 9 | 5 << 4 | 3 << 7 | 40 << 10 | 1 << 16 | 0x7FFF << 17
+    assert beats[1].word == 0x03020100
+    assert beats[16].word == 0x3F3E3D3C
+    copy, reason = model.parse_packet(beats)
+    assert reason is None
+    assert (copy.slice_id, copy.track, copy.block, copy.corrected, copy.flagged) == (9, 5, 3, 40, True)
+    assert copy.data == data
+
+
+def test_every_single_bit_error_is_caught():
+    beats = model.build_packet(1, 2, 3, 4, False, block_bytes(8))
+    for index in range(18):
+        for bit in range(32):
+            damaged = list(beats)
+            damaged[index] = Beat(beats[index].word ^ (1 << bit), beats[index].last)
+            assert model.parse_packet(damaged) == (None, "crc")
+
+
+def test_wrong_lengths_are_dropped():
+    beats = model.build_packet(1, 2, 3, 4, False, block_bytes(9))
+    assert model.parse_packet(beats[:17])[1] == "length"
+    assert model.parse_packet(beats + [Beat(0, True)])[1] == "length"
+    stream = beats[:17] + [Beat(beats[17].word, False), Beat(0, True)] + beats
+    packets = model.split_packets(stream)
+    assert [len(p) for p in packets] == [19, 18]
+
+
+# MERGE RULES
+
+def test_merge_rules():
+    good = {n: model.Copy(0, 0, 0, n, False, b"") for n in range(4)}
+    flagged = model.Copy(0, 0, 0, 0, True, b"")
+    assert model.replaces(flagged, None)
+    assert model.replaces(good[3], None)
+    assert model.replaces(good[3], flagged)
+    assert not model.replaces(flagged, good[3])
+    assert not model.replaces(flagged, flagged)
+    assert model.replaces(good[1], good[2])
+    assert not model.replaces(good[2], good[2])
+    assert not model.replaces(good[3], good[2])
+
+
+def test_slice_buffer_keeps_best_copy():
+    channel = HeadChannel()
+    first = block_bytes(1)
+    better = block_bytes(2)
+    tie = block_bytes(3)
+    assert channel.receive(packet(0, 1, 2, 5, True, first)) == "written"
+    assert channel.receive(packet(0, 1, 2, 5, False, better)) == "written"
+    assert channel.receive(packet(0, 1, 2, 5, False, tie)) == "kept"
+    assert channel.receive(packet(0, 1, 2, 6, False, tie)) == "kept"
+    assert channel.receive(packet(0, 1, 2, 0, True, tie)) == "kept"
+    assert channel.find(0).kept[(1, 2)].data == better
+
+
+def test_erasure_bits():
+    channel = HeadChannel()
+    for track in range(8):
+        for block in range(8):
+            flagged = track == 3 and block == 7
+            if not (track == 6 and block == 0):
+                channel.receive(packet(0, track, block, 0, flagged))
+    assert channel.close(0).erasures() == 0b01001000
+
+
+def test_reserved_bits_are_ignored():
+    channel = HeadChannel()
+    assert channel.receive(packet(0, 0, 0, 3, False, reserved=0x7FFF)) == "written"
+
+
+# SLICE RULES
+
+def test_next_slice_seals_open_one():
+    channel = HeadChannel()
+    channel.receive(packet(0, 0, 0))
+    assert channel.receive(packet(1, 0, 0)) == "written"
+    assert channel.find(0).state == "sealed"
+    assert channel.receive(packet(0, 0, 1)) == "stale"
+    assert channel.close(0).kept.keys() == {(0, 0)}
+
+
+def test_stale_ids_are_dropped():
+    channel = HeadChannel()
+    channel.receive(packet(0, 0, 0))
+    for stale in range(8, 16):
+        assert channel.receive(packet(stale, 1, 1)) == "stale"
+    assert channel.newest == 0
+
+
+def test_first_slice_after_reset():
+    channel = HeadChannel()
+    for stale in range(7, 15):
+        assert channel.receive(packet(stale)) == "stale"
+    assert channel.receive(packet(15)) == "closed"
+    assert channel.buffers == []
+
+
+def test_skipped_slice_is_erased():
+    channel = HeadChannel()
+    assert channel.receive(packet(1, 0, 0)) == "written"
+    skipped = channel.find(0)
+    assert skipped.state == "sealed"
+    assert skipped.erasures() == 0xFF
+    assert channel.close(0) is skipped
+
+
+def test_third_slice_waits():
+    channel = HeadChannel()
+    channel.receive(packet(0))
+    channel.receive(packet(1))
+    parsed = packet(2)
+    assert not channel.would_progress(parsed)
+    with pytest.raises(model.Blocked):
+        channel.receive(parsed)
+    channel.accept_decode(0)
+    channel.close(0)
+    channel.release(0)
+    assert channel.would_progress(parsed)
+    assert channel.receive(parsed) == "written"
+
+
+def test_lost_slice_waits_for_two_buffers():
+    channel = HeadChannel()
+    channel.receive(packet(0))
+    parsed = packet(2)
+    with pytest.raises(model.Blocked):
+        channel.receive(parsed)
+    assert channel.find(1).state == "sealed"
+    channel.close(0)
+    channel.release(0)
+    assert channel.receive(parsed) == "written"
+    assert channel.close(1).erasures() == 0xFF
+
+
+def test_close_ahead_opens_erased_slices():
+    channel = HeadChannel()
+    channel.receive(packet(0))
+    channel.accept_decode(0)
+    channel.close(0)
+    channel.release(0)
+    channel.accept_decode(1)
+    assert channel.receive(packet(2)) == "written"
+    assert channel.receive(packet(1)) == "stale"
+    channel.accept_decode(2)
+    assert channel.close(1).erasures() == 0xFF
+    assert channel.close(2).kept.keys() == {(0, 0)}
+
+
+def test_copy_ahead_after_its_decode_is_dropped():
+    channel = HeadChannel()
+    channel.receive(packet(0))
+    channel.accept_decode(0)
+    channel.accept_decode(1)
+    assert channel.receive(packet(1)) == "decoded"
+    channel.close(0)
+    channel.release(0)
+    assert channel.close(1).erasures() == 0xFF
+
+
+def test_copy_after_decode_is_dropped():
+    channel = HeadChannel()
+    channel.receive(packet(0, 0, 0))
+    channel.accept_decode(0)
+    assert channel.receive(packet(0, 0, 1)) == "closed"
+    assert channel.close(0).kept.keys() == {(0, 0)}
+
+
+def test_crc_failure_has_no_effect():
+    channel = HeadChannel()
+    beats = model.build_packet(3, 0, 0, 0, False, block_bytes(4))
+    beats[0] = Beat(beats[0].word ^ 1, False)
+    assert channel.receive(model.parse_packet(beats)) == "crc"
+    assert channel.newest == -1
+
+
+# COMMANDS
+
+def test_command_parser():
+    parser = CommandParser()
+    decode = model.command_word(model.OPCODE_DECODE)
+    config = model.command_word(model.OPCODE_CONFIG)
+    assert parser.beat(model.command_word(0x5, 2)) == ("unknown",)
+    assert parser.beat(decode) == ("payload",)
+    assert parser.beat(config | 3) == ("payload",)
+    assert parser.beat(model.command_word(model.OPCODE_DECODE, 1)) == ("malformed",)
+    assert parser.beat(decode) == ("payload",)
+    assert parser.beat(config | 2) == ("range",)
+    assert parser.beat(config | 7) == ("range",)
+    assert parser.beat(decode | 1) == ("wrong",)
+    assert parser.beat(decode | 0xFFFF00) == ("decode", 0, 6)
+    assert parser.beat(config | 0xFFFFF8 | 4) == ("config", 4)
+    assert parser.beat(decode | 1) == ("decode", 1, 4)
+    for number in range(2, 18):
+        assert parser.beat(decode | (number % 16)) == ("decode", number, 4)
+
+
+# PORT-LEVEL RUNS
+
+def small_phase(rng, slices):
+    phase = make_cases.Phase(make_cases.OUT_READY_HIGH)
+    plans = [make_cases.plan_slice(rng, number, ()) for number in range(slices)]
+    for plan in plans:
+        phase.add_slice(plan)
+    return phase, plans
+
+
+def test_threshold_beyond_two_slices_deadlocks():
+    phase, plans = small_phase(random.Random(20), 3)
+    phase.decode(0, make_cases.ends_of(plans[2]))
+    phase.decode(1, make_cases.ends_of(plans[2]))
+    phase.decode(2, make_cases.ends_of(plans[2]))
+    with pytest.raises(model.Deadlock):
+        model.run_case(phase.streams(), phase.commands)
+
+
+def test_copy_racing_its_decode_is_found():
+    rng = random.Random(21)
+    phase, plans = small_phase(rng, 2)
+    copies = [model.parse_packet(beats)[0] for beats in plans[0].packets[0]]
+    target = next(copy for copy in copies if copy.corrected > 0)
+    late = model.build_packet(0, target.track, target.block, 0, False, block_bytes(22))
+    phase.heads[0].insert(len(plans[0].packets[0]), late)
+    phase.decode(0, [plans[0].end(0) + 18] + [plans[0].end(head) for head in range(1, 4)])
+    phase.decode(1, [plans[1].end(head) + (18 if head == 0 else 0) for head in range(4)])
+
+    def outcomes():
+        signatures = set()
+        for policy, seed in make_cases.SCHEDULES:
+            decoded = model.run_case(phase.streams(), phase.commands, policy, seed)
+            signatures.add(tuple(model.slice_signature(item) for item in decoded))
+        return signatures
+
+    assert len(outcomes()) == 1
+    phase.commands[0] = Command(phase.commands[0].word, 0, tuple(make_cases.ends_of(plans[0])))
+    assert len(outcomes()) == 2
+
+
+def test_erased_bytes_do_not_matter():
+    phase = make_cases.Phase(make_cases.OUT_READY_HIGH)
+    plan = make_cases.plan_slice(random.Random(23), 0, (1, 9, 27))
+    phase.add_slice(plan)
+    phase.decode(0, make_cases.ends_of(plan))
+    words = []
+    for seed in (1, 2):
+        decoded = model.run_case(phase.streams(), phase.commands, filler=random.Random(seed))
+        words.append(model.slice_codewords(decoded[0]))
+    assert words[0] == words[1]
+
+
+# CASE FILES
+
+def read_hex(path):
+    lines = path.read_text().splitlines()
+    assert lines[0] == make_cases.COMMENT
+    return lines[1:]
+
+
+def load_phase(folder, prefix):
+    counts = [int(value, 16) for value in read_hex(folder / f"{prefix}counts.hex")]
+    assert len(counts) == 8 and counts[7] == 0
+    streams = []
+    for head in range(4):
+        lines = read_hex(folder / f"{prefix}head{head}.hex")
+        assert len(lines) == counts[head]
+        assert all(len(line) == 9 for line in lines)
+        values = [int(line, 16) for line in lines]
+        assert all(value >> 33 == 0 for value in values)
+        streams.append([Beat(value & 0xFFFFFFFF, bool(value >> 32)) for value in values])
+    commands = []
+    lines = read_hex(folder / f"{prefix}cmd.hex")
+    assert len(lines) == counts[4]
+    for line in lines:
+        assert len(line) == 28
+        value = int(line, 16)
+        thresholds = tuple((value >> (80 - 16 * head)) & 0xFFFF for head in range(4))
+        commands.append(Command(value & 0xFFFFFFFF, value >> 96, thresholds))
+    expect = read_hex(folder / f"{prefix}expect.hex")
+    assert len(expect) == counts[5]
+    assert all(len(line) == 60 for line in expect)
+    return counts[6], streams, commands, expect
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.TESTS))
+def test_case_files(name):
+    folder = make_cases.CASE_ROOT / name
+    prefixes = [""] + (["after_"] if (folder / "after_counts.hex").exists() else [])
+    for prefix in prefixes:
+        flags, streams, commands, expect = load_phase(folder, prefix)
+        if prefix == "" and name == "reset":
+            assert flags & make_cases.RESET_TEST and (flags >> 16) < len(expect)
+        reference = None
+        for policy, seed in make_cases.SCHEDULES:
+            decoded = model.run_case(streams, commands, policy, seed)
+            signature = [model.slice_signature(item) for item in decoded]
+            if reference is None:
+                reference = signature
+                words = [word for item in decoded for word in model.slice_codewords(item)]
+                assert [make_cases.expect_line(word) for word in words] == expect
+            assert signature == reference
+        for index, line in enumerate(expect):
+            value = int(line, 16)
+            assert (value >> 208) & 1 == (index % 512 == 511)
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.TESTS))
+def test_case_files_are_current(name):
+    files = make_cases.build_case(name)
+    folder = make_cases.CASE_ROOT / name
+    assert sorted(files) == sorted(path.name for path in folder.glob("*.hex"))
+    for file_name, lines in files.items():
+        assert read_hex(folder / file_name) == lines
