@@ -1,0 +1,763 @@
+module warbler_rru_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // LIMITS
+  localparam int HEADS         = 4;
+  localparam int COLUMNS       = 512;
+  localparam int HEAD_DEPTH    = 131072;
+  localparam int COMMAND_DEPTH = 4096;
+  localparam int EXPECT_DEPTH  = 32768;
+  localparam int PROBE_DEPTH   = 64;
+  localparam int RESET_CYCLES  = 12;
+  localparam int READY_CYCLES  = 8;      // release to ready high
+  localparam int QUIET_CYCLES  = 40;     // heads silent before an idle probe
+  localparam int STALL_CYCLES  = 4000;   // longest time without any transfer
+  localparam int ARM_CYCLES    = 200;    // longest wait for a head in mid-packet
+  localparam int DRAIN_CYCLES  = 400;
+  localparam int REPORT_LIMIT  = 12;
+  localparam int ERROR_LIMIT   = 1000;
+
+  // DUT PORTS
+  logic             clk;
+  logic             rst_n;
+  logic [31:0]      head_data [HEADS];
+  logic [HEADS-1:0] head_valid;
+  logic [HEADS-1:0] head_last;
+  wire  [HEADS-1:0] head_ready;
+  logic [31:0]      cmd_data;
+  logic             cmd_valid;
+  wire              cmd_ready;
+  wire  [207:0]     out_data;
+  wire              out_valid;
+  wire              out_last;
+  wire              out_fail;
+  logic             out_ready;
+  wire  [19:0]      scan_out;
+
+  warbler_rru dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .head0_data  (head_data[0]),
+    .head0_valid (head_valid[0]),
+    .head0_last  (head_last[0]),
+    .head0_ready (head_ready[0]),
+    .head1_data  (head_data[1]),
+    .head1_valid (head_valid[1]),
+    .head1_last  (head_last[1]),
+    .head1_ready (head_ready[1]),
+    .head2_data  (head_data[2]),
+    .head2_valid (head_valid[2]),
+    .head2_last  (head_last[2]),
+    .head2_ready (head_ready[2]),
+    .head3_data  (head_data[3]),
+    .head3_valid (head_valid[3]),
+    .head3_last  (head_last[3]),
+    .head3_ready (head_ready[3]),
+    .cmd_data    (cmd_data),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .out_data    (out_data),
+    .out_valid   (out_valid),
+    .out_last    (out_last),
+    .out_fail    (out_fail),
+    .out_ready   (out_ready),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (20'd0),
+    .scan_out    (scan_out)
+  );
+
+  wire [HEADS-1:0] head_take    = head_valid & head_ready;
+  wire             command_take = cmd_valid & cmd_ready;
+  wire             out_take     = out_valid & out_ready;
+
+  // CASE FILES
+  logic [31:0]  case_counts   [8];
+  logic [35:0]  head_beats    [HEADS * HEAD_DEPTH];   // {3'b0, last, data}
+  logic [111:0] command_beats [COMMAND_DEPTH];        // {flags, four thresholds, beat}
+  logic [239:0] expect_words  [EXPECT_DEPTH];         // {4'b0, mask, fail, last, data}
+
+  string       test_name;
+  int          seed;
+  real         period_ns;
+  int          head_count [HEADS];
+  int          command_count;
+  int          expect_count;
+  logic [31:0] case_flags;
+  int          phase;
+
+  wire hold_ready    = case_flags[0];
+  wire random_ready  = case_flags[1];
+  wire head_gaps     = case_flags[2];
+  wire command_gaps  = case_flags[3];
+  wire stall_pattern = case_flags[4];
+  wire reset_test    = case_flags[5] && phase == 1;
+  wire boundary_stall = case_flags[6];
+
+  // BENCH STATE
+  logic running;                        // drivers and checker active
+  int   cycle;
+  int   error_count;
+  int   head_index [HEADS];             // beats accepted in this phase
+  logic [HEADS-1:0] head_in_packet;
+  int   head_quiet;                     // cycles since a head beat was offered
+  int   pause_at [HEADS];               // first beat held back until the latency probe slice appears
+  int   latency_base;                   // first codeword of the latency probe slice
+  int   command_index;
+  int   taken;                          // DECODEs taken, by the rules of the command stream
+  int   expected_id;
+  int   payload_left;
+  int   received;                       // codewords accepted in this phase
+  int   first_valid_cycle [EXPECT_DEPTH];
+  int   accept_cycle      [EXPECT_DEPTH];
+  int   probe_total;
+  logic [3:0] probe_kind   [PROBE_DEPTH];
+  int   probe_accept [PROBE_DEPTH];
+  int   probe_base   [PROBE_DEPTH];
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] seed_state(input int salt);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * (seed + 1) + 32'h85EB_CA6B * (salt + 1);
+    if (value == 0)
+      value = 32'h1;
+    return next_random(next_random(value));
+  endfunction
+
+  function automatic void report_error(input string text);
+    error_count++;
+    if (error_count <= REPORT_LIMIT)
+      $display("ERROR cycle %0d: %s", cycle, text);
+    if (error_count == REPORT_LIMIT)
+      $display("ERROR further errors are counted, not printed");
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  task automatic stop_run(input string text);
+    $display("ERROR cycle %0d: %s", cycle, text);
+    $display("BENCH FAIL: %0d errors before the run stopped", error_count + 1);
+    $finish;
+  endtask
+
+  // Every entry is filled with ones before the read, so a short or missing file
+  // shows up as a reserved bit set.
+  task automatic load_case(input string prefix);
+    string folder;
+    folder = {"tests/cases/", test_name, "/", prefix};
+
+    for (int i = 0; i < 8; i++)
+      case_counts[i] = '1;
+    $readmemh({folder, "counts.hex"}, case_counts);
+    if (case_counts[7] !== 32'd0)
+      stop_run({"cannot read ", folder, "counts.hex"});
+
+    for (int p = 0; p < HEADS; p++) begin
+      head_count[p] = case_counts[p];
+      if (head_count[p] > HEAD_DEPTH)
+        stop_run($sformatf("head %0d has %0d beats, the bench holds %0d", p, head_count[p], HEAD_DEPTH));
+    end
+    command_count = case_counts[4];
+    expect_count  = case_counts[5];
+    case_flags    = case_counts[6];
+    if (command_count > COMMAND_DEPTH)
+      stop_run($sformatf("%0d command beats, the bench holds %0d", command_count, COMMAND_DEPTH));
+    if (expect_count > EXPECT_DEPTH)
+      stop_run($sformatf("%0d codewords, the bench holds %0d", expect_count, EXPECT_DEPTH));
+
+    for (int p = 0; p < HEADS; p++) begin
+      for (int i = 0; i < head_count[p]; i++)
+        head_beats[p * HEAD_DEPTH + i] = '1;
+      if (head_count[p] > 0)
+        $readmemh($sformatf("%shead%0d.hex", folder, p), head_beats, p * HEAD_DEPTH);
+      for (int i = 0; i < head_count[p]; i++)
+        if (head_beats[p * HEAD_DEPTH + i][35:33] !== 3'd0)
+          stop_run($sformatf("%shead%0d.hex is unreadable or shorter than %0d beats", folder, p, head_count[p]));
+    end
+
+    for (int i = 0; i < command_count; i++)
+      command_beats[i] = '1;
+    if (command_count > 0)
+      $readmemh({folder, "cmd.hex"}, command_beats);
+    for (int i = 0; i < command_count; i++)
+      if (command_beats[i] === '1)
+        stop_run($sformatf("%scmd.hex is unreadable or shorter than %0d beats", folder, command_count));
+
+    // Heads pause at the thresholds of the latency probe, so that they are quiet when it is offered
+    for (int p = 0; p < HEADS; p++)
+      pause_at[p] = HEAD_DEPTH;
+    for (int i = command_count - 1; i >= 0; i--)
+      if (command_beats[i][96])
+        for (int p = 0; p < HEADS; p++)
+          pause_at[p] = int'(command_beats[i][95 - 16 * p -: 16]);
+
+    for (int i = 0; i < expect_count; i++)
+      expect_words[i] = '1;
+    if (expect_count > 0)
+      $readmemh({folder, "expect.hex"}, expect_words);
+    for (int i = 0; i < expect_count; i++)
+      if (expect_words[i][239:236] !== 4'd0)
+        stop_run($sformatf("%sexpect.hex is unreadable or shorter than %0d codewords", folder, expect_count));
+
+    $display("CASE %s%s: head beats %0d %0d %0d %0d, command beats %0d, codewords %0d, flags %h",
+             folder, "counts.hex", head_count[0], head_count[1], head_count[2], head_count[3],
+             command_count, expect_count, case_flags);
+  endtask
+
+  // CLOCK
+  initial begin
+    clk = 1'b0;
+    #2;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // HEAD DRIVERS
+  logic [31:0] head_random [HEADS];
+  int          head_pause  [HEADS];
+
+  always @(posedge clk) begin : head_drivers
+    int          next_index;
+    logic [35:0] beat;
+    logic [31:0] random;
+    logic        gap;
+
+    for (int p = 0; p < HEADS; p++) begin
+      if (!running) begin
+        head_valid[p]     <= 1'b0;
+        head_last[p]      <= 1'b0;
+        head_data[p]      <= 32'd0;
+        head_index[p]     <= 0;
+        head_in_packet[p] <= 1'b0;
+        head_random[p]    <= seed_state(p + 1);
+        head_pause[p]     <= 0;
+      end else begin
+        next_index = head_index[p] + int'(head_take[p]);
+        if (head_take[p])
+          head_in_packet[p] <= !head_last[p];
+        head_index[p] <= next_index;
+
+        // Gaps are mostly single cycles, with an occasional longer pause. The
+        // first beat of a phase never waits, so it is offered before ready rises.
+        random = next_random(head_random[p]);
+        head_random[p] <= random;
+        gap = 1'b0;
+        if (head_pause[p] > 0) begin
+          gap = 1'b1;
+          head_pause[p] <= head_pause[p] - 1;
+        end else if (head_gaps && next_index > 0 && random[7:0] == 8'd0) begin
+          gap = 1'b1;
+          head_pause[p] <= 8 + int'(random[13:8]);
+        end else if (head_gaps && next_index > 0 && random[17:16] == 2'd0) begin
+          gap = 1'b1;
+        end
+        if (next_index >= pause_at[p] && (latency_base < 0 || received + int'(out_take) <= latency_base))
+          gap = 1'b1;
+
+        if (head_valid[p] && !head_take[p]) begin
+          // hold the offered beat
+        end else if (next_index < head_count[p] && !gap) begin
+          beat = head_beats[p * HEAD_DEPTH + next_index];
+          head_valid[p] <= 1'b1;
+          head_data[p]  <= beat[31:0];
+          head_last[p]  <= beat[32];
+        end else begin
+          head_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // COMMAND DRIVER
+  logic [31:0] command_random;
+
+  always @(posedge clk) begin : command_driver
+    int           next_index;
+    int           next_taken;
+    int           next_received;
+    int           next_quiet;
+    logic [111:0] beat;
+    logic [31:0]  random;
+    logic [3:0]   kind;
+    logic [3:0]   opcode;
+    logic [3:0]   length;
+    logic         is_taken;
+    logic         ready_to_offer;
+
+    if (!running) begin
+      cmd_valid      <= 1'b0;
+      cmd_data       <= 32'd0;
+      command_index  <= 0;
+      taken          <= 0;
+      expected_id    <= 0;
+      payload_left   <= 0;
+      probe_total    <= 0;
+      head_quiet     <= 0;
+      latency_base   <= -1;
+      command_random <= seed_state(11);
+    end else begin
+      next_index = command_index;
+      next_taken = taken;
+      next_quiet = (head_valid != '0) ? 0 : head_quiet + 1;
+      head_quiet <= next_quiet;
+
+      // Command parser of the specification, to know which DECODEs make a slice
+      if (command_take) begin
+        beat     = command_beats[command_index];
+        kind     = beat[99:96];
+        opcode   = beat[31:28];
+        length   = beat[27:24];
+        is_taken = 1'b0;
+        next_index++;
+        if (payload_left > 0) begin
+          payload_left <= payload_left - 1;
+        end else if (length != 4'd0) begin
+          payload_left <= int'(length);
+        end else if (opcode == 4'h2 && beat[3:0] == expected_id[3:0]) begin
+          is_taken = 1'b1;
+          next_taken++;
+          expected_id <= (expected_id + 1) % 16;
+        end
+
+        if (kind != 4'd0) begin
+          if (!is_taken)
+            report_error($sformatf("command beat %0d carries probe flags %h but is not a DECODE that is taken", command_index, kind));
+          else if (probe_total >= PROBE_DEPTH)
+            report_error("too many probes in one phase");
+          else begin
+            if (kind[0] && latency_base < 0)
+              latency_base <= COLUMNS * taken;
+            probe_kind[probe_total]   <= kind;
+            probe_accept[probe_total] <= cycle;
+            probe_base[probe_total]   <= COLUMNS * taken;
+            probe_total               <= probe_total + 1;
+          end
+        end
+      end
+      command_index <= next_index;
+      taken         <= next_taken;
+
+      random = next_random(command_random);
+      command_random <= random;
+
+      if (cmd_valid && !command_take) begin
+        // hold the offered beat
+      end else if (next_index < command_count) begin
+        beat = command_beats[next_index];
+        kind = beat[99:96];
+        ready_to_offer = 1'b1;
+        for (int p = 0; p < HEADS; p++)
+          if (head_index[p] + int'(head_take[p]) < int'(beat[95 - 16 * p -: 16]))
+            ready_to_offer = 1'b0;
+
+        // Probes wait for an idle decoder and are never delayed by a gap.
+        next_received = received + int'(out_take);
+        if ((kind[0] || kind[2] || kind[3]) && next_received != COLUMNS * next_taken)
+          ready_to_offer = 1'b0;
+        if (kind[0] && next_quiet < QUIET_CYCLES)
+          ready_to_offer = 1'b0;
+        if (kind == 4'd0 && command_gaps && random[1:0] == 2'd0)
+          ready_to_offer = 1'b0;
+
+        cmd_valid <= ready_to_offer;
+        if (ready_to_offer)
+          cmd_data <= beat[31:0];
+      end else begin
+        cmd_valid <= 1'b0;
+      end
+    end
+  end
+
+  // OUTPUT MONITOR AND CHECKER
+  logic [31:0] out_random;
+  int          stall_left;
+  int          stall_step;
+  int          since_stall;
+  logic        boundary_random;
+  logic        head_seen;
+
+  function automatic int stall_length(input int step);
+    case (step / 4)
+      0:       return 1;
+      1:       return 3;
+      default: return 20;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin : output_monitor
+    int           next_received;
+    int           wrong;
+    logic [239:0] expected;
+    logic [31:0]  random;
+    string        text;
+
+    if (!running) begin
+      out_ready   <= 1'b1;
+      received    <= 0;
+      out_random  <= seed_state(21);
+      stall_left  <= 0;
+      stall_step  <= 0;
+      since_stall <= 0;
+      head_seen   <= 1'b0;
+      boundary_random <= 1'b0;
+    end else begin
+      next_received = received;
+      if (out_valid === 1'b1 && !head_seen && received < EXPECT_DEPTH)
+        first_valid_cycle[received] = cycle;
+      head_seen <= out_valid === 1'b1 && !out_take;
+
+      if (out_take) begin
+        if (received >= expect_count) begin
+          report_error($sformatf("extra codeword %0d, only %0d expected (data %h last %b fail %b)",
+                                 received, expect_count, out_data, out_last, out_fail));
+        end else begin
+          expected = expect_words[received];
+          text     = "";
+          wrong    = 0;
+          for (int k = 0; k < 26; k++)
+            if (expected[210 + k] && out_data[8 * k +: 8] !== expected[8 * k +: 8]) begin
+              wrong++;
+              if (wrong <= 4)
+                text = {text, $sformatf(" track %0d got %h expected %h,", k, out_data[8 * k +: 8], expected[8 * k +: 8])};
+            end
+          if (wrong > 4)
+            text = {text, $sformatf(" %0d more tracks differ,", wrong - 4)};
+          if (out_last !== expected[208])
+            text = {text, $sformatf(" out_last got %b expected %b,", out_last, expected[208])};
+          if (out_fail !== expected[209])
+            text = {text, $sformatf(" out_fail got %b expected %b,", out_fail, expected[209])};
+          if (text != "")
+            report_error($sformatf("codeword %0d (slice %0d of the phase, column %0d) mismatch:%s",
+                                   received, received / COLUMNS, received % COLUMNS, text));
+          accept_cycle[received] = cycle;
+        end
+        next_received++;
+      end
+      received <= next_received;
+
+      // Ready policy of the case, with the stall pattern and random ready taking turns by slice
+      random = next_random(out_random);
+      out_random <= random;
+      if (stall_pattern && !(random_ready && received / COLUMNS % 2 == 1)) begin
+        if (stall_left > 0) begin
+          out_ready  <= 1'b0;
+          stall_left <= stall_left - 1;
+        end else if (out_take && since_stall >= 8 && next_received % 4 == stall_step % 4) begin
+          out_ready   <= 1'b0;
+          stall_left  <= stall_length(stall_step) - 1;
+          stall_step  <= (stall_step + 1) % 12;
+          since_stall <= 0;
+        end else begin
+          out_ready <= 1'b1;
+          if (out_take)
+            since_stall <= since_stall + 1;
+        end
+      end else if (boundary_stall) begin
+        // Low for 12 cycles after column 505, then random up to column 8 of the next slice
+        if (out_take && received % COLUMNS == COLUMNS - 7) begin
+          out_ready       <= 1'b0;
+          stall_left      <= 11;
+          boundary_random <= 1'b1;
+        end else if (stall_left > 0) begin
+          out_ready  <= 1'b0;
+          stall_left <= stall_left - 1;
+        end else if (boundary_random && !(out_take && received % COLUMNS == 8) && next_received < expect_count) begin
+          out_ready <= random[20];
+        end else begin
+          out_ready       <= 1'b1;
+          boundary_random <= 1'b0;
+        end
+      end else if (random_ready && !hold_ready) begin
+        if (stall_left > 0) begin
+          out_ready  <= 1'b0;
+          stall_left <= stall_left - 1;
+        end else if (random[9:0] < 10'd6) begin
+          out_ready  <= 1'b0;
+          stall_left <= 4 + int'(random[14:10]);
+        end else begin
+          out_ready <= random[18:16] < 3'd5;
+        end
+      end else begin
+        out_ready <= 1'b1;
+      end
+    end
+  end
+
+  // PROTOCOL CHECKS
+  logic         reset_seen;
+  int           release_edges;
+  logic [HEADS:0] ready_seen;           // {cmd, heads} high since release
+  logic         last_rst_n;
+  logic         last_waiting;
+  logic [209:0] last_output;
+
+  always @(posedge clk) begin : protocol_check
+    if (!rst_n) begin
+      if (head_ready !== '0)
+        report_error($sformatf("head ready %b while rst_n is low", head_ready));
+      if (cmd_ready !== 1'b0)
+        report_error("cmd_ready not low while rst_n is low");
+      if (out_valid !== 1'b0)
+        report_error("out_valid not low while rst_n is low");
+      reset_seen    <= 1'b1;
+      release_edges <= 0;
+      ready_seen    <= '0;
+    end else if (reset_seen) begin
+      if ($isunknown({out_valid, out_last, out_fail, cmd_ready, head_ready}))
+        report_error($sformatf("unknown control output: out_valid %b out_last %b out_fail %b cmd_ready %b head ready %b",
+                               out_valid, out_last, out_fail, cmd_ready, head_ready));
+
+      // Ready must rise within READY_CYCLES of the release, seen one edge later
+      if (release_edges <= READY_CYCLES) begin
+        if (ready_seen != '1 && ({cmd_ready, head_ready} | ready_seen) == '1)
+          $display("READY every input port ready %0d cycles after reset release", release_edges);
+        if (release_edges == READY_CYCLES && ({cmd_ready, head_ready} | ready_seen) != '1)
+          report_error($sformatf("ready not high within %0d cycles of reset release (cmd, heads %b)",
+                                 READY_CYCLES, {cmd_ready, head_ready} | ready_seen));
+        release_edges <= release_edges + 1;
+        ready_seen    <= ready_seen | {cmd_ready, head_ready};
+      end
+
+      // A codeword once offered stays until it is taken
+      if (last_rst_n && last_waiting) begin
+        if (out_valid !== 1'b1)
+          report_error("out_valid dropped before out_ready");
+        else if ({out_fail, out_last, out_data} !== last_output)
+          report_error("out_data, out_last or out_fail changed before out_ready");
+      end
+    end
+    last_rst_n   <= rst_n;
+    last_waiting <= out_valid === 1'b1 && out_ready !== 1'b1;
+    last_output  <= {out_fail, out_last, out_data};
+  end
+
+  // FIGURES
+  task automatic print_figures();
+    int latency;
+    int close_raw;
+    int slice;
+    int two_pass;
+    int first;
+    int last;
+
+    latency   = -1;
+    close_raw = -1;
+    slice     = -1;
+    two_pass  = -1;
+    for (int i = 0; i < probe_total; i++) begin
+      if (probe_base[i] + COLUMNS > received) begin
+        report_error($sformatf("probe %0d: its slice was not received in full", i));
+        continue;
+      end
+      first = first_valid_cycle[probe_base[i]] - probe_accept[i];
+      last  = accept_cycle[probe_base[i] + COLUMNS - 1] - probe_accept[i];
+      if (probe_kind[i][0] && first - 4 > latency)
+        latency = first - 4;
+      if (probe_kind[i][1] && first > close_raw)
+        close_raw = first;
+      if (probe_kind[i][2] && last > slice)
+        slice = last;
+      if (probe_kind[i][3] && last > two_pass)
+        two_pass = last;
+      if (probe_kind[i][3] && last < 2 * COLUMNS)
+        report_error($sformatf("the two-pass slice of probe %0d took %0d cycles, less than the %0d of half rate",
+                               i, last, 2 * COLUMNS));
+    end
+
+    if (slice >= 0)
+      $display("FIGURE slice_cycles %0d", slice);
+    if (latency >= 0)
+      $display("FIGURE latency_cycles %0d", latency);
+    if (close_raw >= 0) begin
+      if (latency < 0)
+        report_error("close probe without a latency probe in the same phase");
+      else
+        $display("FIGURE close_cycles %0d", close_raw - latency);
+    end
+    if (two_pass >= 0)
+      $display("FIGURE two_pass_cycles %0d", two_pass);
+  endtask
+
+  // SEQUENCE
+  typedef enum logic [1:0] {
+    HOLD_RESET,
+    START_DRIVERS,
+    RUN,
+    DRAIN
+  } stage_t;
+
+  stage_t stage;
+  int     stage_cycles;
+  logic   reload;                       // second phase of the reset test
+  int     last_progress;
+  int     phase_start;
+  int     phase_budget;
+  int     armed_at;
+
+  function automatic int cycle_budget();
+    int longest;
+    longest = 0;
+    for (int p = 0; p < HEADS; p++)
+      if (head_count[p] > longest)
+        longest = head_count[p];
+    return 20000 + 4 * longest + 4 * expect_count + 64 * command_count;
+  endfunction
+
+  task automatic finish_run();
+    if (taken * COLUMNS != expect_count)
+      report_error($sformatf("the case expects %0d codewords but its commands take %0d DECODEs", expect_count, taken));
+    print_figures();
+    $display("CHECKED %0d codewords, %0d command beats, head beats %0d %0d %0d %0d, %0d cycles",
+             received, command_index, head_index[0], head_index[1], head_index[2], head_index[3], cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  // After the first reset every DUT input changes at a clock edge from an always
+  // block. A suspended initial block is not used for this, because Verilator can
+  // show its nonblocking updates to other processes at the same edge.
+  always @(posedge clk) begin : sequencer
+    int  next_received;
+    logic all_sent;
+
+    next_received = received + int'(out_take);
+    if (head_take != '0 || command_take || out_take)
+      last_progress <= cycle;
+
+    case (stage)
+      HOLD_RESET: begin
+        stage_cycles <= stage_cycles + 1;
+        if (stage_cycles == RESET_CYCLES) begin
+          if (reload) begin
+            phase = 2;
+            load_case("after_");
+          end
+          running      <= 1'b1;
+          stage        <= START_DRIVERS;
+          stage_cycles <= 0;
+        end
+      end
+
+      // Drivers start during reset, so the first beats are held before ready rises.
+      START_DRIVERS: begin
+        stage_cycles <= stage_cycles + 1;
+        if (stage_cycles == 1) begin
+          rst_n         <= 1'b1;
+          stage         <= RUN;
+          phase_start   <= cycle;
+          phase_budget  <= cycle_budget();
+          last_progress <= cycle;
+          armed_at      <= -1;
+        end
+      end
+
+      RUN: begin
+        // Watchdog
+        if (cycle - last_progress > STALL_CYCLES || cycle - phase_start > phase_budget)
+          stop_run($sformatf("watchdog, %s: head beats %0d/%0d %0d/%0d %0d/%0d %0d/%0d, command beats %0d/%0d, codewords %0d/%0d",
+                             (cycle - last_progress > STALL_CYCLES) ? "no transfer for a long time" : "cycle budget spent",
+                             head_index[0], head_count[0], head_index[1], head_count[1],
+                             head_index[2], head_count[2], head_index[3], head_count[3],
+                             command_index, command_count, received, expect_count));
+
+        all_sent = command_index == command_count;
+        for (int p = 0; p < HEADS; p++)
+          if (head_index[p] != head_count[p])
+            all_sent = 1'b0;
+
+        // Reset in mid-traffic, then the second phase from scratch
+        if (reset_test && armed_at < 0 && next_received >= int'(case_flags[31:16]))
+          armed_at <= cycle;
+        if (reset_test && armed_at >= 0 && (head_in_packet != '0 || cycle - armed_at >= ARM_CYCLES)) begin
+          $display("RESET at cycle %0d after %0d codewords, heads in mid-packet %b", cycle, next_received, head_in_packet);
+          rst_n        <= 1'b0;
+          running      <= 1'b0;
+          reload       <= 1'b1;
+          stage        <= HOLD_RESET;
+          stage_cycles <= 0;
+        end else if (armed_at < 0 && all_sent && received == expect_count) begin
+          if (reset_test)
+            stop_run("phase one ended before its reset point");
+          stage        <= DRAIN;
+          stage_cycles <= 0;
+        end
+      end
+
+      DRAIN: begin
+        stage_cycles <= stage_cycles + 1;
+        if (out_valid === 1'b1)
+          report_error($sformatf("out_valid after the last of %0d codewords", expect_count));
+        if (stage_cycles == DRAIN_CYCLES)
+          finish_run();
+      end
+    endcase
+  end
+
+  initial begin
+    rst_n          = 1'b1;
+    running        = 1'b0;
+    stage          = HOLD_RESET;
+    stage_cycles   = 0;
+    reload         = 1'b0;
+    cycle          = 0;
+    error_count    = 0;
+    phase          = 1;
+    case_flags     = '0;
+    head_valid     = '0;
+    head_last      = '0;
+    cmd_valid      = 1'b0;
+    cmd_data       = 32'd0;
+    out_ready      = 1'b1;
+    reset_seen     = 1'b0;
+    release_edges  = 0;
+    ready_seen     = '0;
+    last_rst_n     = 1'b0;
+    last_waiting   = 1'b0;
+    last_output    = '0;
+    head_seen      = 1'b0;
+    received       = 0;
+    taken          = 0;
+    command_index  = 0;
+    probe_total    = 0;
+    armed_at       = -1;
+    latency_base   = -1;
+    last_progress  = 0;
+    phase_start    = 0;
+    phase_budget   = 0;
+    for (int p = 0; p < HEADS; p++) begin
+      head_data[p]  = 32'd0;
+      head_index[p] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      stop_run("no +test=NAME given");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.333;
+    $display("RUN test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    load_case("");
+
+    // Reset is asserted between edges, as the specification allows, and
+    // released by the sequencer.
+    #1 rst_n = 1'b0;
+  end
+
+endmodule
