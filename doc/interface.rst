@@ -187,6 +187,9 @@ taken by ``d = (s - n) mod 16``:
    * - 8 to 15
      - dropped as stale
 
+A close can move ``n`` while a packet is received. A packet is judged stale
+by ``n`` at its header beat, and other packets by ``n`` at their CRC beat.
+
 Sealing fixes the erased tracks of a slice. A sealed slice takes no more
 copies. Each head holds at most two slices in its buffers, open or sealed or
 in decode. A packet that needs a third waits, with ``headP_ready`` low, until
@@ -247,8 +250,8 @@ Ordering rules. The buffer manager follows two rules:
   accepted on all four heads.
 - A block of slice ``s`` is sent only after the last codeword of slice
   ``s-6`` (modulo 16) was accepted, and no copy is sent of a slice more than 8
-  slices older than the newest slice sent. A head then never takes a new id
-  for an old one or the reverse.
+  slices older than the newest slice sent on any head. A head then never
+  takes a new id for an old one or the reverse.
 
 A copy of slice ``s`` whose 18 beats were all accepted before DECODE ``s`` was
 accepted is always judged by the rules above. A copy of slice ``s`` accepted

@@ -77,18 +77,22 @@ class SlicePlan:
 
 
 def plan_slice(rng, number, erased=(), reads=(1,), lost_heads=(), altered_winners=0.0, reserved_rate=0.0,
-               shuffle=True):
+               shuffle=True, sent_tracks=None):
     """Copies of every block of one slice, per head, in the order the drive sends them.
 
     Every track in `erased` gets one to three blocks without a good copy; every other block gets at least one
     good copy. The copy that the merge rules keep carries the true data, and every other copy differs from it,
-    so a wrong merge decision shows at the output. A head in `lost_heads` sends every block with a bad CRC."""
+    so a wrong merge decision shows at the output. A head in `lost_heads` sends every block with a bad CRC.
+    When `sent_tracks` is given, the other tracks get no copy at all and are erased."""
     plan = SlicePlan(number, make_truth(rng))
     read_counts = list(range(1, len(reads) + 1))
     for head in range(HEADS):
         entries = []
         for local_track in range(HEAD_TRACKS):
             track = HEAD_TRACKS * head + local_track
+            if sent_tracks is not None and track not in sent_tracks:
+                plan.expected_map |= 1 << track
+                continue
             bad_blocks = set()
             if head in lost_heads:
                 bad_blocks = set(range(BLOCKS))
@@ -444,6 +448,57 @@ def early_next_slice(rng):
     return [phase]
 
 
+def sampled_tracks(rng, heads, count):
+    return [HEAD_TRACKS * head + local for head in heads for local in rng.sample(range(HEAD_TRACKS), count)]
+
+
+def stale_copy(rng, plan, head):
+    """A CRC-good copy of a block of an old slice, good or flagged, with data that differs from the kept copy."""
+    track = rng.randrange(HEAD_TRACKS)
+    block = rng.randrange(BLOCKS)
+    truth = plan.truth[HEAD_TRACKS * head + track][BLOCK_BYTES * block:BLOCK_BYTES * (block + 1)]
+    flagged = rng.random() < 0.3
+    return model.build_packet(plan.slice_id, track, block, rng.randint(0, 7), flagged, altered(rng, truth))
+
+
+def stale_across_close(rng, phase, plans, head):
+    """Slice 9 has no block on `head`, and DECODE 9 comes while a copy of slice 0 is in mid-packet there.
+
+    The copy is 8 slices older than the head's newest id at its header beat and so stale. The close of 9
+    opens slice 9 on that head during the packet, after which the same id is only 7 behind, and a copy judged
+    at its CRC beat would open seven slices. Slices 3 to 7 carry two tracks per head, so the ids reach 8 cheaply."""
+    others = [other for other in range(HEADS) if other != head]
+    for number in range(3, 8):
+        plans.append(plan_slice(rng, number, sent_tracks=sampled_tracks(rng, range(HEADS), 2)))
+    plans.append(plan_slice(rng, 8, sent_tracks=sampled_tracks(rng, [head], HEAD_TRACKS)
+                            + sampled_tracks(rng, others, 2)))
+    plans.append(plan_slice(rng, 9, sent_tracks=sampled_tracks(rng, others, 2)))
+
+    # The stale copies ahead of the late one keep the head busy until slice 8 has left the decoder, so that
+    # the close of 9 is issued as soon as DECODE 9 is taken. Only the late copy is exactly 8 behind.
+    for _ in range(40):
+        old = plans[rng.randrange(1, 8)]
+        if rng.random() < 0.2:
+            beats = corrupted(rng, stale_copy(rng, old, head))
+        else:
+            beats = stale_copy(rng, old, head)
+        plans[9].packets[head].append(beats)
+    track = rng.randrange(HEAD_TRACKS)
+    block = rng.randrange(BLOCKS)
+    truth = plans[0].truth[HEAD_TRACKS * head + track][BLOCK_BYTES * block:BLOCK_BYTES * (block + 1)]
+    plans[9].packets[head].append(model.build_packet(0, track, block, 0, False, altered(rng, truth)))
+
+    plans.append(plan_slice(rng, 10, (6, HEAD_TRACKS * head + 3, 30)))
+    plans.append(plan_slice(rng, 11, (HEAD_TRACKS * head + 6,)))
+    for plan in plans[3:]:
+        phase.add_slice(plan)
+    for plan in plans[3:]:
+        thresholds = ends_of(plan)
+        if plan.number == 9:
+            thresholds[head] = plan.packet_ends[head][-2] + 3
+        phase.decode(plan.number, thresholds)
+
+
 def stray_blocks(rng):
     phase = Phase(OUT_READY_HIGH | HEAD_GAPS)
     plans = [plan_slice(rng, 0, (10, 27), reserved_rate=0.2),
@@ -454,6 +509,7 @@ def stray_blocks(rng):
             stray_packets(rng, plan, head, 10)
         phase.add_slice(plan)
         phase.decode(plan.number, ends_of(plan))
+    stale_across_close(rng, phase, plans, 2)
     return [phase]
 
 

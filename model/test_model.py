@@ -342,6 +342,23 @@ def test_copy_after_decode_is_dropped():
     assert channel.close(0).kept.keys() == {(0, 0)}
 
 
+def test_stale_class_is_kept_from_the_header_beat():
+    channel = HeadChannel()
+    for number in range(9):
+        channel.receive(packet(number))
+        channel.accept_decode(number)
+        channel.close(number)
+        channel.release(number)
+    late = packet(0, 1, 1)
+    assert channel.header_stale(late)
+    channel.accept_decode(9)
+    assert channel.close(9).erasures() == 0xFF
+    assert not channel.header_stale(late)
+    assert channel.receive(late, stale=True) == "stale"
+    assert channel.newest == 9
+    assert len(channel.buffers) == 1
+
+
 def test_crc_failure_has_no_effect():
     channel = HeadChannel()
     beats = model.build_packet(3, 0, 0, 0, False, block_bytes(4))
@@ -410,6 +427,38 @@ def test_copy_racing_its_decode_is_found():
     assert len(outcomes()) == 1
     phase.commands[0] = Command(phase.commands[0].word, 0, tuple(make_cases.ends_of(plans[0])))
     assert len(outcomes()) == 2
+
+
+def test_close_during_a_stale_packet(monkeypatch):
+    rng = random.Random(24)
+    phase = make_cases.Phase(make_cases.OUT_READY_HIGH)
+    plans = []
+    for number in range(11):
+        heads = range(1, 4) if number == 9 else range(4)
+        sent = make_cases.sampled_tracks(rng, heads, 1)
+        plans.append(make_cases.plan_slice(rng, number, sent_tracks=sent))
+    truth = plans[0].truth[0][:model.BLOCK_BYTES]
+    plans[9].packets[0].append(model.build_packet(0, 0, 0, 0, False, make_cases.altered(rng, truth)))
+    for plan in plans:
+        phase.add_slice(plan)
+    for plan in plans:
+        thresholds = make_cases.ends_of(plan)
+        if plan.number == 9:
+            thresholds[0] = plan.packet_ends[0][-1] - 15
+        phase.decode(plan.number, thresholds)
+
+    signatures = set()
+    for policy, seed in make_cases.SCHEDULES:
+        decoded = model.run_case(phase.streams(), phase.commands, policy, seed)
+        assert [item.erasure_map for item in decoded] == [plan.expected_map for plan in plans]
+        signatures.add(tuple(model.slice_signature(item) for item in decoded))
+    assert len(signatures) == 1
+
+    # Judged at its CRC beat, after the close of 9, the copy would look 7 ahead and wait for buffers for ever.
+    monkeypatch.setattr(HeadChannel, "header_stale", lambda channel, parsed: False)
+    with pytest.raises(model.Deadlock):
+        model.run_case(phase.streams(), phase.commands, "commands")
+    assert len(model.run_case(phase.streams(), phase.commands, "heads")) == len(plans)
 
 
 def test_erased_bytes_do_not_matter():

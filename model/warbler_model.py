@@ -284,9 +284,17 @@ class HeadChannel:
             return None, "stale"
         return self.newest + distance, None
 
-    def would_progress(self, parsed):
+    def header_stale(self, parsed):
+        """Class of a packet at its header beat, kept to its CRC beat, since a close can move the newest id
+        in between and an old id judged late would look ahead."""
         copy, reason = parsed
         if copy is None:
+            return False
+        return self._target(copy)[0] is None
+
+    def would_progress(self, parsed, stale=False):
+        copy, reason = parsed
+        if copy is None or stale:
             return True
         number, _ = self._target(copy)
         if number is None or number <= self.newest or number <= self.accepted:
@@ -306,11 +314,13 @@ class HeadChannel:
                 opened.state = "sealed"
             self.buffers.append(opened)
 
-    def receive(self, parsed):
+    def receive(self, parsed, stale=False):
         """Takes one packet; raises Blocked when it needs a third slice (state may have advanced)."""
         copy, reason = parsed
         if copy is None:
             return reason
+        if stale:
+            return "stale"
         number, reason = self._target(copy)
         if number is None:
             return reason
@@ -481,11 +491,17 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
     pause = probe_lines[0].thresholds if probe_lines else None
     for command in commands:
         for head in range(HEADS):
-            if command.thresholds[head] not in ends[head]:
-                raise ModelError(f"threshold {command.thresholds[head]} of head {head} is not a packet boundary")
+            threshold = command.thresholds[head]
+            if threshold > ends[head][-1]:
+                raise ModelError(f"threshold {threshold} of head {head} lies beyond its stream")
+            if command.flags & LATENCY_PROBE and threshold not in ends[head]:
+                raise ModelError(f"pause {threshold} of head {head} is not a packet boundary")
 
     heads = [HeadChannel() for _ in range(HEADS)]
     position = [0] * HEADS
+    # A packet of two beats or more is taken in two steps, its header and then the rest, so that commands
+    # and closes can fall in between. None means that no header is held.
+    header_class = [None] * HEADS
     parser = CommandParser()
     command_index = 0
     place = None                           # taken DECODE waiting for the decoder
@@ -497,6 +513,8 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
     decoded = []
 
     def beats_accepted(head):
+        if header_class[head] is not None:
+            return ends[head][position[head] + 1] - 1
         return ends[head][position[head]]
 
     def head_enabled(head):
@@ -504,7 +522,9 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
             return False
         if pause is not None and not probe_closed and beats_accepted(head) >= pause[head]:
             return False
-        return heads[head].would_progress(parsed[head][position[head]])
+        if header_class[head] is None:
+            return True
+        return heads[head].would_progress(parsed[head][position[head]], header_class[head])
 
     def heads_quiet():
         for head in range(HEADS):
@@ -561,11 +581,16 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
         kind, head = chooser.choice(actions) if policy == "random" else actions[0]
 
         if kind == "head":
-            try:
-                heads[head].receive(parsed[head][position[head]])
-                position[head] += 1
-            except Blocked:
-                pass
+            current = parsed[head][position[head]]
+            if header_class[head] is None and len(packets[head][position[head]]) > 1:
+                header_class[head] = heads[head].header_stale(current)
+            else:
+                try:
+                    heads[head].receive(current, bool(header_class[head]))
+                    position[head] += 1
+                    header_class[head] = None
+                except Blocked:
+                    pass
         elif kind == "command":
             command = commands[command_index]
             event = parser.beat(command.word)
