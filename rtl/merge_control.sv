@@ -80,6 +80,9 @@ module merge_control (
 
   logic [63:0]       present_q;
   logic [63:0]       good_q;
+  logic [63:0]       written;             // table entry to write, one cycle after the decision
+  logic              written_any;
+  logic              table_clear_q;
   logic [63:0][5:0]  count_q;
 
   logic              commit_active_q;
@@ -103,11 +106,22 @@ module merge_control (
   logic [5:0]  kept_count;
   logic        copy_better;
 
+  // The table entry is read in the cycle after the header and compared in the next, well before the CRC beat.
   assign entry_index  = {header_track, header_block};
   assign entry_select = 64'd1 << entry_index;
-  assign kept_present = present_q[entry_index];
-  assign kept_good    = good_q[entry_index];
-  assign kept_count   = count_q[entry_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_present <= 1'b0;
+      kept_good    <= 1'b0;
+      kept_count   <= 6'd0;
+    end else begin
+      kept_present <= present_q[entry_index];
+      kept_good    <= good_q[entry_index];
+      kept_count   <= count_q[entry_index];
+    end
+  end
+
   assign copy_better  = ~kept_present | (~header_flag & (~kept_good | (header_count < kept_count)));
 
   // BUFFER STATUS
@@ -188,7 +202,8 @@ module merge_control (
                     | (commit_active_q & (commit_slice_q == close_slice));
 
   // Close yields to a block decision or an opening step in the same cycle, so one action changes the buffers.
-  assign close_enable = close_valid & ~close_done_q & ~close_wait & ~packet_done & ~pending_step;
+  // A close also waits out the cycle in which a merge writes the table, since a step may seal that slice.
+  assign close_enable = close_valid & ~close_done_q & ~close_wait & ~packet_done & ~pending_step & ~written_any;
   assign close_held   = close_enable & held_found;
   assign close_step   = close_enable & ~held_found & close_ahead & free_found;
   assign close_final  = close_step & (successor == close_slice);
@@ -291,13 +306,25 @@ module merge_control (
   end
 
   // QUALITY TABLE
-  logic [63:0] written;
+  // The table is written in the cycle after the decision, to keep the CRC beat's path short. Nothing reads it
+  // in that cycle: the next header's lookup comes later, and a close of the slice waits for the commit.
   logic [63:0] present_next;
   logic [63:0] good_next;
 
-  assign written      = merge ? entry_select : 64'd0;
-  assign present_next = (table_clear ? 64'd0 : present_q) | written;
-  assign good_next    = ((table_clear ? 64'd0 : good_q) & ~written) | (header_flag ? 64'd0 : written);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written       <= '0;
+      written_any   <= 1'b0;
+      table_clear_q <= 1'b0;
+    end else begin
+      written       <= merge ? entry_select : 64'd0;
+      written_any   <= merge;
+      table_clear_q <= table_clear;
+    end
+  end
+
+  assign present_next = (table_clear_q ? 64'd0 : present_q) | written;
+  assign good_next    = ((table_clear_q ? 64'd0 : good_q) & ~written) | (header_flag ? 64'd0 : written);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
