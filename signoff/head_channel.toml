@@ -18,3 +18,38 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/head_channel.sdc"]
 vars = { MODE = "shift" }
+
+[[timing.port]]
+name = ["outer_out_*"]
+modes = ["func"]
+input_ns = [-0.3, 4.6]
+output_ns = [-0.3, 4.6]
+
+[[timing.port]]
+name = ["outer_head_in*", "outer_cmd_*", "rst_n", "scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [-0.3, 4.25]
+output_ns = [-0.3, 4.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.2, 4.25]
+output_ns = [-0.05, 4.25]
+
+[[timing.port]]
+name = ["outer_head_in*", "outer_cmd_*", "outer_out_*", "rst_n", "scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [-0.3, 20.1]
+output_ns = [-0.3, 20.1]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.2, 20.1]
+output_ns = [-0.05, 20.1]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0

@@ -1,0 +1,472 @@
+Partition port budgets
+======================
+
+The partition ``head_channel`` is hardened once and placed four times: P0
+and P1 as placed (R0), P2 and P3 mirrored about the vertical axis (MY), so
+that every ``inner_*`` port faces the spine. One set of input and output
+delays must therefore hold for whatever sits at the far end of a port in any
+of the four placements, and the constraints of both levels carry it for the
+modes ``func`` and ``shift``.
+
+Every stream port of the partition is the edge of a registered station. An
+output port is driven by a skid buffer's output register or by its
+registered ready, and an input port feeds a skid buffer's push logic, its
+data registers and its clock gates. The far end is one of three things:
+
+- a station of the neighbouring partition, across a plain channel of at most
+  40 um,
+- a station of the spine, across a channel and part of the spine,
+- a die pin, across the 40 um band along the die edge, with the top's budget
+  for that pin.
+
+Each level counts its port delays from the mean clock arrival of its own
+registers. The partitions and the spine are joined by the top's clock trunk,
+so a budget must also allow for the offset between the mean arrivals of two
+levels.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 16 36
+
+   * - figure
+     - value
+     - source
+   * - period ``T``, ``func`` / ``shift``
+     - 8.333 / 40 ns
+     - specification
+   * - setup uncertainty ``Us``, hold uncertainty ``Uh``
+     - 0.25 / 0.05 ns
+     - specification
+   * - offset ``D`` between the mean arrivals of two levels
+     - 0.3 ns
+     - top clock plan
+   * - channel or edge band wire ``W``
+     - 0.05 ns
+     - 40 um straight on Metal3 or Metal5
+   * - spine wire to a spine station
+     - 0.5 ns
+     - up to 500 um with repeaters, estimate
+   * - scan flop clock to output, slow / fast (derated)
+     - 0.35 / 0.13 ns
+     - ``sg13g2_sdfrbpq_1``, light load
+   * - scan flop setup, slow
+     - 0.33 ns
+     - ``sg13g2_sdfrbpq_1``
+
+The offset ``D`` is a target of the top's clock tree: the four partition
+clock pins and the spine's registers are balanced so that their mean
+arrivals lie within 0.3 ns of each other. The specification's skew limit of
+0.8 ns over all registers leaves room for that and for the spread inside
+each level. Flat timing across both levels checks the result.
+
+Rules
+-----
+
+Between two stations on different levels the launch is in the sender and
+the capture in the receiver. The sender's check leaves it ``T - Us - OD``
+from its clock to its pin, and the receiver's check leaves it
+``T - Us - ID`` from its pin to the capturing register. The flat path adds
+the wire and the offset between the two levels and is checked against one
+uncertainty only, so it closes at setup when
+
+    ``ID + OD >= T - Us + W + D``
+
+which is 8.433 ns in ``func`` and 40.1 ns in ``shift``. For hold, the two
+checks of the levels together cover the flat path when
+
+    ``IDmin + ODmin <= Uh + W - D``
+
+where the wire may be taken as zero, which gives -0.25 ns. We split this
+between the two ends. An input that is fed by a station register gets
+``IDmin = -0.2`` ns (the fast clock to output of 0.13 ns, less the offset),
+so the sender's output needs only ``ODmin = -0.05`` ns and no hold buffer.
+
+Where the far end is a die pin, the top's budget ``B`` and minimum ``Bmin``
+apply there, so the partition needs ``ID, OD >= B + W + D`` and
+``IDmin, ODmin <= Bmin - D``. The top's minimum is 0, which gives -0.3 ns.
+
+A station of the spine is timed at the top against the partition's timing
+view, so the partition's budget at a spine-facing port only has to leave the
+spine its share. An input fed by a spine station arrives at most 0.35 + 0.5
++ 0.3 = 1.15 ns after the mean, and an output to a spine station needs the
+wire, the station's push logic and clock gate enable (about 1.0 ns), setup
+and the offset, about 2.1 ns. The link budget of 4.25 ns covers both.
+
+In ``shift`` the scan enable selects the scan input of every flop, so the
+stream paths are cut at their capture registers and only the ready paths
+into clock gates and the scan and reset paths are timed. Every port then
+takes half the period plus half the margin, 20.1 ns, which also covers the
+top's quarter period (10 ns) at every die pin.
+
+Head lanes
+----------
+
+``outer_head_in0..3`` carry data, valid and last inward and ready outward.
+``inner_head_out0..2`` and ``outer_head_out0`` are the passing lanes'
+station outputs, and ``inner_head_in0..1`` are the lanes from the spine side.
+
+.. list-table:: ``outer_head_in*``
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, in / out
+     - budget, in / out
+   * - P0
+     - die pins ``head0..3`` (top: 3.3 ns, min 0)
+     - 3.65 / 3.65
+     - 4.25 / 4.25
+   * - P1
+     - P0 ``inner_head_out0..2`` stations; lane 3 tied
+     - link
+     - 4.25 / 4.25
+   * - P2, P3
+     - tied at the top
+     - none
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.3 / -0.3
+     - -0.3 / -0.3
+
+.. list-table:: ``inner_head_out*``
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, out / in
+     - budget, out / in
+   * - P0
+     - P1 ``outer_head_in0..2`` stations
+     - link
+     - 4.25 / 4.25
+   * - P1
+     - spine stations of heads 2 and 3; lane 2 unused
+     - 2.1 / 1.15
+     - 4.25 / 4.25
+   * - P2, P3
+     - left open (ready tied high)
+     - none
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.05 / -0.2
+     - -0.05 / -0.2
+
+.. list-table:: ``inner_head_in*``
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, in / out
+     - budget, in / out
+   * - P0, P1
+     - tied at the top
+     - none
+     - 4.25 / 4.25
+   * - P2
+     - spine stations of heads 2 and 3
+     - 1.15 / 2.1
+     - 4.25 / 4.25
+   * - P3
+     - P2 ``outer_head_out0`` station; lane 1 tied
+     - link
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.2 / -0.05
+     - -0.2 / -0.05
+
+.. list-table:: ``outer_head_out0``
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, out / in
+     - budget, out / in
+   * - P2
+     - P3 ``inner_head_in0`` station
+     - link
+     - 4.25 / 4.25
+   * - P0, P1, P3
+     - left open (ready tied high)
+     - none
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.05 / -0.2
+     - -0.05 / -0.2
+
+Requests
+--------
+
+.. list-table:: ``inner_req_*`` (own requests, in) and ``inner_reqft_*`` (passed on, in)
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, in / out
+     - budget, in / out
+   * - P1, P2
+     - spine request stations (both groups)
+     - 1.15 / 2.1
+     - 4.25 / 4.25
+   * - P0, P3
+     - ``inner_req``: the neighbour's ``outer_req`` station; ``inner_reqft``: tied
+     - link
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.2 / -0.05
+     - -0.2 / -0.05
+
+.. list-table:: ``outer_req_*`` (out)
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, out / in
+     - budget, out / in
+   * - P1, P2
+     - the outer neighbour's ``inner_req`` station
+     - link
+     - 4.25 / 4.25
+   * - P0, P3
+     - left open (ready tied high)
+     - none
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.05 / -0.2
+     - -0.05 / -0.2
+
+Columns
+-------
+
+.. list-table:: ``inner_col_*`` and ``inner_colft_*`` (out)
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, out / in
+     - budget, out / in
+   * - P1, P2
+     - spine landing stations (both groups)
+     - 2.1 / 1.15
+     - 4.25 / 4.25
+   * - P0, P3
+     - ``inner_col``: the neighbour's ``outer_colft`` station; ``inner_colft``: open
+     - link
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.05 / -0.2
+     - -0.05 / -0.2
+
+.. list-table:: ``outer_colft_*`` (in)
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, in / out
+     - budget, in / out
+   * - P1, P2
+     - the outer neighbour's ``inner_col`` station
+     - link
+     - 4.25 / 4.25
+   * - P0, P3
+     - tied at the top
+     - none
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.2 / -0.05
+     - -0.2 / -0.05
+
+Output and command streams
+--------------------------
+
+The output stream enters P2 from the spine and leaves the die from P3. Its
+outer end therefore carries the top's 4.2 ns, and the budget of
+``outer_out_*`` is raised to 4.6 ns. The link from P2 to P3 then has
+4.6 + 4.25 = 8.85 ns against the 8.433 ns it needs.
+
+.. list-table:: ``inner_out_*`` (in)
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, in / out
+     - budget, in / out
+   * - P2
+     - spine output station
+     - 1.15 / 2.1
+     - 4.25 / 4.25
+   * - P3
+     - P2 ``outer_out`` station
+     - link with 4.6
+     - 4.25 / 4.25
+   * - P0, P1
+     - tied at the top
+     - none
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.2 / -0.05
+     - -0.2 / -0.05
+
+.. list-table:: ``outer_out_*`` (out)
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, out / in
+     - budget, out / in
+   * - P2
+     - P3 ``inner_out`` station
+     - link with 4.25
+     - 4.6 / 4.6
+   * - P3
+     - die pins ``out_*`` (top: 4.2 ns, min 0)
+     - 4.55 / 4.55
+     - 4.6 / 4.6
+   * - P0, P1
+     - left open (ready tied high)
+     - none
+     - 4.6 / 4.6
+   * - all
+     - minimum
+     - -0.3 / -0.3
+     - -0.3 / -0.3
+
+.. list-table:: ``outer_cmd_*`` (in)
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, in / out
+     - budget, in / out
+   * - P3
+     - die pins ``cmd_*`` (top: 3.7 ns, min 0)
+     - 4.05 / 4.05
+     - 4.25 / 4.25
+   * - P2
+     - P3 ``inner_cmd`` station
+     - link
+     - 4.25 / 4.25
+   * - P0, P1
+     - tied at the top
+     - none
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.3 / -0.3
+     - -0.3 / -0.3
+
+.. list-table:: ``inner_cmd_*`` (out)
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - place
+     - far end
+     - need, out / in
+     - budget, out / in
+   * - P3
+     - P2 ``outer_cmd`` station
+     - link
+     - 4.25 / 4.25
+   * - P2
+     - command parser in the spine
+     - about 3.5 / 1.5
+     - 4.25 / 4.25
+   * - P0, P1
+     - left open (ready tied high)
+     - none
+     - 4.25 / 4.25
+   * - all
+     - minimum
+     - -0.05 / -0.2
+     - -0.05 / -0.2
+
+The command parser decodes straight from the P2 station's output register,
+so its share is the largest of the spine-facing ports. It still has
+4.25 - 0.3 - 0.5 = 3.45 ns for its decode and setup.
+
+Reset, test and strap
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - port
+     - far end
+     - budget
+   * - ``rst_n``
+     - ``func``: the top's synchronizer and reset tree, up to 1.9 mm to the
+       outer partitions (about 2.4 ns with the offset); ``shift``: the die pin
+       ``rst_n`` through the test mux (top: 10 ns)
+     - in 4.25, min -0.3
+   * - ``scan_in``, ``scan_out``
+     - die pins ``scan_in``, ``scan_out`` (top: 25% of the period, min 0)
+     - 4.25, min -0.3
+   * - ``scan_en``, ``test_mode``
+     - die pins; held by case analysis in both modes
+     - in 4.25, min -0.3
+   * - ``place_east``
+     - tied to 0 in P0 and P1 and to 1 in P2 and P3
+     - one-cycle bound, no hold
+
+``place_east`` never changes while the block runs. It keeps an input delay
+so that its paths are constrained, a one-cycle ``set_max_delay`` and no hold
+check. It is not held by case analysis, since either value would hide the
+other placements' own-lane path from timing.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - ports
+     - max, ``func``
+     - max, ``shift``
+     - min, in
+     - min, out
+   * - ``outer_out_*``
+     - 4.6
+     - 20.1
+     - -0.3
+     - -0.3
+   * - ``outer_head_in*``, ``outer_cmd_*``, ``rst_n``, ``scan_*``, ``test_mode``
+     - 4.25
+     - 20.1
+     - -0.3
+     - -0.3
+   * - every other stream port, ``place_east``
+     - 4.25
+     - 20.1
+     - -0.2
+     - -0.05
+
+Each figure applies to the inputs and the outputs of its group, and counts
+from the partition's mean clock arrival. The partition is left
+``T - Us - 4.25 = 3.83`` ns on each side of a station in ``func`` (3.48 ns
+behind ``outer_out_*``). A lane that crosses the 770 um partition needs
+about 0.35 ns of clock to output and 0.5 ns of buffered wire, so a station
+may stand anywhere along its corridor.

@@ -1,0 +1,76 @@
+export DESIGN_NAME = warbler_rru
+export PLATFORM    = ihp-sg13g2
+
+export WORK_HOME    ?= build/warbler_rru
+export FLOW_VARIANT ?= base
+
+BLOCK_DIR = flow/warbler_rru
+COMMON    = flow/common
+
+# SOURCES
+# The partition's own sources stay out of the top's synthesis, because it enters as a black box. The station and
+# clock gate wrappers are shared with the spine.
+DESIGN_FILES     = import json, sys; print(" ".join(json.load(open(f"designs/{sys.argv[1]}.json"))["files"]))
+SHARED_FILES     = rtl/clock_gate.sv rtl/skid_buffer.sv
+PARTITION_FILES := $(filter-out $(SHARED_FILES),$(shell python3 -c '$(DESIGN_FILES)' head_channel))
+export VERILOG_FILES ?= $(filter-out $(PARTITION_FILES),$(shell python3 -c '$(DESIGN_FILES)' warbler_rru))
+export SDC_FILE      ?= constraints/warbler_rru.sdc
+export BLOCK_SDC      = $(SDC_FILE)
+
+# PARTITION VIEWS
+# The partition enters as a hard macro. Synthesis takes it as a black box from its Liberty view, and the views are
+# written from the partition's database by the rule in rules.mk.
+export PARTITION       = head_channel
+export PARTITION_VIEWS ?= build/warbler_rru/partition
+export PARTITION_GDS  ?= build/head_channel/results/$(PLATFORM)/head_channel/base/6_final.gds
+
+export ADDITIONAL_LEFS      = $(PARTITION_VIEWS)/$(PARTITION).lef
+export ADDITIONAL_GDS       = $(PARTITION_GDS)
+export ADDITIONAL_TYP_LIBS  = $(PARTITION_VIEWS)/$(PARTITION)_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/$(PARTITION)_fast.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+export CORNERS              = slow fast
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The die is built around the partition's outline with the spine at its starting utilization.
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/outline.tcl
+export SPINE_UTILIZATION = 52
+export EDGE_BAND         = 40
+export CHANNEL_WIDTH     = 40
+export OUTLINE_MARGIN    = 3.84 3.78
+export MAKE_TRACKS       = $(COMMON)/tracks.tcl
+export FASTROUTE_TCL     = $(COMMON)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL           = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MACRO_PLACE_HALO  = 1.92 3.78
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 0
+export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_chains.tcl
+export SCAN_CHAINS           = 4
+export SCAN_PORT_OFFSET      = 16
+export SCAN_PORT_BUFFER      = sg13g2_buf_2
+export SCAN_END_EXCLUDE      = *u_reset_sync.first_q*
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# STAGE INPUTS
+RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+$(RESULTS)/2_1_floorplan.odb: $(ADDITIONAL_LEFS) $(BLOCK_DIR)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl \
+  $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
+$(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl
+$(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl
