@@ -63,7 +63,8 @@
   "spec": "doc/interface.rst",
   "model": "model/warbler_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "head_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -17,6 +17,7 @@ COMMAND_GAPS = 0x08
 STALL_PATTERN = 0x10
 RESET_TEST = 0x20
 BOUNDARY_STALL = 0x40
+TEST_MODE_RESET = 0x80
 
 SCHEDULES = (("commands", 0), ("heads", 0), ("random", 1), ("random", 2), ("random", 3))
 
@@ -329,7 +330,8 @@ def phase_files(name, phase, prefix=""):
 def workload(rng):
     phase = Phase(OUT_READY_HIGH)
     reads = (4, 3, 2, 1)
-    erasures = [(), (5, 29), (2, 11, 20, 30), (0, 9, 17, 23, 25, 27), (6, 14, 31)]
+    # Slice 2 takes two passes. Slice 3 is the slowest one-pass slice, with six erasures of which three are data.
+    erasures = [(), (5, 29), (0, 9, 17, 23, 25, 27), (2, 11, 20, 26, 28, 30), (6, 14, 31)]
     plans = [plan_slice(rng, 0, (), reserved_rate=0.1)]
     for number in range(1, 5):
         plans.append(plan_slice(rng, number, erasures[number], reads, reserved_rate=0.1,
@@ -346,12 +348,14 @@ def workload(rng):
 
 def two_pass(rng):
     phase = Phase(OUT_READY_HIGH)
-    plans = [plan_slice(rng, 0, (3, 10, 18, 24)), plan_slice(rng, 1, (1, 7, 12, 19, 22, 28))]
+    plans = [plan_slice(rng, 0, (3, 10, 18, 24)),
+             plan_slice(rng, 1, (1, 7, 12, 19, 22, 28)),
+             plan_slice(rng, 2, (2, 6, 11, 15, 20, 24))]
     for plan in plans:
         phase.add_slice(plan)
     phase.config(3)
-    phase.decode(0, ends_of(plans[0]), TWO_PASS_PROBE)
-    phase.decode(1, ends_of(plans[1]), TWO_PASS_PROBE)
+    for plan in plans:
+        phase.decode(plan.number, ends_of(plan), TWO_PASS_PROBE)
     return [phase]
 
 
@@ -378,7 +382,7 @@ def backpressure(rng):
 
 
 def reset(rng):
-    before = Phase(OUT_READY_HIGH | RESET_TEST | 300 << 16)
+    before = Phase(OUT_READY_HIGH | RESET_TEST | TEST_MODE_RESET | 300 << 16)
     plans = [plan_slice(rng, 0, (12,)), plan_slice(rng, 1, ()), plan_slice(rng, 2, (3, 30))]
     for plan in plans:
         before.add_slice(plan)
@@ -422,7 +426,7 @@ def commands(rng):
         phase.raw(decode_word | 1 if index % 2 else config_word | 3)
     phase.raw(decode_word | 0)
     phase.raw(decode_word | 2)
-    phase.config(4, operands=0x5A5A58)
+    phase.config(3, operands=0x5A5A58)
     phase.decode(1, ends_of(plans[1]))
 
     # SLICE 2
@@ -432,7 +436,7 @@ def commands(rng):
     phase.raw(model.command_word(model.OPCODE_CONFIG, 15, 6))
     for index in range(15):
         phase.raw(decode_word | 2 if index % 3 else model.command_word(0x9, 4))
-    phase.config(6)
+    phase.raw(config_word | 6)
     phase.decode(2, ends_of(plans[2]), operands=0xFFFFF0)
     return [phase]
 
@@ -461,42 +465,34 @@ def stale_copy(rng, plan, head):
     return model.build_packet(plan.slice_id, track, block, rng.randint(0, 7), flagged, altered(rng, truth))
 
 
-def stale_across_close(rng, phase, plans, head):
-    """Slice 9 has no block on `head`, and DECODE 9 comes while a copy of slice 0 is in mid-packet there.
+def stale_across_close(rng, plans, head):
+    """Slice k+1 has no block on `head`, and DECODE k+1 comes while a copy of slice k-8 is in mid-packet there.
 
-    The copy is 8 slices older than the head's newest id at its header beat and so stale. The close of 9
-    opens slice 9 on that head during the packet, after which the same id is only 7 behind, and a copy judged
-    at its CRC beat would open seven slices. Slices 3 to 7 carry two tracks per head, so the ids reach 8 cheaply."""
+    The copy is 8 slices older than the head's newest id k at its header beat and so stale. The close of k+1
+    opens that slice on the head during the packet, after which the same id is only 7 behind, and a copy judged
+    at its CRC beat would open seven slices. Returns the number of slice k+1."""
+    number = len(plans)
     others = [other for other in range(HEADS) if other != head]
-    for number in range(3, 8):
-        plans.append(plan_slice(rng, number, sent_tracks=sampled_tracks(rng, range(HEADS), 2)))
-    plans.append(plan_slice(rng, 8, sent_tracks=sampled_tracks(rng, [head], HEAD_TRACKS)
+    plans.append(plan_slice(rng, number, sent_tracks=sampled_tracks(rng, [head], HEAD_TRACKS)
                             + sampled_tracks(rng, others, 2)))
-    plans.append(plan_slice(rng, 9, sent_tracks=sampled_tracks(rng, others, 2)))
+    plans.append(plan_slice(rng, number + 1, sent_tracks=sampled_tracks(rng, others, 2)))
 
-    # The stale copies ahead of the late one keep the head busy until slice 8 has left the decoder, so that
-    # the close of 9 is issued as soon as DECODE 9 is taken. Only the late copy is exactly 8 behind.
+    # The stale copies ahead of the late one keep the head busy until slice k has left the decoder, so that
+    # the close of k+1 is issued as soon as DECODE k+1 is taken. Only the late copy is exactly 8 behind.
+    packets = plans[number + 1].packets[head]
     for _ in range(40):
-        old = plans[rng.randrange(1, 8)]
+        old = plans[rng.randrange(number - 7, number)]
         if rng.random() < 0.2:
             beats = corrupted(rng, stale_copy(rng, old, head))
         else:
             beats = stale_copy(rng, old, head)
-        plans[9].packets[head].append(beats)
+        packets.append(beats)
     track = rng.randrange(HEAD_TRACKS)
     block = rng.randrange(BLOCKS)
-    truth = plans[0].truth[HEAD_TRACKS * head + track][BLOCK_BYTES * block:BLOCK_BYTES * (block + 1)]
-    plans[9].packets[head].append(model.build_packet(0, track, block, 0, False, altered(rng, truth)))
-
-    plans.append(plan_slice(rng, 10, (6, HEAD_TRACKS * head + 3, 30)))
-    plans.append(plan_slice(rng, 11, (HEAD_TRACKS * head + 6,)))
-    for plan in plans[3:]:
-        phase.add_slice(plan)
-    for plan in plans[3:]:
-        thresholds = ends_of(plan)
-        if plan.number == 9:
-            thresholds[head] = plan.packet_ends[head][-2] + 3
-        phase.decode(plan.number, thresholds)
+    late = plans[number - 8]
+    truth = late.truth[HEAD_TRACKS * head + track][BLOCK_BYTES * block:BLOCK_BYTES * (block + 1)]
+    packets.append(model.build_packet(late.slice_id, track, block, 0, False, altered(rng, truth)))
+    return number + 1
 
 
 def stray_blocks(rng):
@@ -509,8 +505,41 @@ def stray_blocks(rng):
             stray_packets(rng, plan, head, 10)
         phase.add_slice(plan)
         phase.decode(plan.number, ends_of(plan))
-    stale_across_close(rng, phase, plans, 2)
+
+    # Slices 3 to 7 carry two tracks per head, so the ids reach 8 cheaply. Then each head in turn takes a
+    # close while a stale copy is in mid-packet.
+    for number in range(3, 8):
+        plans.append(plan_slice(rng, number, sent_tracks=sampled_tracks(rng, range(HEADS), 2)))
+    late_heads = {}
+    for head in (2, 0, 1, 3):
+        late_heads[stale_across_close(rng, plans, head)] = head
+    plans.append(plan_slice(rng, len(plans), (6, 19, 30)))
+    plans.append(plan_slice(rng, len(plans), (22,)))
+    for plan in plans[3:]:
+        phase.add_slice(plan)
+    for plan in plans[3:]:
+        thresholds = ends_of(plan)
+        if plan.number in late_heads:
+            head = late_heads[plan.number]
+            thresholds[head] = plan.packet_ends[head][-2] + 3
+        phase.decode(plan.number, thresholds)
     return [phase]
+
+
+def header_gap(rng, plan, head, count):
+    """Puts single-beat packets, dropped for their length, ahead of one head's blocks of a slice, and a block
+    of a data track first among the blocks, since a lost parity block does not show."""
+    packets = plan.packets[head]
+    first = next(index for index, beats in enumerate(packets)
+                 if HEAD_TRACKS * head + (beats[0].word >> 4 & 0x7) < DATA_TRACKS)
+    packets.insert(0, packets.pop(first))
+    for _ in range(count):
+        word = model.header_word(plan.slice_id, rng.randrange(HEAD_TRACKS), rng.randrange(BLOCKS), 0, False)
+        packets.insert(0, [Beat(word, True)])
+
+
+def stream_length(plan, head):
+    return sum(len(packet) for packet in plan.packets[head])
 
 
 def close_race(rng):
@@ -519,26 +548,48 @@ def close_race(rng):
     for number in (1, 2, 3):
         if number > 1:
             delay_blocks(rng, plans[number], 3, number - 1)
+
+    # Head p finishes slice 4+p last, and five dropped beats hold back the first header of its next slice
+    # until the close waits for the commit of its last block. Kept copies from slice 4 on are not codewords,
+    # so a dropped block shows at the output.
+    ends = [sum(stream_length(plan, head) for plan in plans) for head in range(HEADS)]
+    for number in range(4, 9):
+        plan = plan_slice(rng, number, (), altered_winners=1.0)
+        if number > 4:
+            header_gap(rng, plan, number - 5, 5)
+        if number < 8:
+            last = number - 4
+            lengths = [ends[head] + stream_length(plan, head) for head in range(HEADS)]
+            lead = max(lengths[head] for head in range(HEADS) if head != last) - lengths[last]
+            delay_blocks(rng, plan, last, max(1, lead // model.PACKET_BEATS + 2))
+        ends = [ends[head] + stream_length(plan, head) for head in range(HEADS)]
+        plans.append(plan)
+
     for plan in plans:
         phase.add_slice(plan)
     phase.decode(0, ends_of(plans[0]), LATENCY_PROBE)
     for number in (1, 2, 3):
         phase.decode(number, ends_of(plans[number]), CLOSE_PROBE)
+    for plan in plans[4:]:
+        phase.decode(plan.number, ends_of(plan))
     return [phase]
 
 
 def lost_slice(rng):
+    """Slice 4 comes last and is lost on three heads, so each of them opens it at its close."""
     phase = Phase(OUT_READY_HIGH)
     plans = [plan_slice(rng, 0, (), lost_heads=(2,)),
              plan_slice(rng, 1, (13,)),
              plan_slice(rng, 2, (), lost_heads=(1,)),
-             plan_slice(rng, 3, (4, 31))]
+             plan_slice(rng, 3, (4, 31)),
+             plan_slice(rng, 4, (20,), lost_heads=(0, 1, 3))]
     for plan in plans:
         phase.add_slice(plan)
     phase.decode(0, ends_of(plans[0]))
     phase.decode(1, ends_of(plans[2]))
     phase.decode(2, [plans[3].after(head, 10 if head == 1 else 5) for head in range(HEADS)])
     phase.decode(3, ends_of(plans[3]))
+    phase.decode(4, ends_of(plans[4]))
     return [phase]
 
 
@@ -554,18 +605,20 @@ def boundary_stall(rng):
 
 
 def lanes_config(rng):
+    """Slice 1 has four erased data tracks and slice 2 three, so a wrongly taken CONFIG changes the pass count."""
     phase = Phase(OUT_READY_HIGH)
     plans = [plan_slice(rng, 0, (1, 9, 12, 20, 25)),
-             plan_slice(rng, 1, (0, 5, 14, 18, 23, 30)),
-             plan_slice(rng, 2, (3, 7, 11, 16, 24))]
+             plan_slice(rng, 1, (0, 5, 14, 18, 30)),
+             plan_slice(rng, 2, (3, 7, 16, 27, 29, 31))]
     for plan in plans:
         phase.add_slice(plan)
+    config_word = model.command_word(model.OPCODE_CONFIG)
     phase.config(3)
     phase.decode(0, ends_of(plans[0]), TWO_PASS_PROBE)
-    phase.config(2)
-    phase.config(7)
+    phase.raw(config_word | 7)
+    phase.raw(config_word | 4)
     phase.decode(1, ends_of(plans[1]), TWO_PASS_PROBE)
-    phase.config(6)
+    phase.raw(config_word | 2)
     phase.decode(2, ends_of(plans[2]), SLICE_PROBE)
     return [phase]
 

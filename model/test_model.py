@@ -381,11 +381,15 @@ def test_command_parser():
     assert parser.beat(config | 2) == ("range",)
     assert parser.beat(config | 7) == ("range",)
     assert parser.beat(decode | 1) == ("wrong",)
-    assert parser.beat(decode | 0xFFFF00) == ("decode", 0, 6)
-    assert parser.beat(config | 0xFFFFF8 | 4) == ("config", 4)
-    assert parser.beat(decode | 1) == ("decode", 1, 4)
+    assert parser.beat(config | 4) == ("range",)
+    assert parser.beat(decode | 0xFFFF00) == ("decode", 0, 3)
+    assert parser.beat(config | 0xFFFFF8 | 3) == ("config", 3)
+    assert parser.beat(decode | 1) == ("decode", 1, 3)
     for number in range(2, 18):
-        assert parser.beat(decode | (number % 16)) == ("decode", number, 4)
+        assert parser.beat(decode | (number % 16)) == ("decode", number, 3)
+    wide = CommandParser(lanes=6)
+    assert wide.beat(config | 0xFFFFF8 | 4) == ("config", 4)
+    assert wide.beat(decode) == ("decode", 0, 4)
 
 
 # PORT-LEVEL RUNS

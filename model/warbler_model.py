@@ -57,7 +57,7 @@ BLOCKS = 8
 BLOCK_BYTES = 64
 PACKET_BEATS = 18
 SLICE_IDS = 16
-LANES = 6
+LANES = 3
 
 LOCATORS = [EXP[TRACKS - 1 - track] for track in range(TRACKS)]
 POWERS = [[gf_pow(LOCATORS[track], j) for track in range(TRACKS)] for j in range(PARITY_TRACKS)]

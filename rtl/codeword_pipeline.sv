@@ -1,6 +1,6 @@
 // Spine decode pipeline from the column landing to the output station.
 module codeword_pipeline #(
-  parameter int LANES = 6
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

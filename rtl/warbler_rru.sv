@@ -1,6 +1,6 @@
 // Warbler-RRU top: spine logic and the four head channel partitions.
 module warbler_rru #(
-  parameter int LANES = 6
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -11,6 +11,7 @@ module warbler_rru_tb;
   localparam int EXPECT_DEPTH  = 32768;
   localparam int PROBE_DEPTH   = 64;
   localparam int RESET_CYCLES  = 12;
+  localparam int TEST_CYCLES   = 4;      // test mode held after a reset in test mode
   localparam int READY_CYCLES  = 8;      // release to ready high
   localparam int QUIET_CYCLES  = 40;     // heads silent before an idle probe
   localparam int STALL_CYCLES  = 4000;   // longest time without any transfer
@@ -22,6 +23,7 @@ module warbler_rru_tb;
   // DUT PORTS
   logic             clk;
   logic             rst_n;
+  logic             test_mode;
   logic [31:0]      head_data [HEADS];
   logic [HEADS-1:0] head_valid;
   logic [HEADS-1:0] head_last;
@@ -64,7 +66,7 @@ module warbler_rru_tb;
     .out_fail    (out_fail),
     .out_ready   (out_ready),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (20'd0),
     .scan_out    (scan_out)
   );
@@ -573,6 +575,9 @@ module warbler_rru_tb;
         slice = last;
       if (probe_kind[i][3] && last > two_pass)
         two_pass = last;
+      if (probe_kind[i][2] && last >= 2 * COLUMNS)
+        report_error($sformatf("the one-pass slice of probe %0d took %0d cycles, as long as half rate or longer",
+                               i, last));
       if (probe_kind[i][3] && last < 2 * COLUMNS)
         report_error($sformatf("the two-pass slice of probe %0d took %0d cycles, less than the %0d of half rate",
                                i, last, 2 * COLUMNS));
@@ -593,8 +598,9 @@ module warbler_rru_tb;
   endtask
 
   // SEQUENCE
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     HOLD_RESET,
+    LEAVE_TEST,
     START_DRIVERS,
     RUN,
     DRAIN
@@ -649,6 +655,23 @@ module warbler_rru_tb;
             phase = 2;
             load_case("after_");
           end
+          if (test_mode) begin
+            rst_n <= 1'b1;
+            stage <= LEAVE_TEST;
+          end else begin
+            running <= 1'b1;
+            stage   <= START_DRIVERS;
+          end
+          stage_cycles <= 0;
+        end
+      end
+
+      // After a reset in test mode the design is put into functional operation
+      // before any traffic, once the synchronizers have released.
+      LEAVE_TEST: begin
+        stage_cycles <= stage_cycles + 1;
+        if (stage_cycles == TEST_CYCLES) begin
+          test_mode    <= 1'b0;
           running      <= 1'b1;
           stage        <= START_DRIVERS;
           stage_cycles <= 0;
@@ -756,7 +779,9 @@ module warbler_rru_tb;
     load_case("");
 
     // Reset is asserted between edges, as the specification allows, and
-    // released by the sequencer.
+    // released by the sequencer. A case may ask for the first reset in test
+    // mode, where it comes straight from rst_n.
+    test_mode = case_flags[7];
     #1 rst_n = 1'b0;
   end
 
