@@ -91,6 +91,13 @@ module merge_control (
   logic [2:0]        commit_track_q;
   logic [2:0]        commit_block_q;
   logic [3:0]        commit_slice_q;
+  logic              commit_out_valid_q;  // commit port register
+  logic              commit_out_buffer_q;
+  logic [2:0]        commit_out_track_q;
+  logic [5:0]        commit_out_pair_q;
+  logic [31:0]       commit_out_even_q;
+  logic [31:0]       commit_out_odd_q;
+  logic              commit_out_clk;
 
   logic              close_done_q;
   logic [7:0]        close_erasures_q;
@@ -199,7 +206,7 @@ module merge_control (
   assign held_erasures = (buffer_state_q[held_buffer] == OPEN) ? table_erasures : buffer_erasures_q[held_buffer];
 
   assign close_wait = (((receiving_q & ~header_blocked_q & ~header_stale_q) | pending_q) & (header_slice == close_slice))
-                    | (commit_active_q & (commit_slice_q == close_slice));
+                    | ((commit_active_q | commit_out_valid_q) & (commit_slice_q == close_slice));
 
   // Close yields to a block decision or an opening step in the same cycle, so one action changes the buffers.
   // A close also waits out the cycle in which a merge writes the table, since a step may seal that slice.
@@ -376,12 +383,37 @@ module merge_control (
     end
   end
 
-  assign commit_valid     = commit_active_q;
-  assign commit_buffer    = commit_buffer_q;
-  assign commit_track     = commit_track_q;
-  assign commit_pair      = {commit_block_q, commit_index_q};
-  assign commit_data_even = stage_words[{commit_index_q, 1'b0}];
-  assign commit_data_odd  = stage_words[{commit_index_q, 1'b1}];
+  // The commit port is registered here, beside the staging buffer, since the macros' data registers stand
+  // across the partition. The staging words are still read in the same cycles as before.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      commit_out_valid_q <= 1'b0;
+    else
+      commit_out_valid_q <= commit_active_q;
+  end
+
+  clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit_active_q),
+    .test_enable (scan_en),
+    .gated_clk   (commit_out_clk)
+  );
+
+  always_ff @(posedge commit_out_clk) begin
+    commit_out_buffer_q <= commit_buffer_q;
+    commit_out_track_q  <= commit_track_q;
+    commit_out_pair_q   <= {commit_block_q, commit_index_q};
+    commit_out_even_q   <= stage_words[{commit_index_q, 1'b0}];
+    commit_out_odd_q    <= stage_words[{commit_index_q, 1'b1}];
+  end
+
+  assign commit_valid     = commit_out_valid_q;
+  assign commit_buffer    = commit_out_buffer_q;
+  assign commit_track     = commit_out_track_q;
+  assign commit_pair      = commit_out_pair_q;
+  assign commit_data_even = commit_out_even_q;
+  assign commit_data_odd  = commit_out_odd_q;
 
   // CLOSE
   always_ff @(posedge clk or negedge rst_n) begin

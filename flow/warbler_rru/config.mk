@@ -57,6 +57,7 @@ export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_chains.tcl
 export SCAN_CHAINS           = 4
+export SCAN_PORT_FIRST       = 16
 export SCAN_PORT_OFFSET      = 16
 export SCAN_PORT_BUFFER      = sg13g2_buf_2
 export SCAN_END_EXCLUDE      = *u_reset_sync.first_q*
