@@ -56,6 +56,7 @@ export MACRO_PLACE_HALO  = 1.92 3.78
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_chains.tcl
+export POST_RESIZE_TCL       = $(COMMON)/place_repair.tcl
 export SCAN_CHAINS           = 4
 export SCAN_PORT_FIRST       = 16
 export SCAN_PORT_OFFSET      = 16
