@@ -280,7 +280,8 @@ The bytes of a track that is not erased are always the kept copy, and every
 erased data track of a slice with ``e`` at most 6 is filled. The number of
 lanes in use only sets the rate. With ``d`` erased data tracks and ``d`` above
 the lanes in use, each codeword takes two cycles in the lanes, so the slice
-runs at half rate.
+runs at half rate. A slice with more than six erased tracks is not corrected
+and runs at full rate.
 
 Timing of a slice
 -----------------

@@ -253,7 +253,7 @@ def ends_of(plan):
 
 
 def check_phase(name, phase):
-    """Runs the phase in several legal orders, checks it against its plans and returns the codewords."""
+    """Runs the phase in several legal orders, checks it against its plans and returns the expect lines."""
     streams = phase.streams()
     results = []
     for policy, seed in SCHEDULES:
@@ -264,7 +264,7 @@ def check_phase(name, phase):
     if any(result != results[0] for result in results):
         raise AssertionError(f"{name}: the decoded slices depend on the order of transfers")
 
-    codewords = []
+    lines = []
     for item in reference:
         plan = phase.plans.get(item.number)
         if plan is None or plan.expected_map != item.erasure_map:
@@ -283,8 +283,8 @@ def check_phase(name, phase):
                     if (word.mask >> track) & 1 and word.data[track] != plan.truth[track][column]:
                         raise AssertionError(f"{name}: slice {item.number} column {column} track {track} "
                                              "differs from the written data")
-        codewords += slice_words
-    return codewords
+        lines += slice_lines(item, slice_words)
+    return lines
 
 
 # FILE FORMAT
@@ -300,25 +300,57 @@ def command_line(command):
     return f"{value:028x}"
 
 
-def expect_line(codeword):
+def expect_line(codeword, two_pass=False):
     value = (int.from_bytes(codeword.data, "little")
              | int(codeword.last) << 208
              | int(codeword.fail) << 209
-             | codeword.mask << 210)
+             | codeword.mask << 210
+             | int(two_pass) << 236)
     return f"{value:060x}"
+
+
+def slice_lines(item, slice_words=None):
+    """Expect lines of one decoded slice, each marked with the pass count that sets the slice's rate."""
+    erased = [track for track in range(TRACKS) if (item.erasure_map >> track) & 1]
+    two_pass = model.passes(erased, item.lanes) == 2
+    if slice_words is None:
+        slice_words = model.slice_codewords(item)
+    return [expect_line(word, two_pass) for word in slice_words]
+
+
+def rate_checked(flags):
+    """The bench times every slice only while out_ready is held high and the heads run without gaps."""
+    return flags & OUT_READY_HIGH and not flags & (RANDOM_OUT_READY | HEAD_GAPS | STALL_PATTERN | BOUNDARY_STALL)
+
+
+def check_slices_delivered(name, phase):
+    """Every taken DECODE waits until its slice's last beat was accepted on every head, so that once the
+    slice starts to leave no head traffic of its own remains to hold it back."""
+    parser = model.CommandParser()
+    for command in phase.commands:
+        event = parser.beat(command.word)
+        if event[0] != "decode":
+            continue
+        plan = phase.plans[event[1]]
+        for head in range(HEADS):
+            if command.thresholds[head] < plan.end(head):
+                raise AssertionError(f"{name}: DECODE {event[1]} may come before the last beat of its slice "
+                                     f"on head {head}, in a phase whose slices the bench times")
 
 
 def phase_files(name, phase, prefix=""):
     for command in phase.commands:
         if command.flags > 0xFFFF or any(threshold > 0xFFFF for threshold in command.thresholds):
             raise AssertionError(f"{name}: a command field does not fit")
-    codewords = check_phase(name, phase)
+    if rate_checked(phase.flags):
+        check_slices_delivered(name, phase)
+    expect = check_phase(name, phase)
     streams = phase.streams()
-    counts = [len(stream) for stream in streams] + [len(phase.commands), len(codewords), phase.flags, 0]
+    counts = [len(stream) for stream in streams] + [len(phase.commands), len(expect), phase.flags, 0]
     files = {
         f"{prefix}counts.hex": [f"{value:08x}" for value in counts],
         f"{prefix}cmd.hex": [command_line(command) for command in phase.commands],
-        f"{prefix}expect.hex": [expect_line(codeword) for codeword in codewords],
+        f"{prefix}expect.hex": expect,
     }
     for head in range(HEADS):
         files[f"{prefix}head{head}.hex"] = [head_line(beat) for beat in streams[head]]

@@ -524,12 +524,49 @@ def test_case_files(name):
             signature = [model.slice_signature(item) for item in decoded]
             if reference is None:
                 reference = signature
-                words = [word for item in decoded for word in model.slice_codewords(item)]
-                assert [make_cases.expect_line(word) for word in words] == expect
+                assert [line for item in decoded for line in make_cases.slice_lines(item)] == expect
+                passes = [model.passes(erased_tracks(item), item.lanes) for item in decoded]
             assert signature == reference
         for index, line in enumerate(expect):
             value = int(line, 16)
             assert (value >> 208) & 1 == (index % 512 == 511)
+            assert (value >> 236) == (passes[index // 512] == 2)
+
+
+def erased_tracks(item):
+    return [track for track in range(model.TRACKS) if (item.erasure_map >> track) & 1]
+
+
+def slice_pass_marks(name):
+    lines = read_hex(make_cases.CASE_ROOT / name / "expect.hex")
+    marks = [int(line, 16) >> 236 for line in lines]
+    slices = [set(marks[start:start + 512]) for start in range(0, len(marks), 512)]
+    assert all(len(values) == 1 for values in slices)
+    return [values.pop() for values in slices]
+
+
+def test_pass_marks():
+    # Slice 2 of the workload has five erased data tracks for three lanes. A slice with more than six
+    # erasures is not corrected and runs at full rate.
+    assert slice_pass_marks("workload") == [0, 0, 1, 0, 0]
+    assert slice_pass_marks("two_pass") == [1, 1, 1]
+    assert slice_pass_marks("many_erasures") == [0, 0, 0]
+    assert slice_pass_marks("lanes_config") == [1, 1, 0]
+
+
+def test_rate_checked_phases_deliver_before_decode():
+    phase = make_cases.Phase(make_cases.OUT_READY_HIGH)
+    plans = [make_cases.plan_slice(random.Random(5), number, ()) for number in range(2)]
+    for plan in plans:
+        phase.add_slice(plan)
+    early = make_cases.ends_of(plans[0])
+    early[2] -= 1
+    phase.decode(0, early)
+    phase.decode(1, make_cases.ends_of(plans[1]))
+    with pytest.raises(AssertionError, match="DECODE 0 may come before the last beat"):
+        make_cases.check_slices_delivered("early", phase)
+    phase.flags |= make_cases.HEAD_GAPS
+    assert not make_cases.rate_checked(phase.flags)
 
 
 @pytest.mark.parametrize("name", sorted(make_cases.TESTS))

@@ -1,6 +1,6 @@
 // Request service, group read sequencing and the column queue of the partition.
 module column_port #(
-  parameter int DEPTH = 11               // column queue entries, head register included
+  parameter int DEPTH = 13               // column queue entries, head register included
 ) (
   input  logic        clk,
   input  logic        rst_n,

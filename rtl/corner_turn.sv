@@ -53,7 +53,10 @@ module corner_turn (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_q           <= '{default: 2'd0};
+      select_q[0]        <= 2'd0;
+      select_q[1]        <= 2'd0;
+      select_q[2]        <= 2'd0;
+      select_q[3]        <= 2'd0;
       row_history_q      <= 2'b00;
       last_row_history_q <= 3'b000;
     end else begin

@@ -79,7 +79,7 @@ module warbler_rru_tb;
   logic [31:0]  case_counts   [8];
   logic [35:0]  head_beats    [HEADS * HEAD_DEPTH];   // {3'b0, last, data}
   logic [111:0] command_beats [COMMAND_DEPTH];        // {flags, four thresholds, beat}
-  logic [239:0] expect_words  [EXPECT_DEPTH];         // {4'b0, mask, fail, last, data}
+  logic [239:0] expect_words  [EXPECT_DEPTH];         // {3'b0, two_pass, mask, fail, last, data}
 
   string       test_name;
   int          seed;
@@ -97,6 +97,9 @@ module warbler_rru_tb;
   wire stall_pattern = case_flags[4];
   wire reset_test    = case_flags[5] && phase == 1;
   wire boundary_stall = case_flags[6];
+
+  // Slices are timed only where out_ready stays high and the heads have no gaps
+  wire rate_check = hold_ready && !random_ready && !head_gaps && !stall_pattern && !boundary_stall;
 
   // BENCH STATE
   logic running;                        // drivers and checker active
@@ -118,6 +121,9 @@ module warbler_rru_tb;
   logic [3:0] probe_kind   [PROBE_DEPTH];
   int   probe_accept [PROBE_DEPTH];
   int   probe_base   [PROBE_DEPTH];
+  int   slice_first_accept;           // first codeword of the slice being received
+  int   timed_slices;
+  int   longest_span [2];             // by pass count, first codeword to last
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
@@ -210,7 +216,7 @@ module warbler_rru_tb;
     if (expect_count > 0)
       $readmemh({folder, "expect.hex"}, expect_words);
     for (int i = 0; i < expect_count; i++)
-      if (expect_words[i][239:236] !== 4'd0)
+      if (expect_words[i][239:237] !== 3'd0)
         stop_run($sformatf("%sexpect.hex is unreadable or shorter than %0d codewords", folder, expect_count));
 
     $display("CASE %s%s: head beats %0d %0d %0d %0d, command beats %0d, codewords %0d, flags %h",
@@ -403,6 +409,7 @@ module warbler_rru_tb;
   always @(posedge clk) begin : output_monitor
     int           next_received;
     int           wrong;
+    int           span;
     logic [239:0] expected;
     logic [31:0]  random;
     string        text;
@@ -446,6 +453,22 @@ module warbler_rru_tb;
             report_error($sformatf("codeword %0d (slice %0d of the phase, column %0d) mismatch:%s",
                                    received, received / COLUMNS, received % COLUMNS, text));
           accept_cycle[received] = cycle;
+
+          // Slice rate, one codeword per cycle and per pass
+          if (received % COLUMNS == 0) begin
+            slice_first_accept <= cycle;
+          end else if (rate_check && received % COLUMNS == COLUMNS - 1) begin
+            span = cycle - slice_first_accept;
+            timed_slices <= timed_slices + 1;
+            if (span > longest_span[expected[236]])
+              longest_span[expected[236]] <= span;
+            if (!expected[236] && span != COLUMNS - 1)
+              report_error($sformatf("rate: slice %0d of the phase (one pass) took %0d cycles from its first codeword to its last, not %0d",
+                                     received / COLUMNS, span, COLUMNS - 1));
+            if (expected[236] && span > 2 * COLUMNS - 1)
+              report_error($sformatf("rate: slice %0d of the phase (two passes) took %0d cycles from its first codeword to its last, more than %0d",
+                                     received / COLUMNS, span, 2 * COLUMNS - 1));
+          end
         end
         next_received++;
       end
@@ -627,6 +650,11 @@ module warbler_rru_tb;
     if (taken * COLUMNS != expect_count)
       report_error($sformatf("the case expects %0d codewords but its commands take %0d DECODEs", expect_count, taken));
     print_figures();
+    if (timed_slices == 0)
+      $display("RATE no slice timed in this run");
+    else
+      $display("RATE %0d slices timed, longest from first to last codeword %0d cycles in one pass, %0d in two (-1 for none)",
+               timed_slices, longest_span[0], longest_span[1]);
     $display("CHECKED %0d codewords, %0d command beats, head beats %0d %0d %0d %0d, %0d cycles",
              received, command_index, head_index[0], head_index[1], head_index[2], head_index[3], cycle);
     if (error_count == 0)
@@ -759,6 +787,9 @@ module warbler_rru_tb;
     taken          = 0;
     command_index  = 0;
     probe_total    = 0;
+    slice_first_accept = 0;
+    timed_slices   = 0;
+    longest_span   = '{-1, -1};
     armed_at       = -1;
     latency_base   = -1;
     last_progress  = 0;
