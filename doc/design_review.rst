@@ -57,8 +57,9 @@ First review
      - In ``test_mode`` every block's reset comes straight from ``rst_n``
        through a mux after the top's synchronizer and after each partition's
        retiming register.
-     - scan shift simulation through all 20 chains with zeros through the
-       reset registers (not yet built)
+     - ``scripts/scan_shift_sim.sh`` through every chain with zeros through
+       the reset registers (run on the placed partition's four chains; the
+       top's 20 chains wait for a scanned top netlist)
    * - R5
      - Counted from DECODE the slice took 608 cycles, and a header of the
        slice racing the close request stretched the close without bound.
@@ -96,8 +97,8 @@ First review
      - medium
      - Each macro's clock pin and its capture registers hang on one leaf
        branch with no clock gate. Local skew budget 0.2 ns.
-     - placed and routed partition timing at slow, and the skew script for
-       macro-to-capture skew (not yet built)
+     - placed and routed partition timing at slow, and a skew script for
+       macro-to-capture skew (not yet built, since there is no clock tree yet)
 
 Second review
 -------------
@@ -172,3 +173,27 @@ Further findings
        the sequencer on an idle decoder, and an assertion in the RTL checks it,
        so the bench derives both figures from port events.
      - ``workload``, and the assertion in every run
+   * - F3
+     - The protocol model found a late copy of an old slice taken for a newer
+       id once the ids wrap, and a packet judged stale only at its CRC beat
+       after a close had moved the newest id.
+     - high
+     - The buffer manager's bound on early and late copies is specified, and
+       the stale test is latched at the header beat.
+     - ``make model``, ``stray_blocks`` (a copy exactly 8 slices old while
+       the close of an empty slice moves the newest id)
+   * - F4
+     - An 11-entry column queue left the inner partitions without room while
+       their columns waited for the outer ones, so slices took up to 595
+       cycles from first to last codeword with ``out_ready`` high.
+     - medium
+     - The queue holds 13 columns.
+     - every run with ``out_ready`` held high times each slice: 511 cycles
+       for one pass
+   * - F5
+     - ``out_last`` and ``out_fail`` come from station data registers without
+       reset, so they are unknown until the first codeword in a four-state
+       simulation.
+     - low
+     - Open: gate them with ``out_valid`` at the partition's output station.
+     - ``scripts/four_state_sim.sh``
