@@ -195,5 +195,6 @@ Further findings
        reset, so they are unknown until the first codeword in a four-state
        simulation.
      - low
-     - Open: gate them with ``out_valid`` at the partition's output station.
+     - Both flags are gated with ``out_valid`` at the partition's output
+       station.
      - ``scripts/four_state_sim.sh``

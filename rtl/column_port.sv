@@ -46,8 +46,8 @@ module column_port #(
   input  logic [63:0] turned_data
 );
 
-  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
-  localparam int RING        = DEPTH - 1;
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int RING          = DEPTH - 1;
   localparam int POINTER_WIDTH = $clog2(RING);
 
   logic [11:0]              pending_request;
@@ -213,7 +213,10 @@ module column_port #(
   end
 
   // COLUMN QUEUE
-  // The head register drives the port. A ring behind it takes what the head cannot.
+  // The head register drives the port and a ring behind it takes what the head cannot.
+  // Eleven entries keep one column per cycle around the eight-cycle loop from admission
+  // to returned credit. Two more cover the inner placements, whose columns wait two
+  // cycles at the spine for those of the outer partitions.
   assign push_valid = turned_valid | close_accept;
   assign push_data  = close_accept ? {1'b1, 56'd0, close_erasures} : {1'b0, turned_data};
 
@@ -260,6 +263,7 @@ module column_port #(
 
   for (genvar e = 0; e < RING; e++) begin : g_ring
     logic        entry_clk;
+    logic [64:0] entry_q;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -267,8 +271,6 @@ module column_port #(
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
-
-    logic [64:0] entry_q;
 
     always_ff @(posedge entry_clk)
       entry_q <= push_data;

@@ -296,6 +296,9 @@ module head_channel (
   );
 
   // STREAM FEEDTHROUGHS
+  logic station_last;
+  logic station_fail;
+
   skid_buffer #(.WIDTH(210)) u_output_station (
     .clk       (clk),
     .rst_n     (reset_n_internal),
@@ -303,10 +306,14 @@ module head_channel (
     .in_data   ({inner_out_fail, inner_out_last, inner_out_data}),
     .in_valid  (inner_out_valid),
     .in_ready  (inner_out_ready),
-    .out_data  ({outer_out_fail, outer_out_last, outer_out_data}),
+    .out_data  ({station_fail, station_last, outer_out_data}),
     .out_valid (outer_out_valid),
     .out_ready (outer_out_ready)
   );
+
+  // The station's data registers have no reset, so the two flags are held low until a codeword is valid.
+  assign outer_out_last = station_last & outer_out_valid;
+  assign outer_out_fail = station_fail & outer_out_valid;
 
   skid_buffer #(.WIDTH(32)) u_command_station (
     .clk       (clk),
