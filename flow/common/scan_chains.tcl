@@ -5,11 +5,19 @@
 # back north through its east half, so that both ends lie near the north
 # edge, where the scan pins are.
 
+# Connects a pin, also on a cell that the floorplan made untouchable.
+proc connect_pin {inst pin net} {
+  set untouchable [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  [$inst findITerm $pin] connect $net
+  $inst setDoNotTouch $untouchable
+}
+
 proc pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_$pin"]
-    [$inst findITerm $pin] connect $net
+    connect_pin $inst $pin $net
   }
   return $net
 }
@@ -147,8 +155,8 @@ foreach order $chains {
     [list [lindex $in_location 0] [expr {[lindex $in_location 1] - [ord::microns_to_dbu $::env(SCAN_PORT_OFFSET)]}]]
 
   foreach flop $order {
-    [$flop findITerm SCE] connect $enable_net
-    [$flop findITerm SCD] connect $previous_net
+    connect_pin $flop SCE $enable_net
+    connect_pin $flop SCD $previous_net
     set previous_net [pin_net $flop Q]
   }
 

@@ -1,0 +1,50 @@
+# OUTLINE FROM THE SYNTHESIS REPORT
+# The floorplan removes the buffers that ABC added, so they are left out of the
+# cell area. The height snaps to the row, and the width to two sites, so that a
+# pin at the centre of the north edge stays on a track in mirrored placements.
+
+set report $::env(REPORTS_DIR)/synth_stat.txt
+set site_width 0.48
+set row_height 3.78
+lassign $::env(OUTLINE_MARGIN) margin_x margin_y
+set utilization [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
+
+set cell_area 0.0
+set cell_count 0
+set buffer_area 0.0
+set macro_area 0.0
+set macro_count 0
+set stream [open $report r]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^\s+(\d+)\s+\S+\s+(sg13g2_\w+|RM_\w+)\s*$} $line -> count name]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $name]
+  set area [expr {$count * [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macro_count $count
+  } elseif {[string match sg13g2_buf_* $name]} {
+    set buffer_area [expr {$buffer_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count $count
+  }
+}
+close $stream
+
+set die_height [expr {round($::env(OUTLINE_HEIGHT) / $row_height) * $row_height}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil($core_area / $core_height / (2 * $site_width)) * 2 * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+
+set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
+  [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+puts "Outline from $report"
+puts [format "  standard cells  %10.0f um2  %d cells, without %.0f um2 of ABC buffers" $cell_area $cell_count $buffer_area]
+puts [format "  macros          %10.0f um2  %d instances" $macro_area $macro_count]
+puts [format "  core at %2.0f%%     %10.0f um2  %.2f x %.2f um" $::env(OUTLINE_UTILIZATION) $core_area $core_width $core_height]
+puts [format "  die                            %.2f x %.2f um" $die_width $die_height]

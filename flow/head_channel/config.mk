@@ -1,0 +1,69 @@
+export DESIGN_NAME = head_channel
+export PLATFORM    = ihp-sg13g2
+
+export WORK_HOME    ?= build/head_channel
+export FLOW_VARIANT ?= base
+
+BLOCK_DIR = flow/head_channel
+COMMON    = flow/common
+SRAM      = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# SOURCES
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/head_channel.json"))["files"]))')
+export SDC_FILE      ?= constraints/head_channel.sdc
+export BLOCK_SDC      = $(SDC_FILE)
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+export CORNERS              = slow fast
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The outline is sized from the synthesis report at the starting utilization,
+# at the height that the partition shares with the spine.
+export PRE_FLOORPLAN_TCL   = $(COMMON)/outline.tcl
+export OUTLINE_HEIGHT      = 1416
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_MARGIN      = 3.84 3.78
+export MAKE_TRACKS         = $(COMMON)/tracks.tcl
+export FASTROUTE_TCL       = $(COMMON)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(COMMON)/fix_placed.tcl
+export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 0
+export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_chains.tcl
+export POST_RESIZE_TCL       = $(COMMON)/place_repair.tcl
+export SCAN_CHAINS           = 4
+export SCAN_PORT_OFFSET      = 16
+export SCAN_PORT_BUFFER      = sg13g2_buf_2
+export SCAN_END_EXCLUDE      = *reset_retime*
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# STAGE INPUTS
+# Hook scripts are no prerequisites of the stock rules, so an edit reruns
+# the stage that sources it and every stage after it.
+RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+$(RESULTS)/2_1_floorplan.odb: $(COMMON)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
+$(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl
+$(RESULTS)/3_4_place_resized.odb: $(COMMON)/place_repair.tcl
+$(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl
