@@ -1,0 +1,142 @@
+Bus plan
+========
+
+Every bus that crosses a partition runs east-west in the corridor band, the
+northern third of the partition, and straight across the channels and the
+spine. Each partition is one master, placed R0 (P0, P1) and MY (P2, P3), so
+a pin's height is the same in all four placements and a bus keeps one height
+from the die edge to its last station. The pin rows are written by
+``flow/head_channel/floorplan.tcl`` from one table of lanes, north to south.
+
+Pin rows
+--------
+
+A lane is a group of pins, one per bit, two Metal3 tracks (0.84 um) apart.
+Lanes are 10 tracks apart. Heights are the top bit of each lane, from the
+partition's south edge, in the run of the first floorplan (core
+732.48 x 1409.94 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 35 35
+
+   * - lane
+     - bits
+     - top (um)
+     - outer edge
+     - inner edge
+   * - head0
+     - 35
+     - 1405.32
+     - ``outer_head_in0`` Metal3, ``outer_head_out0`` Metal5
+     - ``inner_head_out0`` Metal3, ``inner_head_in0`` Metal5
+   * - head1
+     - 35
+     - 1371.72
+     - ``outer_head_in1`` Metal3
+     - ``inner_head_out1`` Metal3, ``inner_head_in1`` Metal5
+   * - head2
+     - 35
+     - 1338.12
+     - ``outer_head_in2`` Metal3
+     - ``inner_head_out2`` Metal3
+   * - head3
+     - 35
+     - 1304.52
+     - ``outer_head_in3`` Metal3
+     - none
+   * - out
+     - 212
+     - 1270.92
+     - ``outer_out`` Metal3
+     - ``inner_out`` Metal3
+   * - cmd
+     - 34
+     - 1088.64
+     - ``outer_cmd`` Metal5
+     - ``inner_cmd`` Metal5
+   * - req
+     - 14
+     - 1055.88
+     - ``outer_req`` Metal3
+     - ``inner_req`` Metal3, ``inner_reqft`` Metal5
+   * - col
+     - 67
+     - 1039.92
+     - ``outer_colft`` Metal3
+     - ``inner_col`` Metal3, ``inner_colft`` Metal5
+
+Pins follow lanes, not data. ``inner_head_out k`` carries ``outer_head_in
+k+1`` but sits at the height of ``outer_head_in k``, so the one-lane shift is
+a jog inside the band and the next partition's ``outer_head_in k`` meets it
+with a straight wire. ``clk`` sits at the centre of the north edge, with
+``rst_n``, ``test_mode``, ``scan_en``, ``place_east`` and the scan pins beside
+it on Metal4.
+
+Crossing buses
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 10 20
+
+   * - bus
+     - route
+     - stations
+     - width
+     - layers
+   * - head 0
+     - west pin to P0
+     - P0 lane register
+     - 35
+     - Metal3
+   * - head 1
+     - west pin, across P0, to P1
+     - P0, P1 lane registers
+     - 35
+     - Metal3
+   * - head 2
+     - across P0, P1 and the spine, to P2
+     - P0, P1, spine, P2 lane registers
+     - 35
+     - Metal3 to the spine, Metal5 into P2
+   * - head 3
+     - across P0, P1, the spine and P2, to P3
+     - P0, P1, spine, P2, P3 lane registers
+     - 35
+     - Metal3 to the spine, Metal5 from P2
+   * - columns of P0
+     - across P1 to the spine
+     - P0 column queue, P1 column station, spine landing
+     - 67
+     - Metal3 into P1, Metal5 out of P1
+   * - columns of P3
+     - across P2 to the spine
+     - P3 column queue, P2 column station, spine landing
+     - 67
+     - as P0's, mirrored
+   * - requests to P0
+     - spine across P1
+     - spine request station, P1 request station, P0 request register
+     - 14
+     - Metal5 into P1, Metal3 out of P1
+   * - requests to P3
+     - spine across P2
+     - as P0's
+     - 14
+     - as P0's, mirrored
+   * - output stream
+     - spine across P2 and P3 to the east pins
+     - spine output station, P2 and P3 stations
+     - 212
+     - Metal3
+   * - command stream
+     - east pins across P3 and P2 to the spine
+     - P3 and P2 stations, spine parser
+     - 34
+     - Metal5
+
+Every station is a 2-entry skid buffer with registered ready. A station's
+register drives the partition's output pin directly, so each crossing wire
+runs from a register in one block to a register in the next, and the budgets
+in the budget note cover the wire across the channel or the spine.
