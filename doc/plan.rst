@@ -81,6 +81,13 @@ figure 3: lane delays, a rotating switch and the mirrored delays turn the
 Back-to-back groups stream without a gap, with 12 two-track byte registers
 instead of a ping-pong array of 64.
 
+Column queue. A group read is taken only when the queue has room for its
+four columns, counting those in flight. Eleven entries cover the loop of
+about eight cycles from admission to returned credit at one column per cycle.
+Two more cover the inner partitions, whose columns wait two cycles at the
+spine for those of the outer partitions, so the queue holds 13 columns. With
+11 entries, slices took up to 595 cycles from first to last codeword.
+
 Slice handoff. A head keeps at most two slices, one open and one sealed or in
 decode. The rules for opening, sealing, closing and dropping are in the
 interface note. A close request completes once no block of that slice is in
@@ -118,7 +125,10 @@ Top ``warbler_rru``
      - one skid for each of heads 2 and 3 between the inner partitions
 
 The spine pipeline advances on one local enable. The lanes serve erased data
-tracks only. With more erased data tracks than lanes in use, a codeword takes
+tracks only. ``LANES`` is 3: the first synthesis of the top gave about 22,100
+cells with six lanes against the planned 16,000, each lane costs about 800 to
+1,000 cells, and three lanes came to 19,080 cells, the nearest the range
+allows. With more erased data tracks than lanes in use, a codeword takes
 two cycles in the lanes. With more than six erased tracks no correction is
 done and ``out_fail`` is set.
 
@@ -163,7 +173,9 @@ of that group at the output, for the farthest partition:
    * - 16
      - output station of the east outer partition, at the port
 
-That leaves 4 of the 20 cycles. A slice takes the close (3 cycles to the
+That leaves 4 of the 20 cycles. The testbench measures 17 cycles
+(``latency_cycles``), one more than the table; the extra cycle has not been
+located yet. A slice takes the close (3 cycles to the
 spine's request station, a few cycles in the partitions and 3 back), the
 solve (about ``e*e`` row updates plus set-up, under 48 cycles for ``e`` = 6),
 three stages from the lanes to the port and 511 more codewords, about 580

@@ -1,7 +1,10 @@
 # OUTLINE FROM THE SYNTHESIS REPORT
 # The floorplan removes the buffers that ABC added, so they are left out of the
-# cell area. The height snaps to the row, and the width to two sites, so that a
-# pin at the centre of the north edge stays on a track in mirrored placements.
+# cell area. Every flop becomes its scan twin at the floorplan, and the shared
+# tie cell of the reset pins is split into one per flop, so each flop counts
+# with its twin's area and a tie cell. The height snaps to the row, and the
+# width to two sites, so that a pin at the centre of the north edge stays on a
+# track in mirrored placements.
 
 set report $::env(REPORTS_DIR)/synth_stat.txt
 set site_width 0.48
@@ -20,7 +23,18 @@ while {[gets $stream line] >= 0} {
     continue
   }
   set master [[ord::get_db] findMaster $name]
-  set area [expr {$count * [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[regexp {^sg13g2_df} $name]} {
+    set twin [[ord::get_db] findMaster [string replace $name 0 6 sg13g2_s]]
+    set tie [[ord::get_db] findMaster sg13g2_tiehi]
+    if {$twin eq "NULL"} {
+      error "outline: no scan twin of $name"
+    }
+    set master $twin
+    set flop_extra [expr {[ord::dbu_to_microns [$tie getWidth]] * [ord::dbu_to_microns [$tie getHeight]]}]
+  } else {
+    set flop_extra 0.0
+  }
+  set area [expr {$count * ([ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] + $flop_extra)}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
     incr macro_count $count

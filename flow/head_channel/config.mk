@@ -31,7 +31,7 @@ export REMOVE_ABC_BUFFERS = 1
 # The outline is sized from the synthesis report at the starting utilization,
 # at the height that the partition shares with the spine.
 export PRE_FLOORPLAN_TCL   = $(COMMON)/outline.tcl
-export OUTLINE_HEIGHT      = 1416
+export OUTLINE_HEIGHT      = 1512
 export OUTLINE_UTILIZATION = 54
 export OUTLINE_MARGIN      = 3.84 3.78
 export MAKE_TRACKS         = $(COMMON)/tracks.tcl

@@ -19,7 +19,11 @@ set band_y0 [expr {$core_y1 - $band_rows * $row_height}]
 # pair: the lower macro mirrored with its pins on top, the upper one upright
 # with its pins below, so both open onto one channel for their interface
 # registers. The pairs stand back to back along the west edge and fill the
-# height below the band.
+# height below the band. A routing corridor of 40 sites runs between the
+# west edge and the macros: the macros leave no upright tracks, and nets from
+# the band's west end down to the channels would otherwise detour round the
+# east side.
+set corridor 19.2
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -34,30 +38,27 @@ set master [[$block findInst [lindex $macros 0]] getMaster]
 set macro_width [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
 
-set channel_rows [expr {int((($band_y0 - $core_y0) / $row_height - 4 * $macro_height / $row_height) / 2)}]
+# Each macro takes a whole number of rows, so that every macro edge starts on
+# the row grid.
+set macro_span [expr {ceil($macro_height / $row_height) * $row_height}]
+set channel_rows [expr {int((($band_y0 - $core_y0) / $row_height - 4 * $macro_span / $row_height) / 2)}]
 set channel_height [expr {$channel_rows * $row_height}]
-set pair_height [expr {2 * $macro_height + $channel_height}]
+set pair_height [expr {2 * $macro_span + $channel_height}]
 set channels {}
 foreach {lower upper} $macros pair_y0 [list $core_y0 [expr {$band_y0 - $pair_height}]] {
-  set upper_y0 [expr {$pair_y0 + $macro_height + $channel_height}]
-  place_macro -macro_name $lower -location [list $core_x0 $pair_y0] -orientation MX -exact
-  place_macro -macro_name $upper -location [list $core_x0 $upper_y0] -orientation R0 -exact
-  lappend channels [list $lower $upper [list $core_x0 [expr {$pair_y0 + $macro_height}] \
-    [expr {$core_x0 + $macro_width}] $upper_y0]]
+  set upper_y0 [expr {$pair_y0 + $macro_span + $channel_height}]
+  set macro_x0 [expr {$core_x0 + $corridor}]
+  place_macro -macro_name $lower -location [list $macro_x0 $pair_y0] -orientation MX -exact
+  place_macro -macro_name $upper -location [list $macro_x0 $upper_y0] -orientation R0 -exact
+  lappend channels [list $lower $upper [list $macro_x0 [expr {$pair_y0 + $macro_height}] \
+    [expr {$macro_x0 + $macro_width}] $upper_y0]]
 }
 puts [format "Macro column: channels of %.2f um, band from %.2f um" $channel_height $band_y0]
 
 # KEEP-OUTS
-# Rows stop short of every macro edge. The strip between the west edge and
-# the macro column holds the only upright tracks past the macros, and the
-# global router crowds it with nets between the two pin channels. Closing it
-# sends those nets round the east side, where their drivers sit.
+# Rows stop short of every macro edge, and the corridor takes no cells.
 cut_rows -halo_width_x 1.92 -halo_width_y $row_height
-set tech [[ord::get_db] getTech]
-foreach layer {Metal2 Metal4} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] 0 [$core yMin] [$core xMin] \
-    [ord::microns_to_dbu $band_y0]
-}
+create_blockage -region [list $core_x0 $core_y0 [expr {$core_x0 + $corridor}] $band_y0]
 
 # SCAN FLOPS
 # Every flop becomes its scan twin here, ahead of the power grid, which
