@@ -1,0 +1,182 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with the 5% derate and 0.25 ns setup uncertainty, from the
+placement review (``make place-report``), which times the placed database
+with placement parasitics and then routes it globally for congestion. Hold
+is with ideal clocks and means little before the clock tree. No run has
+reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 10 10 10 14 26
+
+   * - run
+     - level, stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - cell area (um2)
+     - what it decided
+   * - p1
+     - partition, placed
+     - -5.131
+     - -1785.6
+     - -0.574
+     - 1053
+     - 335,080
+     - ``place_east`` had no budget; inside, the quality compare was 0.94 ns
+       short (record p1)
+   * - p2
+     - partition, placed
+     - -4.512
+     - -304.2
+     - -0.579
+     - not read
+     - 336,705
+     - the staging-word select into the macros' data registers was 4.5 ns
+       short across the partition (record p2)
+   * - p3
+     - partition, placed
+     - -0.183
+     - -5.2
+     - -0.554
+     - 340,638
+     - timing within 5% of the period, but global routing overflows (record
+       p3)
+   * - p4
+     - partition, placed
+     - -0.428
+     - -28.7
+     - -0.552
+     - 1,265
+     - 355,142
+     - the tie cells of p3 were fixed at the core's corner; 27 nets still
+       cross the macro column (record p4)
+   * - p5
+     - partition, placed
+     - -0.386
+     - -32.5
+     - -0.556
+     - 0
+     - 354,835
+     - outline counted with scan flops and ties, height 1512 um, macros on
+       the row grid, and a routing corridor west of the macros: 54.1% at the
+       floorplan, no overflow (record p5)
+   * - t1
+     - top, placed
+     - -7.329
+     - -3529.2
+     - 0.318
+     - not read
+     - 356,533
+     - the top's placement had no setup repair (record t1)
+   * - t2
+     - top, placed
+     - 0.017
+     - 0.0
+     - 0.318
+     - 0
+     - 360,197
+     - with repair at placement the top meets 8.333 ns (record t1)
+
+Records
+-------
+
+p1, the partition's first placement
+  ``place_east -> u_merge_control.present_q[56]`` led at -5.131 ns because
+  the strap had no input delay and so counted as arriving late. Inside the
+  block ``u_receiver.header_q[7] -> quality_accept_q`` was -0.937 ns over 22
+  levels: a 64-entry table select and a 6-bit compare in one cycle. The table
+  entry is now read in the cycle after the header and compared in the next,
+  and the table is written one cycle after the decision. The constraints
+  give ``place_east`` a one-cycle bound, since it is a strap tied at the top.
+
+p2, after the RTL changes of p1
+  ``u_merge_control.commit_index_q[1] -> u_slice_memory.g_port[1].data_q[13]``
+  was -4.512 ns over only 13 levels, so the loss was wire: the staging buffer
+  sits near the corridor band and the data registers are fenced at the macro
+  pins. The commit port is now a register stage beside the staging buffer.
+
+p3, after p2
+  Setup came to -0.183 ns (``place_east -> u_merge_control.written[54]``,
+  26 levels), within the 0.42 ns allowed. The trial global route of the same
+  database reported a total overflow of 340,638 with 5.8 m of wire, against
+  1.5 m in p1, so this placement is not routable and the floorplan check also
+  failed (62% at the floorplan against 54%, and three macros off the row
+  grid). Records p4 and p5 give the causes and the fixes.
+
+p4, after p3
+  The 5.8 m of wire in p3 came from the 3,400 tie cells on the reset pins of
+  flops that have no reset. The tapcell step, which fixes the registers that
+  the floorplan places at the macro pins, fixed every placed standard cell,
+  and at that stage each tie cell already had a place at the core's corner.
+  The floorplan now marks the cells that it places, and only those are
+  fixed. Wire fell to 1.64 m and setup to -0.428 ns on ``place_east``. The
+  remaining overflow of 1,265 was on 27 nets (``next_data``, ``capture_q``,
+  ``commit_data_odd``) that the global router drew straight across the macro
+  column, where Metal2 and Metal4 have no tracks: their drivers sit at the
+  band's west end, right above the macros.
+
+p5, the corrected outline and the routing corridor
+  The floorplan check had failed p3 with 62.0% at the floorplan and three
+  macros off the row grid. The outline counted each flop at its plain area,
+  but the floorplan swaps it for its scan twin (49.0 to 63.5 um2) and splits
+  the shared reset tie into one tie cell per flop (7.3 um2). Counting both
+  gives 54.1% at the floorplan. Each macro now takes a whole number of rows,
+  so all four start on the row grid, and the partition is 1512 um tall (from
+  1416) to keep the die near 2.5:1 with the wider partitions. The outline
+  follows from the synthesis report at 54% over 400 rows::
+
+    standard cells      329012 um2  9825 cells, without 5291 um2 of ABC buffers
+    macros              318880 um2  4 instances
+    core at 54%        1199800 um2  797.76 x 1504.44 um
+    die                            805.44 x 1512.00 um
+
+  The core is (329,012 + 318,880) / 0.54 = 1,199,800 um2, which over
+  1,504.44 um of rows is 797.5 um, rounded up to two sites.
+
+  In the same run the macros moved 19.2 um (40 sites) east of the core's west
+  edge, and that strip became a routing corridor with a placement blockage,
+  from the core's south edge to the band. The nets of p4 run down it to the
+  channels, and the trial route has no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2           79918         35669           44.63%             0 /  0 /  0
+    Metal3          136311         57035           41.84%             0 /  0 /  0
+    Metal4          195379         32247           16.50%             0 /  0 /  0
+    Metal5          233084         47702           20.47%             0 /  0 /  0
+    Total wirelength: 1581544 um
+
+  The two changes were not tried apart. The overflow of p4 lay wholly on
+  edges over the macros, which have no upright capacity at any density.
+
+  Placed, the block holds 16,874 standard cells (354,835 um2). Each channel
+  holds 517 fixed cells in six rows along each macro edge, and 64 drivers of
+  the data registers were copied for the second channel. Every reg-to-reg
+  path meets timing at the slow corner, and the capture registers have
+  1.026 ns after the macros' clock-to-output::
+
+    slack    depth  startpoint -> endpoint
+     -0.386     20  place_east -> u_merge_control.written[15]$_DFF_PN0_/D
+      0.333     14  u_slice_memory.capture_swap_q$_DFF_PN0_/Q -> u_column_port.column_out_data[53]$_DFF_P_/D
+      0.353     13  u_slice_memory.capture_swap_q$_DFF_PN0_/Q -> u_column_port.column_out_data[54]$_DFF_P_/D
+
+  The 39 failing endpoints all start at ``place_east``, whose arrival still
+  begins at its 4.25 ns port budget under the one-cycle bound, so the strap
+  has 3.7 ns for 20 levels. TNS is -32.5 ns. The floorplan check passes, and
+  so does the early sign-off (lock, exceptions, constrained, sdc). Hold
+  (-0.556 ns) is with ideal clocks. Neither the clock tree nor routing was
+  run.
+
+t1, the top's first placement
+  With ``LANES`` = 3 the top synthesized to 19,080 cells. The first
+  placement read -7.329 ns on the solver's row update
+  (``u_solver.target[2] -> g_row[3].row_value[2]``, 33 levels) because only
+  the stock buffering ran after global placement. The placement repair that
+  the partition already used was added to the top's flow; the same path then
+  meets timing, and the worst is +0.017 ns
+  (``lanes_active[2] -> g_slot[2].slot_value[5]``). The trial global route
+  has no overflow (Metal2 33%, Metal3 32%).
