@@ -199,7 +199,12 @@ channel for its address, data and capture registers. The pairs fill the
 southern two thirds. The northern third is the corridor band, the full width
 of the partition, for the head lanes and the stations. The merge and
 corner-turn logic sit in the strip between the macros and the inner edge.
-The outline comes from the first synthesis at 54% utilization.
+The outline comes from the synthesized area at 54% utilization, counting
+each flop as its scan twin with its own reset tie cell, since the floorplan
+makes both. With 329,012 um2 of cells and 318,880 um2 of macros the core is
+797.76 x 1504.44 um and the partition 805.44 x 1512.00 um. The height is
+1512 um rather than the first estimate of 1416 um, so that the die stays near
+2.5:1.
 
 Pins follow lanes. ``inner_head_out k`` sits at the height of ``outer_head_in
 k``, and ``outer_head_out0`` at the height of ``inner_head_in0``, so the
@@ -211,7 +216,8 @@ plan gives each crossing bus.
 Top. The spine lies between P1 and P2. Channels between partitions are at
 most 40 um, and a 40 um band along the die edges carries the pins, the clock
 trunk and the test routing. The top's outline comes from the partitions'
-outline and the spine at 52% utilization.
+outline and the spine at 52% utilization: 340,098 um2 of spine cells give a
+spine 432.96 um wide and a die of 3894.72 x 1595.16 um (2.44:1).
 
 Clocking
 --------

@@ -82,6 +82,16 @@ reached detailed routing, so there is no DRC count yet.
      - 360,197
      - with repair at placement the top meets 8.333 ns (record t1)
 
+   * - t3
+     - top, placed
+     - -0.026
+     - -0.05
+     - 0.318
+     - 0
+     - 359,828
+     - the top on views of p4: die 3894.72 x 1595.16 um, 2.44:1, spine
+       432.96 um wide (record t1)
+
 Records
 -------
 
@@ -179,4 +189,7 @@ t1, the top's first placement
   the partition already used was added to the top's flow; the same path then
   meets timing, and the worst is +0.017 ns
   (``lanes_active[2] -> g_slot[2].slot_value[5]``). The trial global route
-  has no overflow (Metal2 33%, Metal3 32%).
+  has no overflow (Metal2 33%, Metal3 32%). Run t3 repeats it on views
+  written from the placed partition of p4: the die is 3894.72 x 1595.16 um
+  (2.44:1) with a 432.96 um spine at 52.0%, setup is -0.026 ns on the same
+  lanes path, and the global route has no overflow.

@@ -8,7 +8,10 @@ corrects one 32-track codeword per cycle. The partition `head_channel` (four
 512x32 SRAMs) is hardened once and placed four times beside the spine of the
 top `warbler_rru`.
 
-![head_channel placed](doc/images/head_channel_placed.png)
+![head_channel placed, run p1](doc/images/head_channel_placed.png)
+
+The picture is of the first placement (run p1), before the outline correction
+of run p4; the placed top of run t2 is in `doc/images/warbler_rru_placed.png`.
 
 **Status: trial netlist, placed at both levels; not signed off.** Nothing
 has been through the clock tree, routing or the full sign-off yet. The
@@ -23,12 +26,12 @@ as of 9004441); `runs/README.rst` has the run records.
 | slice time, two passes | none | 1,091 | bench `two_pass` |
 | rate with `out_ready` high | 1 codeword per cycle | 511 cycles per one-pass slice | bench, every timed run |
 | partition setup at slow, placed | 8.333 ns, within 5% at placement | WNS -0.386 ns, TNS -32.5 ns | runs p4 |
-| top setup at slow, placed | 8.333 ns, within 5% at placement | WNS +0.017 ns | runs t2 (earlier partition views) |
+| top setup at slow, placed | 8.333 ns, within 5% at placement | WNS -0.026 ns, TNS -0.05 ns | runs t3 |
 | partition cells | about 14,000 | 10,478 synthesized, 16,874 placed | runs p4 |
 | top cells (`LANES` = 3) | about 16,000 | 19,080 synthesized | runs t1 |
 | partition utilization at floorplan | 54% | 54.1% (805.44 x 1512.00 um) | runs p4, floorplan check |
-| top utilization at floorplan | 52% | 52.0% | runs t2, floorplan check |
-| global-route overflow, placed | none | 0 (partition, top) | runs p4, t2 |
+| top utilization at floorplan | 52% | 52.0%, die 3894.72 x 1595.16 um (2.44:1) | runs t3, floorplan check |
+| global-route overflow, placed | none | 0 (partition, top) | runs p4, t3 |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 550/552, 261/262; 26/30, 17/20 | `signoff --only coverage,mutants` |
 | insertion delay, skew | 5.1 ns (3.0 ns in a partition), 0.8 ns | not measured: no clock tree yet | |
 | static IR drop | 1.5% per level | not measured | |
