@@ -56,6 +56,7 @@ early: place
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_place.odb
 
 -include flow/*/rules.mk
+-include scripts/checks.mk
 
 # PROJECT CHECKS
 .PHONY: ci model check-floorplan four-state
@@ -70,9 +71,39 @@ $(foreach block,$(BLOCKS),$(eval $(call block_alias,check-floorplan,$(block))))
 four-state:
 	scripts/four_state_sim.sh
 
+# Every chain of the die, through the routed netlists of both levels.
+.PHONY: scan-shift
+scan-shift:
+	scripts/scan_shift_sim.sh -o build/scan_shift 20 \
+	  build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.v \
+	  build/head_channel/results/$(PLATFORM)/head_channel/base/6_final.v
+
 # The protocol model runs outside CI; it takes a few seconds on four threads.
 model:
 	mkdir -p build/model
 	rumur --threads 4 --output build/model/slice_handoff.c model/slice_handoff.m
 	cc -O2 -mcx16 -o build/model/slice_handoff build/model/slice_handoff.c -lpthread
 	build/model/slice_handoff
+
+# FULL SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, and the project's own checks across the
+# hierarchy. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level, gathered from the routed results.
+HANDOFF   = build/handoff
+PART_DONE = build/head_channel/results/$(PLATFORM)/head_channel/base
+TOP_DONE  = build/warbler_rru/results/$(PLATFORM)/warbler_rru/base
+
+.PHONY: handoff
+handoff:
+	$(MAKE) partition-views
+	mkdir -p $(HANDOFF)/head_channel $(HANDOFF)/warbler_rru
+	cp $(PART_DONE)/6_final.gds $(PART_DONE)/6_final.v $(PART_DONE)/6_final.spef $(HANDOFF)/head_channel/
+	cp $(PARTITION_VIEWS)/head_channel.lef $(PARTITION_VIEWS)/head_channel_*.lib $(HANDOFF)/head_channel/
+	cp constraints/head_channel.sdc $(HANDOFF)/head_channel/
+	cp $(TOP_DONE)/6_final.gds $(TOP_DONE)/6_final.v $(TOP_DONE)/6_final.spef $(HANDOFF)/warbler_rru/
+	cp constraints/warbler_rru.sdc $(HANDOFF)/warbler_rru/

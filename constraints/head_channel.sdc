@@ -104,8 +104,5 @@ port_budget scan_*           $boundary_delay -0.3 -0.3
 port_budget test_mode        $boundary_delay -0.3 -0.3
 
 # PLACEMENT STRAP
+# place_east is tied at the top and enters one register, so it takes the ordinary boundary budget and no exception.
 port_budget place_east       $boundary_delay -0.2 -0.05
-# place_east is tied at the top and never changes in operation, so its paths keep a one-cycle bound and no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports place_east] $clk_period
-# No hold check on the static strap, for the reason above.
-set_false_path -hold -from [get_ports place_east]

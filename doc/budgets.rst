@@ -429,12 +429,15 @@ Reset, test and strap
      - in 4.25, min -0.3
    * - ``place_east``
      - tied to 0 in P0 and P1 and to 1 in P2 and P3
-     - one-cycle bound, no hold
+     - 4.25, min -0.2
 
-``place_east`` never changes while the block runs. It keeps an input delay
-so that its paths are constrained, a one-cycle ``set_max_delay`` and no hold
-check. It is not held by case analysis, since either value would hide the
-other placements' own-lane path from timing.
+``place_east`` never changes while the block runs. It enters one register
+(``place_east_q``), which feeds the lane pick and the merge logic, so the
+port takes the ordinary boundary budget and no exception. It is not held by
+case analysis, since either value would hide the other placements' own-lane
+path from timing. Before the register, run p5 timed the strap's twenty
+levels from its 4.25 ns budget under a one-cycle bound and missed by
+0.415 ns.
 
 Results
 -------

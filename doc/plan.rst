@@ -199,6 +199,10 @@ channel for its address, data and capture registers. The pairs fill the
 southern two thirds. The northern third is the corridor band, the full width
 of the partition, for the head lanes and the stations. The merge and
 corner-turn logic sit in the strip between the macros and the inner edge.
+A routing corridor 67.2 um wide, with no cells, runs between the outer edge
+and the macros, because the macros leave no upright tracks and the nets from
+the band down to the channels would otherwise cross them or detour round the
+inner strip.
 The outline comes from the synthesized area at 54% utilization, counting
 each flop as its scan twin with its own reset tie cell, since the floorplan
 makes both. With 329,012 um2 of cells and 318,880 um2 of macros the core is

@@ -93,6 +93,7 @@ module head_channel (
 
   logic        reset_retime_q;
   logic        reset_n_internal;
+  logic        place_east_q;
 
   logic [31:0] own_data;
   logic        own_valid;
@@ -141,6 +142,14 @@ module head_channel (
 
   assign reset_n_internal = test_mode ? rst_n : reset_retime_q;
 
+  // PLACEMENT STRAP
+  // place_east is tied at the top and never changes. It is registered once, so that the lane pick and the merge logic
+  // behind it (twenty levels in run p5) start from a register and not from the port's budget. The register has no
+  // reset and samples the strap on every edge, during reset too, so it holds the strap long before rst_n rises.
+  always_ff @(posedge clk) begin
+    place_east_q <= place_east;
+  end
+
   // Chains are stitched in the netlist.
   assign scan_out = 4'b0000;
 
@@ -149,7 +158,7 @@ module head_channel (
     .clk                   (clk),
     .rst_n                 (reset_n_internal),
     .scan_en               (scan_en),
-    .place_east            (place_east),
+    .place_east            (place_east_q),
     .outer_head_in0_data   (outer_head_in0_data),
     .outer_head_in0_valid  (outer_head_in0_valid),
     .outer_head_in0_last   (outer_head_in0_last),

@@ -5,12 +5,13 @@ One row per run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) with the 5% derate and 0.25 ns setup uncertainty, from the
 placement review (``make place-report``), which times the placed database
 with placement parasitics and then routes it globally for congestion. Hold
-is with ideal clocks and means little before the clock tree. No run has
-reached detailed routing, so there is no DRC count yet.
+is with ideal clocks and means little before the clock tree. Routed runs give
+slack from the flow's final report, and their DRC count from the detailed
+router.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 14 10 10 10 10 14 26
+   :widths: 5 13 9 9 9 9 9 12 25
 
    * - run
      - level, stage
@@ -18,6 +19,7 @@ reached detailed routing, so there is no DRC count yet.
      - TNS (ns)
      - hold (ns)
      - overflow
+     - DRC
      - cell area (um2)
      - what it decided
    * - p1
@@ -26,6 +28,7 @@ reached detailed routing, so there is no DRC count yet.
      - -1785.6
      - -0.574
      - 1053
+     - not routed
      - 335,080
      - ``place_east`` had no budget; inside, the quality compare was 0.94 ns
        short (record p1)
@@ -35,6 +38,7 @@ reached detailed routing, so there is no DRC count yet.
      - -304.2
      - -0.579
      - not read
+     - not routed
      - 336,705
      - the staging-word select into the macros' data registers was 4.5 ns
        short across the partition (record p2)
@@ -43,6 +47,8 @@ reached detailed routing, so there is no DRC count yet.
      - -0.183
      - -5.2
      - -0.554
+     - not read
+     - not routed
      - 340,638
      - timing within 5% of the period, but global routing overflows (record
        p3)
@@ -52,25 +58,48 @@ reached detailed routing, so there is no DRC count yet.
      - -28.7
      - -0.552
      - 1,265
+     - not routed
      - 355,142
      - the tie cells of p3 were fixed at the core's corner; 27 nets still
        cross the macro column (record p4)
    * - p5
      - partition, placed
-     - -0.386
-     - -32.5
-     - -0.556
+     - -0.415
+     - -22.8
+     - -0.557
      - 0
-     - 354,835
+     - not routed
+     - 355,258
      - outline counted with scan flops and ties, height 1512 um, macros on
        the row grid, and a routing corridor west of the macros: 54.1% at the
        floorplan, no overflow (record p5)
+   * - p6
+     - partition, placed
+     - 0.059
+     - 0.0
+     - -0.553
+     - 0
+     - not routed
+     - 352,464
+     - ``place_east`` enters a register: the strap's paths start there and
+       the block meets timing at placement (record p6)
+   * - p6
+     - partition, global route (failed)
+     - 0.004
+     - 0.0
+     - 0.050
+     - 1,534
+     - not routed
+     - not read
+     - after the tree, 97 nets from the band cross the upper macro to its
+       channel: the corridor is widened (record p6)
    * - t1
      - top, placed
      - -7.329
      - -3529.2
      - 0.318
      - not read
+     - not routed
      - 356,533
      - the top's placement had no setup repair (record t1)
    * - t2
@@ -79,15 +108,16 @@ reached detailed routing, so there is no DRC count yet.
      - 0.0
      - 0.318
      - 0
+     - not routed
      - 360,197
      - with repair at placement the top meets 8.333 ns (record t1)
-
    * - t3
      - top, placed
      - -0.026
      - -0.05
      - 0.318
      - 0
+     - not routed
      - 359,828
      - the top on views of p4: die 3894.72 x 1595.16 um, 2.44:1, spine
        432.96 um wide (record t1)
@@ -154,32 +184,74 @@ p5, the corrected outline and the routing corridor
   channels, and the trial route has no overflow::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    Metal2           79918         35669           44.63%             0 /  0 /  0
-    Metal3          136311         57035           41.84%             0 /  0 /  0
-    Metal4          195379         32247           16.50%             0 /  0 /  0
-    Metal5          233084         47702           20.47%             0 /  0 /  0
-    Total wirelength: 1581544 um
+    Metal2           79058         34907           44.15%             0 /  0 /  0
+    Metal3          136916         58298           42.58%             0 /  0 /  0
+    Metal4          194872         31964           16.40%             0 /  0 /  0
+    Metal5          232134         46546           20.05%             0 /  0 /  0
+    Total wirelength: 1574748 um
 
   The two changes were not tried apart. The overflow of p4 lay wholly on
-  edges over the macros, which have no upright capacity at any density.
+  edges over the macros, which have no upright capacity at any density. The
+  corridor's short rows first had no VDD strap over them and failed
+  check_power_grid, so the TopMetal1 straps now start inside the corridor;
+  the figures are from that run, and both supplies are connected.
 
-  Placed, the block holds 16,874 standard cells (354,835 um2). Each channel
+  Placed, the block holds 16,895 standard cells (355,258 um2). Each channel
   holds 517 fixed cells in six rows along each macro edge, and 64 drivers of
   the data registers were copied for the second channel. Every reg-to-reg
   path meets timing at the slow corner, and the capture registers have
   1.026 ns after the macros' clock-to-output::
 
     slack    depth  startpoint -> endpoint
-     -0.386     20  place_east -> u_merge_control.written[15]$_DFF_PN0_/D
-      0.333     14  u_slice_memory.capture_swap_q$_DFF_PN0_/Q -> u_column_port.column_out_data[53]$_DFF_P_/D
-      0.353     13  u_slice_memory.capture_swap_q$_DFF_PN0_/Q -> u_column_port.column_out_data[54]$_DFF_P_/D
+     -0.415     20  place_east -> u_merge_control.written[48]$_DFF_PN0_/D
+      0.231     20  u_slice_memory.capture_buffer_q$_DFF_PN0_/Q -> u_column_port.column_out_data[48]$_DFF_P_/D
+      0.336     19  u_slice_memory.capture_buffer_q$_DFF_PN0_/Q -> u_column_port.column_out_data[55]$_DFF_P_/D
 
-  The 39 failing endpoints all start at ``place_east``, whose arrival still
+  The failing endpoints all start at ``place_east``, whose arrival still
   begins at its 4.25 ns port budget under the one-cycle bound, so the strap
-  has 3.7 ns for 20 levels. TNS is -32.5 ns. The floorplan check passes, and
+  has 3.7 ns for 20 levels. TNS is -22.8 ns. The floorplan check passes, and
   so does the early sign-off (lock, exceptions, constrained, sdc). Hold
   (-0.556 ns) is with ideal clocks. Neither the clock tree nor routing was
   run.
+
+p6, the placement strap behind a register
+  Every failing endpoint of p5 started at ``place_east``, whose paths began
+  at the port's 4.25 ns budget under a one-cycle bound. The strap now enters
+  one register without reset (``place_east_q``) beside the port, and the
+  constraints give the port the ordinary boundary budget and no exception.
+  The same floorplan then meets timing at placement in the functional mode::
+
+    flow slow  setup WNS  -0.006 ns  TNS    -0.042 ns  hold WNS  -0.553 ns
+    func slow  setup WNS   0.059 ns  TNS     0.000 ns  hold WNS  -0.553 ns
+
+    slack    depth  startpoint -> endpoint
+      0.059     12  u_slice_memory.capture_buffer_q$_DFF_PN0_/Q -> u_column_port.column_out_data[54]$_DFF_P_/D
+      0.106     24  place_east_q$_DFF_P_/Q -> u_merge_control.written[29]$_DFF_PN0_/D
+
+  The flow mode leaves ``scan_en`` free and times the scan paths at the
+  functional period, which neither sign-off mode does. The block holds 16,775
+  standard cells (352,464 um2), and the trial route has no overflow with
+  1.58 m of wire.
+
+  The same run went on through the clock tree. After the tree, repair in the
+  flow mode ended at +0.004 ns of setup with 177 hold buffers, and the tree
+  step added 78 delay buffers to balance latency. Global routing then failed::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2           79058         39645           50.15%             0 /  2 / 167
+    Metal4          194872         47384           24.32%             0 /  2 / 1362
+    Total wirelength: 1991368 um
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+  Of 1,514 overflowing edges, 1,424 have no upright capacity at all, and all
+  lie over the upper macro (y 800 to 1000 um, x 0 to 440 um). They carry 97
+  nets, each about 27 edges long, from drivers in the band just above that
+  macro (buffers ``fanout5936``, ``fanout6426`` and the data selects) down to
+  the address, data and capture registers in its channel. The 19.2 um
+  corridor west of the macros holds about 48 upright tracks, and the tree,
+  its delay buffers and the hold buffers took what the trial route had
+  left. The corridor is now 67.2 um (140 sites), with the outline unchanged,
+  so the top's floorplan stays as it is.
 
 t1, the top's first placement
   With ``LANES`` = 3 the top synthesized to 19,080 cells. The first

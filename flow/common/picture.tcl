@@ -1,15 +1,10 @@
 # LAYOUT PICTURE
-# Cells, macros, pins and the power grid of one stage's database, without
-# signal wires, at one pixel per micron. The offscreen view writes no
-# image unless area and width are given.
+# Cells, macros, blockages and pins of one stage's database, 500 pixels
+# wide. The offscreen view writes no image unless area and width are given.
 read_db $::env(RESULTS_DIR)/$::env(PICTURE_STAGE).odb
 
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
@@ -17,4 +12,4 @@ gui::set_display_controls "Misc/Scale bar" visible true
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
-save_image -area [list 0 0 $width $height] -width [expr {int($width)}] $::env(PICTURE_FILE)
+save_image -area [list 0 0 $width $height] -width 500 $::env(PICTURE_FILE)

@@ -59,11 +59,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
+# ROUTING
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(COMMON)/fill.tcl
+
 # STAGE INPUTS
-# Hook scripts are no prerequisites of the stock rules, so an edit reruns
-# the stage that sources it and every stage after it.
+# The stock rules do not depend on the hook scripts. These lines make an
+# edited script rerun the stage that sources it and every stage after it.
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 $(RESULTS)/2_1_floorplan.odb: $(COMMON)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
 $(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl
 $(RESULTS)/3_4_place_resized.odb: $(COMMON)/place_repair.tcl
 $(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl
+$(RESULTS)/5_2_route.odb: $(COMMON)/fill.tcl

@@ -19,11 +19,12 @@ set band_y0 [expr {$core_y1 - $band_rows * $row_height}]
 # pair: the lower macro mirrored with its pins on top, the upper one upright
 # with its pins below, so both open onto one channel for their interface
 # registers. The pairs stand back to back along the west edge and fill the
-# height below the band. A routing corridor of 40 sites runs between the
+# height below the band. A routing corridor of 140 sites runs between the
 # west edge and the macros: the macros leave no upright tracks, and nets from
 # the band's west end down to the channels would otherwise detour round the
-# east side.
-set corridor 19.2
+# east side. At 40 sites the routed tree and repair overflowed it by 97 nets
+# (run p6).
+set corridor 67.2
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -44,10 +45,10 @@ set macro_span [expr {ceil($macro_height / $row_height) * $row_height}]
 set channel_rows [expr {int((($band_y0 - $core_y0) / $row_height - 4 * $macro_span / $row_height) / 2)}]
 set channel_height [expr {$channel_rows * $row_height}]
 set pair_height [expr {2 * $macro_span + $channel_height}]
+set macro_x0 [expr {$core_x0 + $corridor}]
 set channels {}
 foreach {lower upper} $macros pair_y0 [list $core_y0 [expr {$band_y0 - $pair_height}]] {
   set upper_y0 [expr {$pair_y0 + $macro_span + $channel_height}]
-  set macro_x0 [expr {$core_x0 + $corridor}]
   place_macro -macro_name $lower -location [list $macro_x0 $pair_y0] -orientation MX -exact
   place_macro -macro_name $upper -location [list $macro_x0 $upper_y0] -orientation R0 -exact
   lappend channels [list $lower $upper [list $macro_x0 [expr {$pair_y0 + $macro_height}] \
@@ -70,12 +71,11 @@ scan_replace
 # INTERFACE REGISTERS
 # The capture registers have about 1 ns after the macro's clock-to-output,
 # and the address and data registers drive the macro pins directly. They are
-# placed here, and later fixed, in rows along their macro's pin edge,
-# each as near its pin as the row allows, with the tie cells of the macro's
-# unused pins and of the registers' resets. The rest of the channel takes no cells: logic placed
-# there would be wired straight across the macro column, which has no upright
-# tracks. The cells are found by connection: all that share a net with a
-# macro, passing over the clock net, which alone has more than a few pins.
+# placed here in rows along their macro's pin edge, each as near its pin as
+# the rows allow, with the tie cells of the macro's unused pins and of the
+# registers' resets, and are fixed once the macro placer has run. The cells
+# are found by connection: all that share a net with a macro, passing over
+# the clock net, which alone has more than a few pins.
 proc net_cells {net} {
   set cells {}
   foreach iterm [$net getITerms] {
@@ -223,7 +223,9 @@ foreach net [$block getNets] {
 }
 
 # CHANNEL ROWS
-# Rows start one row clear of the macro, beyond its halo.
+# The registers' rows start one row clear of the macro, beyond its halo. The
+# rows between the two macros' registers take no cells: logic placed there
+# would be wired straight across the macro column.
 foreach channel $channels cells $channel_cells pair {0 1} {
   lassign [lindex $channel 2] x0 y0 x1 y1
   lassign $cells lower_cells upper_cells

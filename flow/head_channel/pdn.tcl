@@ -10,10 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The TopMetal1 straps are the partition's supply pins. The top joins them
-# from its TopMetal2 straps.
+# from its TopMetal2 straps. The first pair of straps lies in the routing
+# corridor west of the macros, whose short rows reach the grid nowhere else.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 13.6 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 4.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

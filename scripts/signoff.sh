@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# Every step runs, so that one report shows all that is open. The run fails if any step failed.
+out=build/signoff_run
+mkdir -p "$out"
+passed=0
+failed=0
+failed_names=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name ($(date -u +%H:%M))"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (log: $out/$name.log)"
+    tail -15 "$out/$name.log"
+    failed=$((failed + 1))
+    failed_names+=("$name")
+  fi
+}
+
+# signoff exits 0 on SIGNOFF OPEN, when every miss stands in a pending list. Its log gives the verdict.
+# PARTITION
+step flow_partition make finish-head_channel
+step signoff_partition signoff run signoff/head_channel.toml -j 4
+step views_partition make partition-views
+
+# TOP
+step flow_top make finish-warbler_rru
+step signoff_top signoff run signoff/warbler_rru.toml -j 4
+
+# ACROSS THE HIERARCHY
+step flat_timing make flat-timing
+step clock_report make clock-report
+step macro_skew make macro-skew
+step utilization make utilization
+step scan_shift make scan-shift
+step four_state make four-state
+
+echo
+if [ $failed -ne 0 ]; then
+  echo "failed: ${failed_names[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
