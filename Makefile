@@ -55,6 +55,15 @@ place-picture: place
 early: place
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_place.odb
 
+# Layout picture of any stage, e.g. make picture BLOCK=head_channel FLOW_VARIANT=eco PICTURE_STAGE=6_final
+PICTURE_STAGE ?= 6_final
+.PHONY: picture
+picture:
+	mkdir -p doc/images
+	$(ORFS) run RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=$(PICTURE_STAGE)_picture \
+		PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=doc/images/$(BLOCK)_$(PICTURE_STAGE).png \
+		OR_ARGS=-gui QT_QPA_PLATFORM=offscreen
+
 -include flow/*/rules.mk
 -include scripts/checks.mk
 
@@ -76,7 +85,7 @@ four-state:
 scan-shift:
 	scripts/scan_shift_sim.sh -o build/scan_shift 20 \
 	  build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.v \
-	  build/head_channel/results/$(PLATFORM)/head_channel/base/6_final.v
+	  build/head_channel/results/$(PLATFORM)/head_channel/eco/6_final.v
 
 # The protocol model runs outside CI; it takes a few seconds on four threads.
 model:
@@ -95,7 +104,7 @@ signoff:
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level, gathered from the routed results.
 HANDOFF   = build/handoff
-PART_DONE = build/head_channel/results/$(PLATFORM)/head_channel/base
+PART_DONE = build/head_channel/results/$(PLATFORM)/head_channel/eco
 TOP_DONE  = build/warbler_rru/results/$(PLATFORM)/warbler_rru/base
 
 .PHONY: handoff

@@ -57,9 +57,10 @@ First review
      - In ``test_mode`` every block's reset comes straight from ``rst_n``
        through a mux after the top's synchronizer and after each partition's
        retiming register.
-     - ``scripts/scan_shift_sim.sh`` through every chain with zeros through
-       the reset registers (run on the placed partition's four chains; the
-       top's 20 chains wait for a scanned top netlist)
+     - ``scripts/scan_shift_sim.sh`` (``make scan-shift``) through all 20
+       chains of the die with zeros through the reset registers; it fails on
+       a netlist whose test-mode reset bypass is removed (``scripts/
+       scan_fault.py bypass``)
    * - R5
      - Counted from DECODE the slice took 608 cycles, and a header of the
        slice racing the close request stretched the close without bound.
@@ -198,3 +199,20 @@ Further findings
      - Both flags are gated with ``out_valid`` at the partition's output
        station.
      - ``scripts/four_state_sim.sh``
+   * - F6
+     - The placement strap ``place_east`` fed twenty levels of lane and merge
+       logic straight from its port, whose arrival starts at the 4.25 ns
+       boundary budget, so placement missed by 0.415 ns (run p5).
+     - medium
+     - The strap enters one register without reset, and the port takes the
+       ordinary budget with no exception.
+     - every bench run in both placements (``place_east`` tied 0 and 1),
+       placement timing of run p6
+   * - F7
+     - After the clock tree, 97 nets from the band to the upper channel
+       crossed the upper macro, which has no upright tracks, and global
+       routing failed with 1,534 overflow (run p6).
+     - medium
+     - The routing corridor west of the macros is 67.2 um, with the outline
+       unchanged.
+     - global route of runs p7 and later (no overflow)

@@ -93,6 +93,36 @@ router.
      - not read
      - after the tree, 97 nets from the band cross the upper macro to its
        channel: the corridor is widened (record p6)
+   * - p7
+     - partition, global route (failed)
+     - 0.004
+     - 0.0
+     - 0.050
+     - 0
+     - not routed
+     - not read
+     - the 67.2 um corridor routes with no overflow; antenna repair stopped
+       on GRT-0183 after clock-net rules were dropped (record p7)
+   * - p8
+     - partition, detailed route (failed)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - detailed routing converged, but the stock antenna repair after it
+       found no free site among the fill cells (record p8)
+   * - p9
+     - partition, routed
+     - -3.739
+     - -398.6
+     - -0.028
+     - 0
+     - 0
+     - not read
+     - sign-off timing of the routed partition: long unbuffered wires from
+       the channels to the band; one ECO round follows (record p9)
    * - t1
      - top, placed
      - -7.329
@@ -252,6 +282,50 @@ p6, the placement strap behind a register
   its delay buffers and the hold buffers took what the trial route had
   left. The corridor is now 67.2 um (140 sites), with the outline unchanged,
   so the top's floorplan stays as it is.
+
+p7, the wider corridor
+  With the corridor at 67.2 um and the outline unchanged, the same flow
+  reached global routing with no overflow and 1.89 m of wire::
+
+    Metal2           79482         41242           51.89%             0 /  0 /  0
+    Metal4          195601         46696           23.87%             0 /  0 /  0
+    Total wirelength: 1890957 um
+
+  Repair at global route left +0.004 ns of setup in the flow mode and hold
+  met with its 0.05 ns margin. Antenna repair found 262 violations, then 147,
+  inserted 202 diodes, and the reroute stopped::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_slice_memory.g_port\[2\].port_clk
+    [ERROR GRT-0183] Net _03825_: heap underflow during 3D maze routing.
+
+  The clock nets now take the default rule as soon as the tree is built.
+
+p8, fill ahead of the router
+  Fill cells now go in ahead of detailed routing. The router took 51 minutes
+  on four threads and converged to no violation after 53 iterations, but the
+  stock antenna repair that follows it found 16 violations and could not
+  place its diodes::
+
+    [INFO GRT-0012] Found 16 antenna violations.
+    [ERROR DPL-0036] Detailed placement failed.
+
+  No routed database was written. The flow now skips the repair after the
+  router (``SKIP_ANTENNA_REPAIR_POST_DRT``), and the ECO stage repairs the
+  antennas with the fill taken out.
+
+p9, the routed partition
+  The same flow, from p7's global route, routed with no DRC violation in 58
+  minutes. Sign-off's timing group on it (``--only timing``) read::
+
+    fail setup/func/slow_1p08V_125C: -3.7392 ns (at least 0), u_slice_memory.capture_swap_q$_DFF_PN0_/Q to u_column_port.column_out_data[53]$_DFF_P_/D; 277 of 7852 endpoints miss, by 398.6 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.027672 ns (at least 0), u_slice_memory.g_port[1].data_q[25]$_DFF_P_/Q to u_slice_memory.capture_q[1][24]$_DFF_P_/SCD; 17 of 7852 endpoints miss, by 0.2567 ns in all
+
+  The failing paths run between the channels and the band, about 800 um,
+  and end in single-drive gates on long wires (``_06435_`` a nand2_1 driving
+  0.24 pF with a 2.23 ns edge). Repair at global route had left +0.005 ns,
+  so the routed wires are far longer than that estimate. The ECO stage
+  (``make eco-head_channel``) repairs slew, setup and hold on the routed
+  database with sign-off's parasitics and routes the changed nets again.
 
 t1, the top's first placement
   With ``LANES`` = 3 the top synthesized to 19,080 cells. The first

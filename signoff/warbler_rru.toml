@@ -22,5 +22,5 @@ vars = { MODE = "shift" }
 [[macro]]
 name = "head_channel"
 lef = "build/warbler_rru/partition/head_channel.lef"
-gds = "build/head_channel/results/ihp-sg13g2/head_channel/base/6_final.gds"
+gds = "build/head_channel/results/ihp-sg13g2/head_channel/eco/6_final.gds"
 lib = { slow = "build/warbler_rru/partition/head_channel_slow.lib", typical = "build/warbler_rru/partition/head_channel_typ.lib", fast = "build/warbler_rru/partition/head_channel_fast.lib" }

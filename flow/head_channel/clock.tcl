@@ -1,3 +1,12 @@
+# CLOCK NET RULES
+# The tree builder gives its nets double width and spacing. Global routing then stopped in antenna repair with
+# GRT-0183 (heap underflow) after dropping those rules for congestion, so the nets take the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # REPAIR AFTER THE TREE
 # The SDC counts port budgets from the mean clock arrival, which exists only
 # once the tree is built, so it is read again before timing repair.

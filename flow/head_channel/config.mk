@@ -60,8 +60,11 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ROUTING
-export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = $(COMMON)/fill.tcl
+# Fill goes in before detailed routing, so that no diode fits after it. The router's last antenna misses are
+# repaired in the ECO stage, which takes the fill out first.
+export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL         = $(COMMON)/fill.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # STAGE INPUTS
 # The stock rules do not depend on the hook scripts. These lines make an

@@ -1,0 +1,99 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# One round on the final database with extracted parasitics: repair slew, setup and hold, legalize only the new and
+# resized cells, route again the nets whose pins changed, and fill. The result is the fill stage of an ECO variant,
+# from which the flow writes the final database, reports and GDS.
+read_db $::env(ECO_ODB)
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(ECO_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+puts "ECO before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR
+set block [ord::get_db_block]
+set fill_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_fill_*]]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# LEGALIZATION
+# Cells that repair left alone are locked, so that only new and resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# CHANGED NETS
+# A net is routed again when one of its cells is new, resized or moved.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] + $fill_count - [dict size $before]}] cells added, $changed net wires removed"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 0
+write_db $::env(ECO_DIR)/eco_routed.odb
+
+# ANTENNAS
+# The flow fills ahead of detailed routing, so the router's last antenna misses are repaired here, with the fill out.
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 0
+}
+check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# A placement fault is reported and left to sign-off's placement check, so that the routed result is kept.
+if {[catch {check_placement -verbose -report_file $::env(ECO_DIR)/eco_placement.rpt} message]} {
+  puts "ECO placement check: $message"
+}
+
+puts "ECO after repair, with estimated parasitics on the new nets"
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(ECO_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_DIR)/6_1_fill.sdc

@@ -1,0 +1,24 @@
+# TIMING ECO
+# One round of repair on the routed partition with sign-off's parasitics. It writes the fill stage of the variant
+# eco, from which the flow's own rules write the final database, reports, netlist, SPEF and GDS.
+PARTITION_ROUTED = build/head_channel/results/ihp-sg13g2/head_channel/base
+PARTITION_ECO    = build/head_channel/results/ihp-sg13g2/head_channel/eco
+PARTITION_SPEF  ?= build/signoff/head_channel_routed/parasitics
+ECO_PLATFORM     = $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_SRAM         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
+
+.PHONY: eco-head_channel
+eco-head_channel: $(PARTITION_ROUTED)/6_final.odb
+	mkdir -p $(PARTITION_ECO)
+	ECO_ODB=$< ECO_DIR=$(PARTITION_ECO) ECO_SDC=constraints/head_channel.sdc PLATFORM_DIR=$(ECO_PLATFORM) \
+	ECO_LIBS_SLOW="$(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_SRAM)_slow_1p08V_125C.lib" \
+	ECO_LIBS_FAST="$(ECO_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ECO_SRAM)_fast_1p32V_m55C.lib" \
+	ECO_SPEF_SLOW=$(PARTITION_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(PARTITION_SPEF)/fast_1p32V_m40C.spef \
+	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	DONT_USE_CELLS="$$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/head_channel/config.mk print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
+	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	openroad -no_init -exit -threads $(NUM_CORES) flow/common/eco.tcl > $(PARTITION_ECO)/eco.log 2>&1 \
+	  || (tail -20 $(PARTITION_ECO)/eco.log; exit 1)
+	cp $(PARTITION_ECO)/6_1_fill.sdc $(PARTITION_ECO)/6_final.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/head_channel/config.mk \
+	  WORK_HOME=build/head_channel FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) do-6_report do-gds

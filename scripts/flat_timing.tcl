@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] flat_session.tcl]
+
+# CONSTRAINED ENDPOINTS
+# Tied inputs close some clock gates for good in the flat design (a station that a placement leaves unused). The
+# flops behind them have no clock, and the scan inputs and ports that they feed see no data. Any other unconstrained
+# endpoint is a fault.
+proc no_arrival {pin} {
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      return 0
+    }
+  }
+  return 1
+}
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+set stopped 0
+set unfed 0
+set open_ends {}
+foreach line [regexp -all -inline -line {^ +\S+$} $report] {
+  set name [string trim $line]
+  set pin [sta::find_pin $name]
+  set clocks {}
+  if {![$pin is_top_level_port]} {
+    set clocks [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"]
+  }
+  if {[llength $clocks] && [lsearch -not [lmap clock $clocks { sta::pin_sim_logic_value $clock }] {[01]}] < 0} {
+    incr stopped
+  } elseif {[no_arrival $pin]} {
+    incr unfed
+  } else {
+    lappend open_ends $name
+  }
+}
+puts "clock period [get_property [get_clocks clk] period] ns, [sta::endpoint_count] endpoints"
+puts "unconstrained: $stopped behind a stopped clock, $unfed fed only from there, [llength $open_ends] others"
+if {[llength $open_ends]} {
+  puts [join [lrange $open_ends 0 19] \n]
+  error "[llength $open_ends] unconstrained endpoints"
+}
+
+# SETUP AND HOLD
+set boundary [get_pins [lmap copy $copies { string cat $copy /* }]]
+set summary {}
+set failed 0
+foreach {check side} {setup max hold min} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  set failing [sta::endpoint_violation_count $side]
+  if {![string is double -strict $worst] || abs($worst) > 1e6 || ![string is double -strict $total]} {
+    error "no $check figure: worst slack '$worst', total '$total'"
+  }
+  puts "\n[string toupper $check]"
+  puts [format "%s WNS %.3f ns, TNS %.3f ns, %d failing endpoints" $check $worst $total $failing]
+  report_checks -path_delay $side -format end -group_path_count 8 -digits 3
+  report_checks -path_delay $side -fields {slew cap fanout} -digits 3
+  puts "Worst $check path across a partition boundary"
+  report_checks -path_delay $side -through $boundary -fields {slew cap fanout} -digits 3
+
+  lappend summary [format "%s WNS %.3f TNS %.3f failing %d" $check $worst $total $failing]
+  if {$worst < 0} {
+    set failed 1
+  }
+}
+
+set verdict [expr {$failed ? "FAIL" : "PASS"}]
+puts "\nflat timing $::env(MODE) $corner: [join $summary {, }]: $verdict"
+exit $failed
