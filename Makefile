@@ -49,7 +49,7 @@ place-report: place
 place-picture: place
 	mkdir -p doc/images
 	$(ORFS) run RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=3_place_picture \
-		PICTURE_STAGE=3_place PICTURE_FILE=doc/images/$(BLOCK)_placed.png \
+		PICTURE_STAGE=3_place PICTURE_FILE=doc/images/$(BLOCK)_placed.png PICTURE_WIDTH=500 \
 		OR_ARGS=-gui QT_QPA_PLATFORM=offscreen
 
 early: place
@@ -57,11 +57,12 @@ early: place
 
 # Layout picture of any stage, e.g. make picture BLOCK=head_channel FLOW_VARIANT=eco PICTURE_STAGE=6_final
 PICTURE_STAGE ?= 6_final
+PICTURE_WIDTH ?= 1600
 .PHONY: picture
 picture:
 	mkdir -p doc/images
 	$(ORFS) run RUN_SCRIPT=flow/common/picture.tcl RUN_LOG_NAME_STEM=$(PICTURE_STAGE)_picture \
-		PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=doc/images/$(BLOCK)_$(PICTURE_STAGE).png \
+		PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=doc/images/$(BLOCK)_$(PICTURE_STAGE).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 		OR_ARGS=-gui QT_QPA_PLATFORM=offscreen
 
 -include flow/*/rules.mk

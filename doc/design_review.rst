@@ -98,8 +98,11 @@ First review
      - medium
      - Each macro's clock pin and its capture registers hang on one leaf
        branch with no clock gate. Local skew budget 0.2 ns.
-     - placed and routed partition timing at slow, and a skew script for
-       macro-to-capture skew (not yet built, since there is no clock tree yet)
+     - ``make macro-skew`` on the routed partition (run p10) at slow:
+       0.097 to 0.140 ns over the four macros, no clock gate below the branch point.
+       The tree builder puts the macros on a tree of their own, so a macro
+       and its capture registers share only the root, not a leaf branch; this
+       stays open in the pending list
 
 Second review
 -------------

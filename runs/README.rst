@@ -123,6 +123,16 @@ router.
      - not read
      - sign-off timing of the routed partition: long unbuffered wires from
        the channels to the band; one ECO round follows (record p9)
+   * - p10
+     - partition, ECO, routed
+     - -0.776
+     - -9.4
+     - met
+     - 0
+     - 0
+     - not read
+     - one ECO round with sign-off's parasitics takes setup from -3.739 to
+       -0.776 ns; six sized-up fixed registers overlap (record p10)
    * - t1
      - top, placed
      - -7.329
@@ -151,6 +161,27 @@ router.
      - 359,828
      - the top on views of p4: die 3894.72 x 1595.16 um, 2.44:1, spine
        432.96 um wide (record t1)
+   * - t4
+     - top, routed
+     - -0.577
+     - -25.6
+     - -0.054
+     - 0
+     - 0
+     - not read
+     - the top routes clean on views of p9's global route; sign-off's timing
+       group misses setup in the solver and hold by 54 ps (record t4)
+   * - t4-eco
+     - top, ECO (failed)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - setup repair on the routed top stopped on RSZ-0074 three times, so
+       the top is left as routed (record t4)
+
 
 Records
 -------
@@ -327,6 +358,32 @@ p9, the routed partition
   (``make eco-head_channel``) repairs slew, setup and hold on the routed
   database with sign-off's parasitics and routes the changed nets again.
 
+p10, the partition's ECO round
+  ``make eco-head_channel`` read p9's routed database with the parasitics
+  of sign-off's timing run on it, and ran repair_design, setup repair with a
+  0.05 ns margin and hold repair with 0.03 ns under incremental global
+  routing, then routed the 312 changed nets, repaired 33 antenna violations
+  with 39 diodes and routed again. Its own estimate after repair was +0.05 ns
+  of setup and +0.03 ns of hold. Two earlier attempts stopped on a script
+  fault (a deprecated router option, then a check that failed the whole
+  run), and the second one lost its result. The third wrote its result and
+  then stopped on a line of its script, which had been edited while it ran.
+  The figures are from the third.
+  The full sign-off run on the result read::
+
+    fail setup/func/slow_1p08V_125C: -0.7755 ns (at least 0), u_slice_memory.capture_buffer_q$_DFF_PN0_/Q to u_column_port.column_out_data[59]$_DFF_P_/D; 59 of 7852 endpoints miss, by 9.423 ns in all
+    fail slew/func/slow_1p08V_125C: 58 pins over; worst wire8189/A 3.585 ns (at most 2.507), _08208_/Y 3.577 ns (at most 2.507)
+    fail legal: check_placement: overlap (6): u_slice_memory.capture_q[1][9]$_DFF_P_ (sg13g2_sdfrbpq_2) overlaps fanout6187 (sg13g2_buf_1), ...
+    fail shorts: 1 shorts: VSS [output4441/VSS (188.16, 1154.79)] with the inside of u_slice_memory.u_sram0.u_macro_3727 (a_23_195#) ...
+    fail nets: 3 nets break an antenna rule: ... net5216 on Metal3 at fanout5216/A (ratio 307.30, at most 200.00)
+
+  Hold is met in both modes at every corner. Repair sized up capture
+  registers that the floorplan had fixed in the channels, and in place they
+  overlap their fixed neighbours, among them tie cells, which gives the VSS
+  short. The ECO script now marks fixed cells as not to be touched; it has
+  not run since. The remaining setup misses are the capture-to-column paths
+  of about 800 um, which the estimate after repair put at +0.05 ns.
+
 t1, the top's first placement
   With ``LANES`` = 3 the top synthesized to 19,080 cells. The first
   placement read -7.329 ns on the solver's row update
@@ -339,3 +396,31 @@ t1, the top's first placement
   written from the placed partition of p4: the die is 3894.72 x 1595.16 um
   (2.44:1) with a 432.96 um spine at 52.0%, setup is -0.026 ns on the same
   lanes path, and the global route has no overflow.
+
+t4, the top to GDS
+  The top ran from synthesis to GDS on views written from p9's global route
+  (``PARTITION_STAGE=5_1_grt``), with the clock hook that balances each
+  partition pin against the view's internal insertion. After the tree the
+  hook printed, at slow::
+
+    Clock at slow (arrival_max_rise): 2436 spine registers 3.746 to 4.338 ns, mean 4.152 ns
+      partition internal insertion 1.785 to 2.256 ns from its view
+      all registers 3.746 to 4.338 ns, skew 0.592 ns
+
+  Detailed routing ended with no violation and no antenna violation. Sign-off's
+  timing group on those views (``--only timing``) passed clocks, electrical,
+  parasitics, constraints and exceptions, and missed slack::
+
+    fail setup/func/slow_1p08V_125C: -0.57666 ns (at least 0), u_codeword_pipeline.u_solver.phase[3]$_DFF_PN0_/Q to u_codeword_pipeline.u_solver.g_row[1].row_value[43]$_DFF_P_/D; 247 of 5987 endpoints miss, by 25.64 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.053728 ns (at least 0), u_codeword_pipeline.u_output.spare_data[208]$_DFF_P_/Q to u_codeword_pipeline.u_output.out_valid$_DFFE_PN0P_/SCD; 13 of 5986 endpoints miss, by 0.2293 ns in all
+    fail removal/shift/slow_1p08V_125C: -0.18396 ns (at least 0), rst_n to u_reset_sync.first_q$_DFF_PN0_/RESET_B; 2 of 102 endpoints miss, by 0.3675 ns in all
+
+  The ECO stage that served the partition stopped on the top in its setup
+  repair, also with ``-skip_buffering``, on a net left by the flow's own
+  repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer5764/X' and net 'net5763' at grid (2091600, 471600): found route to 1 pins, expected 3
+
+  The top is therefore left as routed, and its misses stand in the pending
+  list. The removal miss in shift has a scripted fix in the ECO edits (a
+  delay cell in front of the synchronizer's clear pins) that has not run.

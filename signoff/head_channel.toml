@@ -56,3 +56,9 @@ output_ns = [-0.05, 20.1]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the floorplan swaps every flop for its scan twin and the chains are stitched after global placement"

@@ -1,6 +1,9 @@
 include = "signoff/warbler_rru.limits.toml"
 design = "designs/warbler_rru.json"
 
+[vars]
+views = "build/warbler_rru/partition"
+
 [files]
 synth = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/1_2_yosys.v"
 odb = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/6_final.odb"
@@ -21,6 +24,19 @@ vars = { MODE = "shift" }
 
 [[macro]]
 name = "head_channel"
-lef = "build/warbler_rru/partition/head_channel.lef"
+lef = "$views/head_channel.lef"
 gds = "build/head_channel/results/ihp-sg13g2/head_channel/eco/6_final.gds"
-lib = { slow = "build/warbler_rru/partition/head_channel_slow.lib", typical = "build/warbler_rru/partition/head_channel_typ.lib", fast = "build/warbler_rru/partition/head_channel_fast.lib" }
+lib = { slow = "$views/head_channel_slow.lib", typical = "$views/head_channel_typ.lib", fast = "$views/head_channel_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the floorplan swaps every flop for its scan twin and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_q", "u_reset_sync.reset_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and only clears the reset synchronizer, whose release is retimed by two stages"

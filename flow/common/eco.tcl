@@ -14,6 +14,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
 }
@@ -32,12 +33,29 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Cells that the floorplan fixed in the channels stay as they are: sized up in place, they overlapped their fixed
+# neighbours (run p10).
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setDoNotTouch 1
+  }
+}
+
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+
+# A level may narrow the setup moves. On the top, buffering stopped on a net that it had just made (RSZ-0074, run
+# t4), so the top resizes and clones only.
+set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Edits of a level's own, for checks that the flow's mode does not time.
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
+}
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized cells move.
@@ -65,7 +83,10 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr changed
     }

@@ -1,6 +1,6 @@
 # LAYOUT PICTURE
-# Cells, macros, blockages and pins of one stage's database, 500 pixels
-# wide. The offscreen view writes no image unless area and width are given.
+# Cells, macros, blockages, pins and, once the block is routed, its wires. The offscreen view writes
+# no image unless area and width are given.
 read_db $::env(RESULTS_DIR)/$::env(PICTURE_STAGE).odb
 
 gui::set_display_controls "*" visible false
@@ -8,8 +8,13 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+if {[string match 6_* $::env(PICTURE_STAGE)]} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
 
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
-save_image -area [list 0 0 $width $height] -width 500 $::env(PICTURE_FILE)
+save_image -area [list 0 0 $width $height] -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

@@ -22,7 +22,7 @@ export BLOCK_SDC      = $(SDC_FILE)
 # written from the partition's database by the rule in rules.mk.
 export PARTITION       = head_channel
 export PARTITION_VIEWS ?= build/warbler_rru/partition
-export PARTITION_GDS  ?= build/head_channel/results/$(PLATFORM)/head_channel/base/6_final.gds
+export PARTITION_GDS  ?= build/head_channel/results/$(PLATFORM)/head_channel/eco/6_final.gds
 
 export ADDITIONAL_LEFS      = $(PARTITION_VIEWS)/$(PARTITION).lef
 export ADDITIONAL_GDS       = $(PARTITION_GDS)
@@ -70,9 +70,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
+# GLOBAL ROUTE
+# Antenna cells go beside the partitions' pins before the first route, and the stock repair follows it.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antenna.tcl
+
+# DETAILED ROUTE AND FILL
+# Fill goes in after detailed routing, because the stock antenna repair that follows the router places diodes and
+# finds no free site once the rows are filled (DPL-0036).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # STAGE INPUTS
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 $(RESULTS)/2_1_floorplan.odb: $(ADDITIONAL_LEFS) $(BLOCK_DIR)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl \
   $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
 $(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl
 $(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl
+$(RESULTS)/5_1_grt.odb: $(BLOCK_DIR)/antenna.tcl

@@ -4,7 +4,9 @@
 # partition is routed.
 PARTITION_VIEWS ?= build/warbler_rru/partition
 PARTITION_STAGE ?= 6_final
-PARTITION_DB     = build/head_channel/results/ihp-sg13g2/head_channel/base/$(PARTITION_STAGE).odb
+# The routed partition is the result of its ECO stage.
+PARTITION_VARIANT ?= $(if $(filter 6_final,$(PARTITION_STAGE)),eco,base)
+PARTITION_DB      ?= build/head_channel/results/ihp-sg13g2/head_channel/$(PARTITION_VARIANT)/$(PARTITION_STAGE).odb
 
 VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEW_SRAM     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -33,18 +35,26 @@ $(PARTITION_DB):
 synth-warbler_rru floorplan-warbler_rru: partition-views
 
 # TIMING ECO
-# A round of repair on the routed top with the sign-off run's parasitics, written beside the flow's results.
-TOP_RESULTS = build/warbler_rru/results/ihp-sg13g2/warbler_rru/base
-ECO_DIR    ?= build/warbler_rru/eco
-ECO_SPEF   ?= build/signoff/warbler_rru/parasitics
+# One round of repair on the routed top with sign-off's parasitics and the partition's views. It writes the fill
+# stage of the variant eco, from which the flow's own rules write the final database, reports, netlist, SPEF and GDS.
+TOP_ROUTED = build/warbler_rru/results/ihp-sg13g2/warbler_rru/base
+TOP_ECO    = build/warbler_rru/results/ihp-sg13g2/warbler_rru/eco
+TOP_SPEF  ?= build/signoff/warbler_rru_routed/parasitics
 
 .PHONY: eco-warbler_rru
-eco-warbler_rru: $(TOP_RESULTS)/6_final.odb
-	mkdir -p $(ECO_DIR)
-	ECO_ODB=$< ECO_DIR=$(ECO_DIR) ECO_SDC=constraints/warbler_rru.sdc PLATFORM_DIR=$(VIEW_PLATFORM) \
+eco-warbler_rru: $(TOP_ROUTED)/6_final.odb
+	mkdir -p $(TOP_ECO)
+	ECO_ODB=$< ECO_DIR=$(TOP_ECO) ECO_SDC=constraints/warbler_rru.sdc PLATFORM_DIR=$(VIEW_PLATFORM) \
 	ECO_LIBS_SLOW="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_VIEWS)/head_channel_slow.lib" \
 	ECO_LIBS_FAST="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/head_channel_fast.lib" \
-	ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
+	ECO_SPEF_SLOW=$(TOP_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_SPEF)/fast_1p32V_m40C.spef \
+	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	ECO_EDITS=flow/warbler_rru/eco_edits.tcl ECO_SETUP_ARGS=-skip_buffering \
+	DONT_USE_CELLS="$$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/warbler_rru/config.mk print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	openroad -no_init -exit -threads $(NUM_CORES) flow/warbler_rru/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	  || (tail -20 $(ECO_DIR)/eco.log; exit 1)
+	openroad -no_init -exit -threads $(NUM_CORES) flow/common/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
+	  || (tail -20 $(TOP_ECO)/eco.log; exit 1)
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/warbler_rru/config.mk \
+	  WORK_HOME=build/warbler_rru FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
+	  PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_GDS=$(PARTITION_GDS) do-6_report do-gds
