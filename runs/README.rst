@@ -127,10 +127,10 @@ router.
      - partition, ECO, routed
      - -0.776
      - -9.4
-     - met
+     - 0.021
      - 0
-     - 0
-     - not read
+     - 123 (sign-off)
+     - 442,167
      - one ECO round with sign-off's parasitics takes setup from -3.739 to
        -0.776 ns; six sized-up fixed registers overlap (record p10)
    * - t1
@@ -377,7 +377,24 @@ p10, the partition's ECO round
     fail shorts: 1 shorts: VSS [output4441/VSS (188.16, 1154.79)] with the inside of u_slice_memory.u_sram0.u_macro_3727 (a_23_195#) ...
     fail nets: 3 nets break an antenna rule: ... net5216 on Metal3 at fanout5216/A (ratio 307.30, at most 200.00)
 
-  Hold is met in both modes at every corner. Repair sized up capture
+  Hold is met in both modes at every corner (+0.021 ns at fast). Sign-off's
+  DRC found 123 violations: 106 of NW.b1, the p-well between the macros'
+  n-well and the cells beside their east edge, which the 1.92 um halo leaves
+  too narrow, and 17 at the overlapping registers below. Static IR drop is
+  0.13% with ideal supplies on the partition's TopMetal1 pins. Coverage of
+  the partition's own run is 98.1% of lines and 95.8% of branches, and 23 of
+  30 mutants were caught (76.7%, against 85%). The survivors, none of them
+  studied yet::
+
+    rtl/sram_512x32.sv:16: '~write' stuck at 1, in the logic of u_slice_memory.u_sram3.read_data
+    rtl/head_lanes.sv:96: u_head_lanes.inner0_ready stuck at 1
+    rtl/merge_control.sv:208: '~header_stale_q' stuck at 0, in the logic of u_merge_control.close_wait
+    rtl/merge_control.sv:120: u_merge_control.kept_good is never reset
+    rtl/block_receiver.sv:91: u_merge_control.u_receiver.beat_taken stuck at 1 in 'beat_taken & (beat_index_q == 5'(word + 1))'
+    rtl/clock_gate.sv:9: test_enable stuck at 1 at pin SCE of u_head_lanes.u_inner0_station.u_main_gate.u_cell
+    rtl/skid_buffer.sv:51: u_command_station.spare_valid stuck at 0
+
+  Repair sized up capture
   registers that the floorplan had fixed in the channels, and in place they
   overlap their fixed neighbours, among them tie cells, which gives the VSS
   short. The ECO script now marks fixed cells as not to be touched; it has
@@ -424,3 +441,37 @@ t4, the top to GDS
   The top is therefore left as routed, and its misses stand in the pending
   list. The removal miss in shift has a scripted fix in the ECO edits (a
   delay cell in front of the synchronizer's clear pins) that has not run.
+
+h1, the checks across the hierarchy on p10 and t4
+  ``make hierarchy-checks``, ``make scan-shift`` and ``make four-state`` ran
+  on the routed partition of p10 and the routed top of t4, with the netlists
+  and parasitics of the two full sign-off runs::
+
+    flat timing func slow: setup WNS -0.740 TNS -55.331 failing 444, hold WNS -0.022 TNS -0.022 failing 1: FAIL
+    flat timing func fast: setup WNS 2.556 TNS 0.000 failing 0, hold WNS -0.054 TNS -0.261 failing 19: FAIL
+    flat timing shift slow: setup WNS 21.837 TNS 0.000 failing 0, hold WNS -0.378 TNS -0.777 failing 3: FAIL
+    flat timing shift fast: setup WNS 26.733 TNS 0.000 failing 0, hold WNS -0.218 TNS -0.704 failing 22: FAIL
+    clock report slow: insertion 4.045 ns, skew 0.807 ns: FAIL
+    macro skew: 4 macros, budget 0.2 ns: PASS
+    SCAN-SHIFT PASS
+    FOUR-STATE PASS
+
+  Inside the partition the clock reaches its 3,781 flops and SRAMs 1.989 to
+  2.376 ns after its pin, within 3.0 ns. Each SRAM and its 32 capture
+  registers are 0.097 to 0.140 ns apart, but their only common point is the
+  clock pin, since the tree builder gives the SRAMs a tree of their own
+  (review R9). The scan flush passed all 20 chains (16 of 944 flops through
+  the partitions, 4 of 609 in the spine), with the reset retiming registers
+  at flop 4 of chains 1, 5, 9 and 13.
+
+  Each check was seen to fail on a bad input: a clock period cut to
+  ``tests/cases/flat_timing_tight_clock`` (setup WNS -12.520 ns), a SPEF with
+  nets dropped by ``tests/cases/spef_missing_nets`` (749 drivers without
+  parasitics), a late macro clock in ``tests/cases/clock_late_macro`` (skew
+  1.471 ns) and ``tests/cases/macro_late_clock`` (1.009 ns between a macro
+  and its registers), a partition moved by ``tests/cases/wide_channel`` (a
+  59.84 um channel), and for the scan flush a cut chain, two swapped scan
+  inputs and a removed test-mode reset bypass (``scripts/scan_fault.py``:
+  1,385 wrong bits on chain 0). These demonstrations ran on earlier
+  databases (the placed top of t3 with a trial clock tree outside the flow,
+  and the partitions of p5 and p9), not on p10 and t4.

@@ -38,23 +38,25 @@ utilizations give are:
 | close time | at most 24 cycles | 13 | bench `close_race` |
 | slice time, two passes | none | 1,091 | bench `two_pass` |
 | rate with `out_ready` high | 1 codeword per cycle | 511 cycles per one-pass slice | bench, every timed run |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | COVERAGE | sign-off p10 |
+| coverage, mutants (partition run) | 90% lines and branches; 85% caught | 98.1%, 95.8%; 23 of 30 (open) | sign-off p10 |
+| coverage, mutants (top run) | 90% lines and branches; 85% caught | 99.6%, 99.6%; 86.7% (85.0% of control mutants) | CI on a clean clone of 821c9f6 |
 | partition setup, slow | 8.333 ns | WNS -0.776 ns, 59 endpoints (open) | sign-off p10 |
 | partition hold, fast | met | met in both modes | sign-off p10 |
 | top setup, slow | 8.333 ns | WNS -0.577 ns, 244 endpoints (open) | sign-off t4 |
 | top hold, fast | met | -0.054 ns, 11 endpoints (open) | sign-off t4 |
-| flat setup / hold across both levels | met | FLAT | `make flat-timing`, p10 + t4 |
-| clock insertion, die pin to any flop or SRAM | at most 5.1 ns | CLOCK_INSERTION | `make clock-report`, slow |
-| clock insertion inside a partition | at most 3.0 ns | 2.05 to 2.47 ns | `make clock-report`, slow |
-| skew over all flops and SRAMs | at most 0.8 ns | CLOCK_SKEW | `make clock-report`, slow |
-| SRAM to capture skew (review R9) | at most 0.2 ns | MACRO_SKEW | `make macro-skew`, p10 |
-| static IR drop | 1.5% per level | IR_DROP | sign-off p10, t4 |
-| DRC, LVS | clean | DRC_LVS | sign-off p10, t4 |
+| flat setup / hold across both levels | met | setup -0.740 ns at slow, hold -0.054 ns at fast in func and -0.378 ns at slow in shift (open) | `make flat-timing`, p10 + t4 |
+| clock insertion, die pin to any flop or SRAM | at most 5.1 ns | 4.045 ns | `make clock-report`, slow |
+| clock insertion inside a partition | at most 3.0 ns | 1.989 to 2.376 ns | `make macro-skew`, p10, slow |
+| skew over all flops and SRAMs | at most 0.8 ns | 0.807 ns at slow (open), 0.344 ns at fast | `make clock-report`, slow |
+| SRAM to capture skew (review R9) | at most 0.2 ns | 0.097 to 0.140 ns, but no shared leaf branch (open) | `make macro-skew`, p10 |
+| static IR drop | 1.5% per level | 0.13% partition (ideal supplies on its pins); top not measured (its run had not reached the IR check) | sign-off p10, t4 |
+| DRC, LVS | clean | partition: 123 DRC, one LVS short (open); top not measured (its DRC had run 45 minutes without a result) | sign-off p10, t4 |
 | scan shift, 20 chains | every chain flushes | 16 x 944 and 4 x 609 flops, all pass | `make scan-shift`, p10 + t4 |
 | four-state, control outputs after reset | never unknown | 729 cycles, none unknown | `make four-state` |
 | partition cells | about 14,000 | 10,478 synthesized | run p5 |
 | top cells (`LANES` = 3) | about 16,000 | 19,080 synthesized | run t1 |
-| utilization | 54% partition, 52% spine at the floorplan | 54.1%, 52.0% | floorplan check |
+| utilization | 54% partition, 52% spine at the floorplan | 54.1%, 52.0% (routed: 63.3%, 62.3%) | floorplan check, `make utilization` |
+| channels between partitions and bands | at most 40 um | 39.84 um channels, 40.32 um bands | `make utilization`, t4 |
 
 ## Using it
 
@@ -119,14 +121,23 @@ Every sign-off miss is listed in `signoff/pending`. In short:
   miss is scripted in `flow/warbler_rru/eco_edits.tcl` and has not run.
 - The top was placed and its tree built on views of the partition's global
   route (p9), not of the final partition. Its sign-off reads the final views.
+- The top's full sign-off run had not finished its DRC, LVS, IR drop, gate
+  simulation and mutant checks when this work landed, so those stand
+  unmeasured for the top. Its other checks are in `runs/README.rst` (t4).
 - Review R9 asks for each SRAM and its capture registers on one leaf branch.
   The tree builder puts the SRAMs on a tree of their own, so they share only
   the root with their capture registers. The skew between them is within the
   0.2 ns budget (see the table).
 - The equivalence, crossing and RTL checks of the full runs failed on scan
   that the synthesized netlist lacks and on the top's reset synchronizer. The
-  configurations now list the scan as inserted and the reset crossing; see
-  `signoff/pending` for whether the reruns passed.
+  configurations now list the scan as inserted and the reset crossing, and
+  reruns of those checks alone (`--only equiv`, `rtl`, `crossings`) pass at
+  both levels on the same databases.
+- Partition DRC: 106 NW.b1 violations along the macros' east edge, where
+  the 1.92 um halo leaves too little p-well between the macros' n-well and
+  the cells, and 17 at the overlapping registers.
+- The partition's own mutant run catches 23 of 30 (76.7%, against 85%);
+  its survivors need better tests (`tb/pending`).
 - The partition comes out smaller (10,478 cells) and the top larger (19,080
   cells with three lanes) than the plan's estimates. The locked limits of
   28,000 and 32,000 cells are twice the requirements' estimates.
