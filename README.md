@@ -137,7 +137,7 @@ Every sign-off miss is listed in `signoff/pending`. In short:
   the 1.92 um halo leaves too little p-well between the macros' n-well and
   the cells, and 17 at the overlapping registers.
 - The partition's own mutant run catches 23 of 30 (76.7%, against 85%);
-  its survivors need better tests (`tb/pending`).
+  its survivors need better tests (`signoff/pending`).
 - The partition comes out smaller (10,478 cells) and the top larger (19,080
   cells with three lanes) than the plan's estimates. The locked limits of
   28,000 and 32,000 cells are twice the requirements' estimates.
