@@ -55,7 +55,7 @@ place-picture: place
 early: place
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_place.odb
 
-# Layout picture of any stage, e.g. make picture BLOCK=head_channel FLOW_VARIANT=eco PICTURE_STAGE=6_final
+# Layout picture of any stage, e.g. make picture BLOCK=head_channel FLOW_VARIANT=eco1 PICTURE_STAGE=6_final
 PICTURE_STAGE ?= 6_final
 PICTURE_WIDTH ?= 1600
 .PHONY: picture
@@ -86,7 +86,7 @@ four-state:
 scan-shift:
 	scripts/scan_shift_sim.sh -o build/scan_shift 20 \
 	  build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.v \
-	  build/head_channel/results/$(PLATFORM)/head_channel/eco/6_final.v
+	  build/head_channel/results/$(PLATFORM)/head_channel/eco1/6_final.v
 
 # The protocol model runs outside CI; it takes a few seconds on four threads.
 model:
@@ -105,7 +105,7 @@ signoff:
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level, gathered from the routed results.
 HANDOFF   = build/handoff
-PART_DONE = build/head_channel/results/$(PLATFORM)/head_channel/eco
+PART_DONE = build/head_channel/results/$(PLATFORM)/head_channel/eco1
 TOP_DONE  = build/warbler_rru/results/$(PLATFORM)/warbler_rru/base
 
 .PHONY: handoff

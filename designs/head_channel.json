@@ -45,9 +45,20 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_channel0",
+    "instance": "dut.u_channel3",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=two_pass",
+      "+test=many_erasures",
+      "+test=backpressure +seed=1",
+      "+test=reset",
+      "+test=commands",
+      "+test=early_next_slice",
+      "+test=stray_blocks",
+      "+test=close_race",
+      "+test=lost_slice",
+      "+test=boundary_stall",
+      "+test=lanes_config"
     ]
   },
   "spec": "doc/interface.rst",

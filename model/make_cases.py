@@ -450,7 +450,10 @@ def commands(rng):
         phase.raw(config_word | lanes)
     phase.raw(decode_word | 1)
     phase.raw(decode_word | 15)
-    phase.decode(0, ends_of(plans[0]), operands=0xABCDE0)
+
+    # DECODE 0 waits until slice 1 is in as well, so DECODE 1 follows at once and fills the place
+    # while slice 0 decodes.
+    phase.decode(0, ends_of(plans[1]), operands=0xABCDE0)
 
     # SLICE 1
     phase.raw(model.command_word(0xF, 15, 0xFFFFFF))
@@ -462,13 +465,14 @@ def commands(rng):
     phase.decode(1, ends_of(plans[1]))
 
     # SLICE 2
-    phase.raw(model.command_word(0x3, 1, 0))
-    phase.raw(decode_word | 2)
-    phase.raw(model.command_word(0xE))
-    phase.raw(model.command_word(model.OPCODE_CONFIG, 15, 6))
-    for index in range(15):
-        phase.raw(decode_word | 2 if index % 3 else model.command_word(0x9, 4))
-    phase.raw(config_word | 6)
+    # These beats are offered while DECODE 1 waits in the place, so they back up into the command
+    # stations. Every packet has a payload and every payload beat is a DECODE 2, so a lost or reordered
+    # beat lets a DECODE 2 be taken before its slice is in, or makes the real one a payload beat.
+    for opcode, length in ((0x3, 1), (model.OPCODE_DECODE, 2), (0xE, 3), (model.OPCODE_CONFIG, 1), (0x9, 4),
+                           (0x0, 2), (model.OPCODE_CONFIG, 15)):
+        phase.raw(model.command_word(opcode, length, 3 if opcode == model.OPCODE_CONFIG else 2))
+        for _ in range(length):
+            phase.raw(decode_word | 2)
     phase.decode(2, ends_of(plans[2]), operands=0xFFFFF0)
     return [phase]
 

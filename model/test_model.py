@@ -477,6 +477,37 @@ def test_erased_bytes_do_not_matter():
     assert words[0] == words[1]
 
 
+def decoded_outcome(streams, commands):
+    try:
+        decoded = model.run_case(streams, commands)
+    except model.Deadlock:
+        return None
+    return [(model.slice_signature(item), model.passes(erased_tracks(item), item.lanes)) for item in decoded]
+
+
+def test_command_train_shows_every_lost_or_swapped_beat():
+    # In the commands case the beats between DECODE 1 and DECODE 2 back up behind the full DECODE place
+    phase = make_cases.commands(random.Random(make_cases.TESTS["commands"][1]))[0]
+    streams = phase.streams()
+    commands = phase.commands
+    parser = CommandParser()
+    taken = [index for index, command in enumerate(commands) if parser.beat(command.word)[0] == "decode"]
+    assert len(taken) == 3
+    first, last = taken[1] + 1, taken[2]
+    assert last - first >= 8
+    reference = decoded_outcome(streams, commands)
+    assert len(reference) == 3
+
+    for index in range(first, last):
+        lost = commands[:index] + commands[index + 1:]
+        assert decoded_outcome(streams, lost) != reference, f"losing command beat {index} does not show"
+        if index + 1 < last and commands[index].word != commands[index + 1].word:
+            swapped = list(commands)
+            swapped[index], swapped[index + 1] = swapped[index + 1], swapped[index]
+            assert decoded_outcome(streams, swapped) != reference, (
+                f"swapping beats {index} and {index + 1} does not show")
+
+
 # CASE FILES
 
 def read_hex(path):

@@ -133,6 +133,28 @@ router.
      - 442,167
      - one ECO round with sign-off's parasitics takes setup from -3.739 to
        -0.776 ns; six sized-up fixed registers overlap (record p10)
+   * - p11
+     - partition, ECO, routed
+     - -1.598
+     - -78.6
+     - -0.007
+     - 0
+     - 0 (sign-off)
+     - 442,365
+     - the ECO round clears the macros' east edge, splits the gated clock
+       root and releases sized-up fixed registers, one of which moves
+       325 um (record p11)
+   * - p12
+     - partition, ECO, routed
+     - -0.760
+     - -4.3
+     - 0.022
+     - 0
+     - 0 (sign-off)
+     - 442,429
+     - fixed registers keep their size: DRC, LVS, antennas, placement,
+       clocks and mutants pass; setup, slew and capacitance stay open
+       (record p12)
    * - t1
      - top, placed
      - -7.329
@@ -475,3 +497,121 @@ h1, the checks across the hierarchy on p10 and t4
   1,385 wrong bits on chain 0). These demonstrations ran on earlier
   databases (the placed top of t3 with a trial clock tree outside the flow,
   and the partitions of p5 and p9), not on p10 and t4.
+
+p11, the ECO round with the layout fixes
+  The ECO round now starts from the flow's routed database (p9) again and
+  edits it before repair (``flow/head_channel/eco_edits.tcl``). The rows
+  stop 2.40 um east of each macro instead of 1.92 um, and the 71 cells that
+  stood in the cut are moved east of it. The root of the column station's
+  gated clock, which drove 16 buffers, is copied so that each copy drives 8.
+  Antenna repair and routing now repeat up to three times with a margin of
+  10% on the ratio. Fixed channel registers that repair sized up were
+  released to legalization. The log read::
+
+    ECO: 71 cells moved out of the macros' east clearance
+    ECO: clock net clknet_0_u_column_port.u_column_station.spare_clk: 16 loads shared among 2 copies of clkbuf_0_u_column_port.u_column_station.spare_clk
+    ECO: 7 fixed cells sized up and released for legalization
+
+  Sign-off's DRC, LVS, antenna and placement checks passed. Setup got worse,
+  because legalization moved the released registers away from their macro
+  pins (``capture_q[2][8]`` by 325 um)::
+
+    fail setup/func/slow_1p08V_125C: -1.5982 ns (at least 0), u_slice_memory.capture_buffer_q$_DFF_PN0_/Q to u_column_port.column_out_data[59]$_DFF_P_/D; 162 of 7852 endpoints miss, by 78.56 ns in all
+    fail slew/typ_1p20V_25C (clocks): 315.18 ps (at most 150), u_slice_memory.g_port[2].data_q[5]$_DFF_P_/CLK; 16 of 3777 pins over
+
+  Marking the fixed cells as not to be touched was tried first, and repair
+  then stopped (``RSZ-3006``, no buffer in front of a load that may not be
+  touched). The ECO round now gives fixed cells back their size after setup
+  repair and before hold repair.
+
+  A fresh global route ahead of the incremental session was part of this
+  round too, and changed nothing in repair. It was meant for the top (record
+  t5) and was taken out again for p12.
+
+p12, fixed registers keep their size
+  The same round with the fixed registers given back their size. The full
+  sign-off run (``--record``) ended ``SIGNOFF OPEN`` with 26 checks passed::
+
+    fail setup/func/slow_1p08V_125C: -0.75991 ns (at least 0), u_merge_control.commit_track[0]$_DFF_P_/Q to u_slice_memory.g_port[0].data_q[0]$_DFF_P_/D; 23 of 7852 endpoints miss, by 4.253 ns in all
+    fail slew/func/slow_1p08V_125C: 68 pins over; worst u_slice_memory.g_port[2].address_q[4]$_DFF_P_/D 3.388 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 15 pins over; worst u_slice_memory.capture_q[2][8]$_DFF_P_/Q 414.1 fF (at most 300)
+
+  .. list-table::
+     :header-rows: 1
+
+     * - check
+       - p10
+       - p12
+     * - setup, slow (ns)
+       - -0.776, 59 endpoints
+       - -0.760, 23 endpoints
+     * - hold, fast (ns)
+       - 0.021
+       - 0.022
+     * - DRC
+       - 123
+       - 0
+     * - LVS
+       - one VSS short
+       - clean
+     * - antenna nets
+       - 3
+       - 0
+     * - overlaps
+       - 6
+       - 0
+     * - clock fanout
+       - one buffer with 16 loads
+       - met
+     * - slew, capacitance (pins)
+       - 58, 10
+       - 68, 15
+     * - mutants
+       - 23 of 30
+       - 26 of 30
+     * - coverage, lines and branches
+       - 98.1%, 95.8%
+       - 100%, 100%
+
+  Static IR drop is 0.12%, the clock reaches the registers 2.253 ns after
+  the pin at slow and the clock slew is 104 ps. The remaining misses are
+  the long nets between the band and the channels. Repair in the ECO round
+  has no parasitics for the nets that it makes (``EST-0027``, wire load
+  models). That is the likely reason why its own estimate (+0.054 ns, then
+  -0.21 ns after the fixed cells got their size back) reads better than
+  sign-off, and why a buffer it adds can drive a long wire with too little
+  strength (p11: a ``sg13g2_buf_1`` on 232 fF with a 1.46 ns edge). A
+  second round reads the parasitics of those nets (run p13).
+
+m1, the partition's bench and mutants
+  The partition's sign-off ran only the ``workload`` test of the shared
+  bench, with the mutants in ``u_channel0``. It now runs all twelve tests,
+  which took its run from 23 to 25 of 30 mutants caught and its coverage to
+  100% of lines and branches (run p11). Of the five survivors, four were
+  studied and found not to change what the interface specification
+  constrains at the top's ports:
+
+  - ``rtl/sram_512x32.sv:16`` (read enable stuck high): the capture
+    register is used only in the cycle after a read, and a buffer is never
+    written and read in one cycle.
+  - ``rtl/merge_control.sv:208`` (the close no longer waits for a packet in
+    reception): it shows only with a late copy of a kept block, which the
+    specification allows to be merged or dropped.
+  - ``rtl/merge_control.sv:120`` (``kept_good`` not reset): the register is
+    loaded from the quality table, which is held at zero in reset, in every
+    cycle.
+  - ``rtl/block_receiver.sv:91`` (staging load without the transfer
+    condition): the last load before each commit is always a real beat.
+
+  The fifth, ``rtl/skid_buffer.sv:51`` (the command station's spare
+  register never used), can show only in the copy that receives the top's
+  command port, where no test stalled the commands. The partition's mutants
+  now go into ``u_channel3``, and the ``commands`` case offers 35 beats
+  while the parser's DECODE place is full, so that they back up through both
+  command stations (506 cycles with ``cmd_ready`` low). The case generator
+  lays the train out so that a lost or swapped beat changes the decoded
+  slices, and ``model/test_model.py`` checks that for every beat. The
+  mutant now stops the run on the watchdog. Partition: 26 of 30 (86.7%),
+  20 of 20 in control logic. Top: 26 of 30 and 17 of 20, as before. Both
+  ran with ``--only bench,coverage,mutants`` on a clean clone, and the
+  partition's full run p12 repeats the figure.

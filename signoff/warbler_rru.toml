@@ -3,11 +3,12 @@ design = "designs/warbler_rru.json"
 
 [vars]
 views = "build/warbler_rru/partition"
+top = "base"
 
 [files]
-synth = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/1_2_yosys.v"
-odb = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/6_final.odb"
-gds = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/6_final.gds"
+synth = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$top/1_2_yosys.v"
+odb = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$top/6_final.odb"
+gds = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$top/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -25,7 +26,7 @@ vars = { MODE = "shift" }
 [[macro]]
 name = "head_channel"
 lef = "$views/head_channel.lef"
-gds = "build/head_channel/results/ihp-sg13g2/head_channel/eco/6_final.gds"
+gds = "build/head_channel/results/ihp-sg13g2/head_channel/eco1/6_final.gds"
 lib = { slow = "$views/head_channel_slow.lib", typical = "$views/head_channel_typ.lib", fast = "$views/head_channel_fast.lib" }
 
 [[inserted]]

@@ -111,6 +111,7 @@ module warbler_rru_tb;
   int   pause_at [HEADS];               // first beat held back until the latency probe slice appears
   int   latency_base;                   // first codeword of the latency probe slice
   int   command_index;
+  int   command_waits;                  // cycles with a command beat offered and cmd_ready low
   int   taken;                          // DECODEs taken, by the rules of the command stream
   int   expected_id;
   int   payload_left;
@@ -310,6 +311,7 @@ module warbler_rru_tb;
       cmd_valid      <= 1'b0;
       cmd_data       <= 32'd0;
       command_index  <= 0;
+      command_waits  <= 0;
       taken          <= 0;
       expected_id    <= 0;
       payload_left   <= 0;
@@ -358,6 +360,8 @@ module warbler_rru_tb;
       end
       command_index <= next_index;
       taken         <= next_taken;
+      if (cmd_valid && !cmd_ready)
+        command_waits <= command_waits + 1;
 
       random = next_random(command_random);
       command_random <= random;
@@ -655,6 +659,7 @@ module warbler_rru_tb;
     else
       $display("RATE %0d slices timed, longest from first to last codeword %0d cycles in one pass, %0d in two (-1 for none)",
                timed_slices, longest_span[0], longest_span[1]);
+    $display("COMMAND %0d cycles with a beat offered and cmd_ready low", command_waits);
     $display("CHECKED %0d codewords, %0d command beats, head beats %0d %0d %0d %0d, %0d cycles",
              received, command_index, head_index[0], head_index[1], head_index[2], head_index[3], cycle);
     if (error_count == 0)

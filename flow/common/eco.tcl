@@ -33,29 +33,37 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Cells that the floorplan fixed in the channels stay as they are: sized up in place, they overlapped their fixed
-# neighbours (run p10).
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setDoNotTouch 1
-  }
-}
-
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The flow's layer capacities and routing layers.
+source flow/common/fastroute.tcl
 global_route -start_incremental
+
+# Edits of a level's own that timing repair should see, such as changes to the clock tree.
+if {[info exists ::env(ECO_PRE_EDITS)] && $::env(ECO_PRE_EDITS) ne ""} {
+  source $::env(ECO_PRE_EDITS)
+}
 repair_design
 
-# A level may narrow the setup moves. On the top, buffering stopped on a net that it had just made (RSZ-0074, run
-# t4), so the top resizes and clones only.
-set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_args
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 
-# Edits of a level's own, for checks that the flow's mode does not time.
-if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-  source $::env(ECO_EDITS)
+# FIXED CELLS
+# A cell that the floorplan fixed in a channel keeps its size. Sized up in place, such cells overlapped their fixed
+# neighbours (run p10: six overlaps, one short of VSS). Released to legalization, one moved 325 um from its macro pin
+# (run p11). Marked not to be touched, they stopped repair, which cannot buffer in front of such a cell (RSZ-3006).
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $before $name]} {
+    set master [lindex [dict get $before $name] 1]
+    if {$master ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
 }
+puts "ECO: $restored fixed cells given back their size"
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized cells move.
@@ -100,8 +108,14 @@ write_db $::env(ECO_DIR)/eco_routed.odb
 
 # ANTENNAS
 # The flow fills ahead of detailed routing, so the router's last antenna misses are repaired here, with the fill out.
-if {[repair_antennas]} {
+# Rerouting can break the rule again on other nets: one round left 3 nets over (run p10), so repair and routing repeat
+# up to three times, with a margin on the ratio.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![repair_antennas -ratio_margin 10]} {
+    break
+  }
   detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 0
+  puts "ECO: antenna round $round routed"
 }
 check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
 filler_placement $::env(FILL_CELLS)

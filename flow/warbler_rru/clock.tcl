@@ -183,6 +183,9 @@ foreach inst [get_cells -filter "ref_name == $::env(PARTITION)"] {
 }
 report_partition_balance
 
+# RESET REMOVAL IN SHIFT
+source flow/warbler_rru/reset_removal.tcl
+
 repair_timing_helper
 detailed_placement
 

@@ -22,7 +22,7 @@ export BLOCK_SDC      = $(SDC_FILE)
 # written from the partition's database by the rule in rules.mk.
 export PARTITION       = head_channel
 export PARTITION_VIEWS ?= build/warbler_rru/partition
-export PARTITION_GDS  ?= build/head_channel/results/$(PLATFORM)/head_channel/eco/6_final.gds
+export PARTITION_GDS  ?= build/head_channel/results/$(PLATFORM)/head_channel/eco1/6_final.gds
 
 export ADDITIONAL_LEFS      = $(PARTITION_VIEWS)/$(PARTITION).lef
 export ADDITIONAL_GDS       = $(PARTITION_GDS)
@@ -68,7 +68,11 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+# Sign-off's extracted parasitics read worse than the global route's estimate: run t4 repaired to -0.33 ns at global
+# route (a partition pin it cannot reach) and read -0.58 ns at sign-off on the solver's row update, and hold repaired
+# with 0.05 ns read -0.054 ns at fast. Repair at the tree and at global route keeps margins for both.
+export SETUP_SLACK_MARGIN     = 0.2
+export HOLD_SLACK_MARGIN      = 0.1
 
 # GLOBAL ROUTE
 # Antenna cells go beside the partitions' pins before the first route, and the stock repair follows it.

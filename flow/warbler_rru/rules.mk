@@ -5,7 +5,7 @@
 PARTITION_VIEWS ?= build/warbler_rru/partition
 PARTITION_STAGE ?= 6_final
 # The routed partition is the result of its ECO stage.
-PARTITION_VARIANT ?= $(if $(filter 6_final,$(PARTITION_STAGE)),eco,base)
+PARTITION_VARIANT ?= $(if $(filter 6_final,$(PARTITION_STAGE)),eco1,base)
 PARTITION_DB      ?= build/head_channel/results/ihp-sg13g2/head_channel/$(PARTITION_VARIANT)/$(PARTITION_STAGE).odb
 
 VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -37,6 +37,10 @@ synth-warbler_rru floorplan-warbler_rru: partition-views
 # TIMING ECO
 # One round of repair on the routed top with sign-off's parasitics and the partition's views. It writes the fill
 # stage of the variant eco, from which the flow's own rules write the final database, reports, netlist, SPEF and GDS.
+# On the top this round does not complete: from the stored routes, setup repair stops on a net of the flow's own
+# repair (RSZ-0074, run t4); after a fresh global route, the first change to the netlist stops the incremental
+# router (GRT-0703, run t5-eco). The top's misses are therefore met in its flow, with margins, and this target is
+# not part of make signoff.
 TOP_ROUTED = build/warbler_rru/results/ihp-sg13g2/warbler_rru/base
 TOP_ECO    = build/warbler_rru/results/ihp-sg13g2/warbler_rru/eco
 TOP_SPEF  ?= build/signoff/warbler_rru_routed/parasitics
@@ -49,7 +53,6 @@ eco-warbler_rru: $(TOP_ROUTED)/6_final.odb
 	ECO_LIBS_FAST="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/head_channel_fast.lib" \
 	ECO_SPEF_SLOW=$(TOP_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_SPEF)/fast_1p32V_m40C.spef \
 	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	ECO_EDITS=flow/warbler_rru/eco_edits.tcl ECO_SETUP_ARGS=-skip_buffering \
 	DONT_USE_CELLS="$$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/warbler_rru/config.mk print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	openroad -no_init -exit -threads $(NUM_CORES) flow/common/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
