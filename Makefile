@@ -83,10 +83,10 @@ four-state:
 
 # Every chain of the die, through the routed netlists of both levels.
 .PHONY: scan-shift
+SCAN_TOP_V       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.v
+SCAN_PARTITION_V ?= build/head_channel/results/$(PLATFORM)/head_channel/eco1/6_final.v
 scan-shift:
-	scripts/scan_shift_sim.sh -o build/scan_shift 20 \
-	  build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.v \
-	  build/head_channel/results/$(PLATFORM)/head_channel/eco1/6_final.v
+	scripts/scan_shift_sim.sh -o build/scan_shift 20 $(SCAN_TOP_V) $(SCAN_PARTITION_V)
 
 # The protocol model runs outside CI; it takes a few seconds on four threads.
 model:

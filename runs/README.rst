@@ -203,7 +203,27 @@ router.
      - not read
      - setup repair on the routed top stopped on RSZ-0074 three times, so
        the top is left as routed (record t4)
-
+   * - t5-eco
+     - top, ECO (failed)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - after a fresh global route, or with the flow's rebuffer chains taken
+       out, the incremental router stops (GRT-0703); the top's fixes move
+       into its flow (record t5)
+   * - t5
+     - top, routed
+     - -0.144
+     - -3.2
+     - -0.008
+     - 0
+     - 0
+     - not read
+     - the top's flow with setup and hold margins and the reset-removal
+       delay cell, on views of p11 (record t5)
 
 Records
 -------
@@ -615,3 +635,87 @@ m1, the partition's bench and mutants
   20 of 20 in control logic. Top: 26 of 30 and 17 of 20, as before. Both
   ran with ``--only bench,coverage,mutants`` on a clean clone, and the
   partition's full run p12 repeats the figure.
+
+t5, the top's fixes in its flow
+  The top's ECO round was tried again (t5-eco) and did not complete. After
+  a fresh global route, setup repair stopped in the incremental router, and
+  so did the removal of the flow's own rebuffer cells ahead of repair::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+  The top's fixes therefore go into its flow. The clock tree hook places the
+  reset-removal delay cell (``flow/warbler_rru/reset_removal.tcl``) ahead of
+  repair, and repair after the tree and after global routing keeps 0.2 ns of
+  setup margin and 0.1 ns of hold margin, where t4 had 0 and 0.05 ns. The
+  top ran from synthesis to GDS (67 minutes of stage time on four threads) on views of
+  p11's ECO round (the layout fixes of p12 without its sizes), and its GDS
+  holds p12's. After the tree the hook printed::
+
+    Clock at slow (arrival_max_rise): 2436 spine registers 3.744 to 4.347 ns, mean 4.148 ns
+      partition internal insertion 1.640 to 2.213 ns from its view
+      all registers 3.727 to 4.527 ns, skew 0.801 ns
+    Reset removal: delay cell in front of 2 clear pins of the reset synchronizer
+
+  Repair left +0.16 ns of setup and +0.10 ns of hold after the tree. The
+  router ended with no violation, and the stock antenna repair after it
+  placed 3 diodes. The flow's final report reads +0.17 ns of setup.
+
+  Sign-off ran on p12's views (``-D top=t5 -D
+  views=build/warbler_rru/partition_final``, with ``--record``)::
+
+    fail setup/func/slow_1p08V_125C: -0.1438 ns (at least 0), u_codeword_pipeline.u_solver.phase[1]$_DFF_PN0_/Q to u_codeword_pipeline.u_solver.coefficients[158]$_DFF_P_/D; 65 of 5987 endpoints miss, by 3.244 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.007689 ns (at least 0), u_codeword_pipeline.u_output.spare_data[209]$_DFF_P_/Q to u_codeword_pipeline.u_solver.fail$_DFFE_PN0P_/SCD; 1 of 5986 endpoints miss, by 0.007689 ns in all
+
+  .. list-table::
+     :header-rows: 1
+
+     * - check
+       - t4
+       - t5
+     * - setup, slow (ns)
+       - -0.577, 244 endpoints
+       - -0.144, 65 endpoints
+     * - hold, fast (ns)
+       - -0.054, 11 endpoints
+       - -0.008, 1 endpoint
+     * - removal in shift, slow (ns)
+       - -0.184
+       - met
+
+  LVS passed, now that p12's own run has passed DRC and LVS on the GDS that
+  the top holds, and so did IR drop, antennas, placement, routing,
+  equivalence, crossings, clocks, electrical rules, coverage and mutants
+  (26 of 30, 17 of 20 in control logic). Its DRC ran on past the landing of
+  this work, so the run has no verdict.
+
+  The full sign-off run on t4, started again at the beginning of this work
+  with its DRC, was stopped after 2 hours 20 minutes. Its DRC decks had not
+  finished, and its LVS had stopped on the partition, for which no clean run
+  of p10's GDS existed::
+
+    error inside/head_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+h2, the checks across the hierarchy on p12 and t5
+  ``make hierarchy-checks CHECK_TOP_DIR=.../t5``, ``make scan-shift
+  SCAN_TOP_V=.../t5/6_final.v`` and ``make four-state`` ran on the routed
+  partition of p12 and the routed top of t5, with the netlists and
+  parasitics of the two full sign-off runs::
+
+    flat timing func slow: setup WNS -0.760 TNS -17.786 failing 129, hold WNS 0.147 TNS 0.000 failing 0: FAIL
+    flat timing func fast: setup WNS 2.553 TNS 0.000 failing 0, hold WNS -0.008 TNS -0.008 failing 1: FAIL
+    flat timing shift slow: setup WNS 21.310 TNS 0.000 failing 0, hold WNS 0.147 TNS 0.000 failing 0: PASS
+    flat timing shift fast: setup WNS 26.644 TNS 0.000 failing 0, hold WNS -0.008 TNS -0.008 failing 1: FAIL
+    clock report slow: insertion 4.077 ns, skew 0.712 ns: PASS
+    clock report fast: insertion 1.802 ns, skew 0.328 ns: PASS
+    macro skew: 4 macros, budget 0.2 ns: PASS
+    utilization and channels of the partition and top: PASS
+    SCAN-SHIFT PASS
+    FOUR-STATE PASS
+
+  The setup miss is the partition's own (p12) and the hold miss the top's
+  (t5). Inside the partition the clock reaches its 3,781 flops and SRAMs
+  2.008 to 2.433 ns after its pin. Each SRAM and its 32 capture registers
+  are 0.109 to 0.169 ns apart and share only the clock pin (review R9). The
+  scan flush passed all 20 chains (16 of 944 or 945 flops through the
+  partitions, 4 of 609 in the spine). The demonstrations on bad inputs of
+  record h1 were not repeated on these databases.
