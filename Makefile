@@ -55,7 +55,7 @@ place-picture: place
 early: place
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_place.odb
 
-# Layout picture of any stage, e.g. make picture BLOCK=head_channel FLOW_VARIANT=eco1 PICTURE_STAGE=6_final
+# Layout picture of any stage, e.g. make picture BLOCK=head_channel FLOW_VARIANT=eco2 PICTURE_STAGE=6_final
 PICTURE_STAGE ?= 6_final
 PICTURE_WIDTH ?= 1600
 .PHONY: picture
@@ -84,7 +84,7 @@ four-state:
 # Every chain of the die, through the routed netlists of both levels.
 .PHONY: scan-shift
 SCAN_TOP_V       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.v
-SCAN_PARTITION_V ?= build/head_channel/results/$(PLATFORM)/head_channel/eco1/6_final.v
+SCAN_PARTITION_V ?= build/head_channel/results/$(PLATFORM)/head_channel/eco2/6_final.v
 scan-shift:
 	scripts/scan_shift_sim.sh -o build/scan_shift 20 $(SCAN_TOP_V) $(SCAN_PARTITION_V)
 
@@ -105,7 +105,7 @@ signoff:
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level, gathered from the routed results.
 HANDOFF   = build/handoff
-PART_DONE = build/head_channel/results/$(PLATFORM)/head_channel/eco1
+PART_DONE = build/head_channel/results/$(PLATFORM)/head_channel/eco2
 TOP_DONE  = build/warbler_rru/results/$(PLATFORM)/warbler_rru/base
 
 .PHONY: handoff

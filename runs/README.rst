@@ -155,6 +155,16 @@ router.
      - fixed registers keep their size: DRC, LVS, antennas, placement,
        clocks and mutants pass; setup, slew and capacitance stay open
        (record p12)
+   * - p13
+     - partition, second ECO, routed
+     - -0.194
+     - -0.3
+     - 0.022
+     - 0
+     - 0 (sign-off)
+     - 443,089
+     - a second ECO round on p12's parasitics: 3 endpoints miss by up to
+       0.194 ns; every other check as p12 (record p13)
    * - t1
      - top, placed
      - -7.329
@@ -660,11 +670,13 @@ t5, the top's fixes in its flow
   router ended with no violation, and the stock antenna repair after it
   placed 3 diodes. The flow's final report reads +0.17 ns of setup.
 
-  Sign-off ran on p12's views (``-D top=t5 -D
-  views=build/warbler_rru/partition_final``, with ``--record``)::
+  Sign-off ran first on p12's views and GDS, and was stopped after 65
+  minutes for p13. The full run on p13's views and GDS (``-D top=t5``, with
+  ``--record``) read::
 
     fail setup/func/slow_1p08V_125C: -0.1438 ns (at least 0), u_codeword_pipeline.u_solver.phase[1]$_DFF_PN0_/Q to u_codeword_pipeline.u_solver.coefficients[158]$_DFF_P_/D; 65 of 5987 endpoints miss, by 3.244 ns in all
     fail hold/func/fast_1p32V_m40C: -0.007689 ns (at least 0), u_codeword_pipeline.u_output.spare_data[209]$_DFF_P_/Q to u_codeword_pipeline.u_solver.fail$_DFFE_PN0P_/SCD; 1 of 5986 endpoints miss, by 0.007689 ns in all
+    fail synth/test=workload: fails from seed1, seed2: BENCH FAIL: 1 errors, after: ERROR cycle 0: cmd_ready not low while rst_n is low
 
   .. list-table::
      :header-rows: 1
@@ -682,11 +694,25 @@ t5, the top's fixes in its flow
        - -0.184
        - met
 
-  LVS passed, now that p12's own run has passed DRC and LVS on the GDS that
-  the top holds, and so did IR drop, antennas, placement, routing,
-  equivalence, crossings, clocks, electrical rules, coverage and mutants
-  (26 of 30, 17 of 20 in control logic). Its DRC ran on past the landing of
-  this work, so the run has no verdict.
+  LVS passed, now that the partition's own run has passed DRC and LVS on
+  the GDS that the top holds, and so did IR drop, antennas, placement,
+  routing, equivalence, crossings, clocks, electrical rules, coverage and
+  mutants (26 of 30, 17 of 20 in control logic).
+
+  Gate simulation, which the top had not reached before, passed 2 of 24
+  runs. From a random start, a register whose clear pin is low from time
+  zero sees no falling edge, so it clears only at the first clock edge, and
+  the bench judged the outputs at that edge. The bench now leaves that one
+  edge of the power-up reset unjudged (later resets are judged from their
+  first edge). A rerun (``--only bench,gatesim``) then passed 13 of 24: the
+  synthesized netlist passes from every start, and the final netlist fails
+  from one of the three random starts, at the first clock edge, on an
+  assertion inside a partition copy::
+
+    fail final/test=workload: fails from seed3: %Error: slice_memory.sv:190: Assertion failed in warbler_rru_tb.dut.u_u_channel2.u_slice_memory: 'assert' failed.
+
+  That is most likely the same effect on the partition's reset path, which
+  the bench cannot reach, but it has not been traced.
 
   The full sign-off run on t4, started again at the beginning of this work
   with its DRC, was stopped after 2 hours 20 minutes. Its DRC decks had not
@@ -719,3 +745,61 @@ h2, the checks across the hierarchy on p12 and t5
   scan flush passed all 20 chains (16 of 944 or 945 flops through the
   partitions, 4 of 609 in the spine). The demonstrations on bad inputs of
   record h1 were not repeated on these databases.
+
+p13, the second ECO round
+  The same round (``make eco-head_channel ECO_FROM=eco1 ECO_TO=eco2``) on
+  p12's routed database, with the parasitics of p12's sign-off run. The
+  layout edits found nothing to do, repair gave two fixed registers back
+  their size, 35 cells were added and 69 nets routed again, and antenna
+  repair took three rounds to reach no violation. The full sign-off run
+  (``--record``) ended ``SIGNOFF OPEN`` with 26 checks passed::
+
+    fail setup/func/slow_1p08V_125C: -0.19396 ns (at least 0), u_merge_control.commit_track[0]$_DFF_P_/Q to u_slice_memory.g_port[1].data_q[14]$_DFF_P_/D; 3 of 7852 endpoints miss, by 0.3069 ns in all
+    fail slew/func/slow_1p08V_125C: 57 pins over; worst wire8189/A 3.694 ns (at most 2.507), _08208_/Y 3.686 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 16 pins over; worst u_slice_memory.capture_q[0][10]$_DFF_P_/Q 446.9 fF (at most 300)
+
+  .. list-table::
+     :header-rows: 1
+
+     * - check
+       - p12
+       - p13
+     * - setup, slow (ns)
+       - -0.760, 23 endpoints
+       - -0.194, 3 endpoints
+     * - hold, fast (ns)
+       - 0.022
+       - 0.022
+     * - slew, capacitance (pins)
+       - 68, 15
+       - 57, 16
+     * - cell area (um2)
+       - 442,429
+       - 443,089
+
+  DRC, LVS, antennas, placement, clocks, gate simulation, coverage and
+  mutants passed as on p12, and static IR drop is 0.11%. p13 is the
+  partition that the top's sign-off and the checks across the hierarchy
+  read. A capture register's output still drives 447 fF, since the fixed
+  registers keep the size the floorplan gave them.
+
+h3, the checks across the hierarchy on p13 and t5
+  The same targets as h2, on p13's database and sign-off files with the
+  top of t5::
+
+    flat timing func slow: setup WNS -0.194 TNS -4.171 failing 73, hold WNS 0.147 TNS 0.000 failing 0: FAIL
+    flat timing func fast: setup WNS 2.550 TNS 0.000 failing 0, hold WNS -0.008 TNS -0.008 failing 1: FAIL
+    flat timing shift slow: setup WNS 21.708 TNS 0.000 failing 0, hold WNS 0.147 TNS 0.000 failing 0: PASS
+    flat timing shift fast: setup WNS 26.776 TNS 0.000 failing 0, hold WNS -0.008 TNS -0.008 failing 1: FAIL
+    clock report slow: insertion 4.077 ns, skew 0.712 ns: PASS
+    clock report fast: insertion 1.788 ns, skew 0.315 ns: PASS
+    macro skew: 4 macros, budget 0.2 ns: PASS
+    utilization and channels of the partition and top: PASS
+    SCAN-SHIFT PASS
+    FOUR-STATE PASS
+
+  Inside the partition the clock reaches its flops and SRAMs 2.018 to
+  2.417 ns after its pin, and each SRAM and its capture registers are 0.102
+  to 0.132 ns apart. The 73 endpoints that miss flat setup include the
+  top's own 65 and the partition's misses in its copies, and flat hold
+  misses at the top's one register.

@@ -26,16 +26,17 @@ step() {
 
 # signoff exits 0 on SIGNOFF OPEN, when every miss stands in a pending list. Its log gives the verdict.
 # PARTITION
-# The ECO round reads the parasitics that sign-off extracts from the database before it. Those timing runs miss
-# before the ECO, so only their parasitics are checked here. A second round (ECO_FROM=eco1 ECO_TO=eco2, on the
-# parasitics of eco1) is supported by the rules and has not run.
+# Each ECO round reads the parasitics that sign-off extracts from the database before it. Those timing runs miss
+# before the ECO, so only their parasitics are checked here.
 parasitics() {
   signoff run signoff/head_channel.toml --only timing -D routed=$1 -j 4 --out build/signoff/head_channel_$1
   test -s build/signoff/head_channel_$1/parasitics/slow_1p08V_125C.spef
 }
 step flow_partition make finish-head_channel
 step parasitics_partition parasitics base
-step eco_partition make eco-head_channel ECO_FROM=base ECO_TO=eco1
+step eco1_partition make eco-head_channel ECO_FROM=base ECO_TO=eco1
+step parasitics_eco1_partition parasitics eco1
+step eco2_partition make eco-head_channel ECO_FROM=eco1 ECO_TO=eco2
 step signoff_partition signoff run signoff/head_channel.toml -j 4
 step views_partition make partition-views
 

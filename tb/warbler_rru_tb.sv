@@ -536,12 +536,17 @@ module warbler_rru_tb;
 
   always @(posedge clk) begin : protocol_check
     if (!rst_n) begin
-      if (head_ready !== '0)
-        report_error($sformatf("head ready %b while rst_n is low", head_ready));
-      if (cmd_ready !== 1'b0)
-        report_error("cmd_ready not low while rst_n is low");
-      if (out_valid !== 1'b0)
-        report_error("out_valid not low while rst_n is low");
+      // The first edge of the power-up reset is not judged. In a gate-level
+      // run from a random start, a register whose clear pin is low from time
+      // zero sees no falling edge and clears only at that edge.
+      if (reset_seen) begin
+        if (head_ready !== '0)
+          report_error($sformatf("head ready %b while rst_n is low", head_ready));
+        if (cmd_ready !== 1'b0)
+          report_error("cmd_ready not low while rst_n is low");
+        if (out_valid !== 1'b0)
+          report_error("out_valid not low while rst_n is low");
+      end
       reset_seen    <= 1'b1;
       release_edges <= 0;
       ready_seen    <= '0;

@@ -22,7 +22,7 @@ export BLOCK_SDC      = $(SDC_FILE)
 # written from the partition's database by the rule in rules.mk.
 export PARTITION       = head_channel
 export PARTITION_VIEWS ?= build/warbler_rru/partition
-export PARTITION_GDS  ?= build/head_channel/results/$(PLATFORM)/head_channel/eco1/6_final.gds
+export PARTITION_GDS  ?= build/head_channel/results/$(PLATFORM)/head_channel/eco2/6_final.gds
 
 export ADDITIONAL_LEFS      = $(PARTITION_VIEWS)/$(PARTITION).lef
 export ADDITIONAL_GDS       = $(PARTITION_GDS)

@@ -5,7 +5,7 @@
 PARTITION_VIEWS ?= build/warbler_rru/partition
 PARTITION_STAGE ?= 6_final
 # The routed partition is the result of its ECO stage.
-PARTITION_VARIANT ?= $(if $(filter 6_final,$(PARTITION_STAGE)),eco1,base)
+PARTITION_VARIANT ?= $(if $(filter 6_final,$(PARTITION_STAGE)),eco2,base)
 PARTITION_DB      ?= build/head_channel/results/ihp-sg13g2/head_channel/$(PARTITION_VARIANT)/$(PARTITION_STAGE).odb
 
 VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
