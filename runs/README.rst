@@ -712,7 +712,11 @@ t5, the top's fixes in its flow
     fail final/test=workload: fails from seed3: %Error: slice_memory.sv:190: Assertion failed in warbler_rru_tb.dut.u_u_channel2.u_slice_memory: 'assert' failed.
 
   That is most likely the same effect on the partition's reset path, which
-  the bench cannot reach, but it has not been traced.
+  the bench cannot reach, but it has not been traced. With the changed
+  bench, reruns of the top's bench, coverage and mutants and of the
+  partition's bench, coverage, gate simulation and mutants passed with the
+  figures above (26 of 30 mutants at each level; the partition's gate
+  simulation 24 of 24).
 
   The full sign-off run on t4, started again at the beginning of this work
   with its DRC, was stopped after 2 hours 20 minutes. Its DRC decks had not
