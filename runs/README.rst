@@ -672,7 +672,8 @@ t5, the top's fixes in its flow
 
   Sign-off ran first on p12's views and GDS, and was stopped after 65
   minutes for p13. The full run on p13's views and GDS (``-D top=t5``, with
-  ``--record``) read::
+  ``--record``; the flow variant t5 has since become base, which the
+  configuration reads by default) read::
 
     fail setup/func/slow_1p08V_125C: -0.1438 ns (at least 0), u_codeword_pipeline.u_solver.phase[1]$_DFF_PN0_/Q to u_codeword_pipeline.u_solver.coefficients[158]$_DFF_P_/D; 65 of 5987 endpoints miss, by 3.244 ns in all
     fail hold/func/fast_1p32V_m40C: -0.007689 ns (at least 0), u_codeword_pipeline.u_output.spare_data[209]$_DFF_P_/Q to u_codeword_pipeline.u_solver.fail$_DFFE_PN0P_/SCD; 1 of 5986 endpoints miss, by 0.007689 ns in all
@@ -717,6 +718,16 @@ t5, the top's fixes in its flow
   partition's bench, coverage, gate simulation and mutants passed with the
   figures above (26 of 30 mutants at each level; the partition's gate
   simulation 24 of 24).
+
+  Seven of the nine DRC decks ended. One of them found 7 minimum-area
+  markers (M4.d 6, M3.d 1), all on shapes inside the partition copies
+  beside their edge pins. One is the Metal4 of the via stack behind
+  ``outer_head_in2_valid`` of ``u_channel1``, 0.2 x 0.675 um (0.135 um2
+  against 0.144), which the partition's own DEF holds as a short wire, two
+  vias and a patch of the router's. The partition's own DRC run (p13)
+  reports none there, which is not yet explained. The two other decks had
+  run for over an hour on one core each when this work landed, so the run
+  wrote no report and no record.
 
   The full sign-off run on t4, started again at the beginning of this work
   with its DRC, was stopped after 2 hours 20 minutes. Its DRC decks had not

@@ -17,12 +17,14 @@ north edge and the strip to the east. The routed top of run t5 is in
 
 **Status: both levels routed to GDS with their fixes; not signed off.** The
 partition's full sign-off run p13 ends `SIGNOFF OPEN` with 26 checks passed
-and setup and electrical rules open. The top's full run on t5 has passed
-every check that has ended, LVS and IR drop included, except slack; its DRC
-had not ended when this work landed (see the table). Every miss stands in
-`signoff/pending` with its figure. The figures come from the runs named in
-the table (records in `runs/README.rst`), made on the RTL of commit 492d6f9
-and the scripts as committed here, except where the table says otherwise.
+and setup and electrical rules open. In the top's full run on t5, LVS, IR
+drop, antennas, equivalence, coverage and mutants passed; slack, gate
+simulation and DRC fail and are listed. Two of the top's nine DRC decks had
+run for over an hour without a result when this work landed, so that run has
+no verdict. Every miss stands in `signoff/pending` with its figure. The
+figures come from the runs named in the table (records in `runs/README.rst`),
+made on the RTL of commit 492d6f9 and the scripts as committed here, except
+where the table says otherwise.
 
 **RTL freeze.** The RTL is frozen as of commit 492d6f9 (the registered
 placement strap was its last change). From here an RTL change needs a reason
@@ -54,7 +56,7 @@ utilizations give are:
 | skew over all flops and SRAMs | at most 0.8 ns | 0.712 ns at slow, 0.315 ns at fast | `make clock-report`, p13 + t5 |
 | SRAM to capture skew (review R9) | at most 0.2 ns | 0.102 to 0.132 ns, but no shared leaf branch (open) | `make macro-skew`, p13 |
 | static IR drop | 1.5% per level | 0.11% partition (ideal supplies on its pins); top passed | sign-off p13, t5 |
-| DRC, LVS, antennas | clean | partition: all clean; top: LVS and antennas clean, DRC not ended | sign-off p13, t5 |
+| DRC, LVS, antennas | clean | partition: all clean; top: LVS and antennas clean, 7 minimum-area markers from 7 of 9 DRC decks, 2 decks not ended (open) | sign-off p13, t5 |
 | scan shift, 20 chains | every chain flushes | 16 chains of 944 or 945 flops and 4 of 609, all pass | `make scan-shift`, p13 + t5 |
 | four-state, control outputs after reset | never unknown | 729 cycles, none unknown | `make four-state` |
 | partition cells | about 14,000 | 10,475 synthesized | sign-off p13 |
@@ -130,9 +132,11 @@ Every sign-off miss is listed in `signoff/pending`. In short:
   checks across the hierarchy read p13's views and GDS. `make signoff`
   builds the top on the final partition's views, so a rebuild will not
   repeat t5 exactly.
-- The top's DRC had not ended when this work landed, so the top has no DRC
-  figure and its full run no verdict. On t4 the decks had run 2 hours 20
-  minutes on four threads without a result.
+- The top's DRC decks that ended find 7 minimum-area markers on Metal4
+  and Metal3 shapes inside the partition copies, beside their edge pins.
+  The same shapes are in the partition's own GDS, whose DRC run reports
+  none, which is not yet explained. Two decks had not ended when this work
+  landed, so the top's full run has no verdict.
 - Gate simulation of the top fails from one of its three random starts:
   on the final netlist the runs stop at the first clock edge on an
   assertion inside a partition copy, most likely because a register whose
