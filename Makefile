@@ -83,7 +83,7 @@ four-state:
 
 # Every chain of the die, through the routed netlists of both levels.
 .PHONY: scan-shift
-SCAN_TOP_V       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.v
+SCAN_TOP_V       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/ceco/6_final.v
 SCAN_PARTITION_V ?= build/head_channel/results/$(PLATFORM)/head_channel/eco2/6_final.v
 scan-shift:
 	scripts/scan_shift_sim.sh -o build/scan_shift 20 $(SCAN_TOP_V) $(SCAN_PARTITION_V)
@@ -106,7 +106,7 @@ signoff:
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level, gathered from the routed results.
 HANDOFF   = build/handoff
 PART_DONE = build/head_channel/results/$(PLATFORM)/head_channel/eco2
-TOP_DONE  = build/warbler_rru/results/$(PLATFORM)/warbler_rru/base
+TOP_DONE  = build/warbler_rru/results/$(PLATFORM)/warbler_rru/ceco
 
 .PHONY: handoff
 handoff:

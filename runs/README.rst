@@ -234,6 +234,27 @@ router.
      - not read
      - the top's flow with setup and hold margins and the reset-removal
        delay cell, on views of p11 (record t5)
+   * - t6
+     - top, routed
+     - +0.257
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - not read
+     - with each corner's wire capacitance as sign-off extracts it, the top
+       meets setup and hold at sign-off, but 128 registers behind two clock
+       gates arrive early: skew 0.852 ns over all flops (record t6)
+   * - t7
+     - top, clock ECO
+     - +0.259
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - not read
+     - one delay cell ahead of those two gates (variant ceco): skew 0.739 ns;
+       the top's result (record t7)
 
 Records
 -------
@@ -818,3 +839,135 @@ h3, the checks across the hierarchy on p13 and t5
   to 0.132 ns apart. The 73 endpoints that miss flat setup include the
   top's own 65 and the partition's misses in its copies, and flat hold
   misses at the top's one register.
+
+g1, the gate simulation's power-up from a random start
+  The top's final netlist failed from one of the three random starts
+  (seed 3) at the first clock edge, on an assertion inside a partition copy.
+  A probe in a scratch build of the same simulation (the sign-off run's
+  flattened netlist and command line, not committed) printed the reset
+  nets before that edge::
+
+    PROBE t=1000 die_rst_n=1 sync_q=0 part2_rst_n=0 part2_retime=1
+    PROBE t=2000 die_rst_n=0 sync_q=0 part2_rst_n=0 part2_retime=1
+    PROBE t=6000 die_rst_n=0 sync_q=0 part2_rst_n=0 part2_retime=1 internal=1
+    [6000] %Error: slice_memory.sv:190: Assertion failed in warbler_rru_tb.dut.u_u_channel2.u_slice_memory
+
+  From that start the top's reset synchronizer holds 0 from time zero, so
+  the fall of ``rst_n`` at 1 ns changes nothing at the partitions. Their
+  RTL models the asynchronous clear of the reset retiming register by the
+  fall of its input, so that register keeps its random 1 until the first
+  clock edge, and the partition comes out of reset for that one edge with
+  random state. In silicon the clear is a level and holds the register at
+  0. The bench now holds ``test_mode`` high while ``rst_n`` falls, so that
+  the fall reaches every clear through the reset bypass, and gives
+  ``test_mode`` the case's value at 2 ns, before the first clock edge at
+  6.2 ns. Nothing else in the stimulus or the checks changed. In the
+  scratch build all 12 tests then passed from seeds 1 and 3.
+
+  The partition's run of the bench checks with this bench (``--only
+  bench,gatesim,mutants,coverage``, record p13-bench) passed as p13 did:
+  bench 15 of 15, coverage 100% of lines and branches, gate simulation 24
+  of 24, mutants 26 of 30 (86.7%) and 20 of 20 in control logic.
+
+d1, the minimum-area markers of the top's DRC
+  The 7 markers of the top's DRC (M4.d 6, M3.d 1) are on partition shapes
+  beside edge pins. The DRC reads ``drc/checked.gds``, which the sign-off
+  command writes. It holds the top's own layout but only part of each
+  partition copy: a 10 um window inside ``u_channel1`` holds no Metal1 to
+  Metal5 there, while the band along its pins holds pieces of the
+  partition's wiring ('signoff help decks': a macro is checked as a black
+  box, for spacing and shorts to its metal). At the marker behind
+  ``outer_head_in2_valid`` of ``u_channel1`` that file holds the Metal3 pin,
+  the Via3 and the Metal4 landing (0.2 x 0.675 um, 0.135 um2) but not the
+  Via4 below it, whose Metal4 pad widens the polygon to 0.1469 um2 in the
+  partition's GDS and in the top's merged GDS alike. Each marker is such a
+  clipped piece. The partition's own DRC (p13) reads the whole polygon and
+  is clean. The row ``warbler_rru:drc`` is therefore a ``tool:`` row, and
+  ``make drc-min-area`` (``scripts/drc_min_area.py``) stands in for these
+  markers alone: it measures, in the full merged GDS, each polygon that a
+  minimum-area marker lies on. On the markers of the earlier run on t5::
+
+    ok   M3.d marker at (3853.775,1210.335;3854.065,1210.545) (0.0609 um2): the full Metal3 polygon (3848.495,1210.335;3854.065,1210.545) has 1.1169 um2 against 0.144
+    ok   M4.d marker at (3008.06,1389.63;3008.26,1390.2) (0.1140 um2): the full Metal4 polygon (3008.055,1389.63;3008.265,1390.345) has 0.1459 um2 against 0.144
+    ...
+    ok   M4.d marker at (886.46,1446.8;886.66,1447.475) (0.1350 um2): the full Metal4 polygon (886.455,1446.755;886.665,1447.475) has 0.1469 um2 against 0.144
+    7 markers, 0 under the minimum in the full layout
+    drc-min-area: PASS
+
+  On the bad input of ``tests/cases/drc_min_area/cut_via_pad.py`` (the same
+  GDS with that one Via4 taken out of the partition) it failed::
+
+    FAIL M4.d marker at (886.46,1446.8;886.66,1447.475) (0.1350 um2): the full Metal4 polygon (886.46,1446.8;886.66,1447.475) has 0.1350 um2 against 0.144
+    7 markers, 1 under the minimum in the full layout
+    drc-min-area: FAIL
+
+  and with a missing GDS or no marker database it failed too. It judges no
+  other rule.
+
+c1, sign-off's corner capacitance
+  The top of t5 read +0.17 ns of setup in its flow's final report and
+  -0.144 ns at sign-off, on the same path (``u_solver.phase[1]`` to
+  ``coefficients[158]``). Timed in OpenROAD on t5's database with the
+  flow's SPEF, that path has +0.292 ns; with sign-off's slow SPEF, -0.144 ns,
+  as sign-off reads it. The two SPEFs come from the same extraction rules;
+  sign-off's carry ``*C_UNIT 1.12 PF`` at slow and ``0.88 PF`` at fast
+  (maximum and minimum RC), so every wire capacitance on the path is 12%
+  higher (the ``phase[1]`` net 0.078 pF against 0.070). The platform's
+  estimates, which every repair in the flow reads, are nominal at every
+  corner. ``flow/common/layer_rc.tcl`` now gives each corner the platform's
+  values with the capacitance scaled as sign-off scales it, and the top's
+  flow reads it (``LAYER_PARASITICS_FILE``); run t6 is the top built so.
+  The partition's flow still estimates nominal capacitance; its ECO rounds
+  read sign-off's SPEFs, but not for the nets they make.
+
+t6, the top with sign-off's corner capacitance
+  The top's flow from synthesis to GDS (``FLOW_VARIANT=t6``, 63 minutes of
+  stage time on four threads) with ``flow/common/layer_rc.tcl`` (record c1)
+  and on p13's views. After the tree the hook printed::
+
+    Clock at slow (arrival_max_rise): 2436 spine registers 3.627 to 4.341 ns, mean 4.103 ns
+      all registers 3.627 to 4.341 ns, skew 0.715 ns
+
+  Repair after the tree and after global routing ended at +0.201 ns of
+  setup and +0.100 ns of hold, the global route had no overflow and the
+  flow read +0.164 ns after it; the router ended with no violation and the
+  stock antenna repair placed 8 diodes. The flow's final report reads
+  +0.45 ns (its own extraction, nominal). Sign-off's timing group
+  (``--only timing -D top=t6``) then read setup +0.257 ns and hold
+  +0.010 ns, every slack item passing, where t5 read -0.144 ns and
+  -0.008 ns.
+
+  The checks across the hierarchy on p13 and t6 (``make hierarchy-checks``
+  with t6's sign-off netlist and SPEFs) found the clock skew over all flops
+  and SRAMs over its limit::
+
+    flat timing func slow: setup WNS -0.194 TNS -0.927 failing 8, hold WNS 0.185 TNS 0.000 failing 0: FAIL
+    flat timing func fast: setup WNS 2.464 TNS 0.000 failing 0, hold WNS 0.005 TNS 0.000 failing 0: PASS
+    clock report slow: insertion 3.981 ns, skew 0.852 ns: FAIL
+    clock report fast: insertion 1.744 ns, skew 0.380 ns: PASS
+    macro skew: 4 macros, budget 0.2 ns: PASS
+    utilization and channels of the partition and top: PASS
+
+  The earliest 128 sinks were all the data registers of
+  ``u_codeword_pipeline.u_landing3``, at 3.129 to 3.138 ns from the die pin
+  (nominal, slow), against a spine mean of 3.742 ns; every other sink
+  arrived from 3.4 ns. The clock path to them runs from the branch that
+  feeds ``u_channel2``'s clock pin through the station's two clock gates,
+  whose outputs arrive at 2.83 ns (the spine's other 38 gates at 3.15 to
+  3.82 ns). In t5 the same registers were also the earliest (3.365 ns),
+  within the limit. The hook's report after the tree did not show them
+  (its earliest spine register was at 3.627 ns, derated); that was not
+  traced further. ``make scan-shift`` on t6 passed all 20 chains and
+  ``make four-state`` passed.
+
+  Sign-off's full run on t6 (``-D top=t6``, ``--record``) ran alongside.
+
+a1, the stricter antenna deck on the top
+  The kit's antenna deck, changed as 'signoff help closing' gives it so
+  that a diode only a higher metal joins no longer counts (a copy written
+  under the scratch folder, not committed), on the merged GDS of t5 (the
+  partition of p13 inside): 24 minutes on one core. It flagged one net,
+  two gates at 2273.49, 1263.1 and 1265.1 um inside ``u_channel2``, with a
+  cumulative ratio of 201.1 (Metal3 195.9) against 200. 'signoff help
+  closing' notes that a ratio up to 220 may stand with this copy, so
+  nothing was changed. It was not run on t6 or t7.

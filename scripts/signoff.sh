@@ -41,8 +41,14 @@ step signoff_partition signoff run signoff/head_channel.toml -j 4
 step views_partition make partition-views
 
 # TOP
+# The clock ECO reads the parasitics of a sign-off timing run on the routed top (base) and writes ceco, which the
+# top's full run reads.
 step flow_top make finish-warbler_rru
+step parasitics_top bash -c 'signoff run signoff/warbler_rru.toml --only timing -D routed=base -j 4 \
+  --out build/signoff/warbler_rru_routed; test -s build/signoff/warbler_rru_routed/parasitics/slow_1p08V_125C.spef'
+step clock_eco_top make clock-eco-warbler_rru
 step signoff_top signoff run signoff/warbler_rru.toml -j 4
+step drc_min_area make drc-min-area
 
 # ACROSS THE HIERARCHY
 step flat_timing make flat-timing

@@ -3,12 +3,12 @@ design = "designs/warbler_rru.json"
 
 [vars]
 views = "build/warbler_rru/partition"
-top = "base"
+routed = "ceco"
 
 [files]
-synth = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$top/1_2_yosys.v"
-odb = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$top/6_final.odb"
-gds = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$top/6_final.gds"
+synth = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/1_2_yosys.v"
+odb = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$routed/6_final.odb"
+gds = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$routed/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -822,8 +822,16 @@ module warbler_rru_tb;
     // Reset is asserted between edges, as the specification allows, and
     // released by the sequencer. A case may ask for the first reset in test
     // mode, where it comes straight from rst_n.
-    test_mode = case_flags[7];
+    // Simulation models an asynchronous clear by the fall of its input, so a
+    // register whose clear net is low from time zero keeps its random start
+    // value until the first clock edge (a gate-level reset synchronizer that
+    // starts at 0 never passes the fall on to the partitions). test_mode is
+    // therefore high while rst_n falls, so that the fall reaches every clear
+    // through the reset bypass, and takes the case's value before the first
+    // clock edge.
+    test_mode = 1'b1;
     #1 rst_n = 1'b0;
+    #1 test_mode = case_flags[7];
   end
 
 endmodule

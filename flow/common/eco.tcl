@@ -42,9 +42,12 @@ global_route -start_incremental
 if {[info exists ::env(ECO_PRE_EDITS)] && $::env(ECO_PRE_EDITS) ne ""} {
   source $::env(ECO_PRE_EDITS)
 }
-repair_design
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# ECO_REPAIR = 0 keeps the round to the edits above: no repair of slew, setup or hold.
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {$eco_repair} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+}
 
 # FIXED CELLS
 # A cell that the floorplan fixed in a channel keeps its size. Sized up in place, such cells overlapped their fixed
@@ -63,7 +66,9 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $restored fixed cells given back their size"
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$eco_repair} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized cells move.

@@ -73,6 +73,10 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 # with 0.05 ns read -0.054 ns at fast. Repair at the tree and at global route keeps margins for both.
 export SETUP_SLACK_MARGIN     = 0.2
 export HOLD_SLACK_MARGIN      = 0.1
+# Sign-off scales wire capacitance by 1.12 at slow and 0.88 at fast; the platform's estimates are nominal at every
+# corner, which left run t5 0.31 ns short of its own +0.17 ns at sign-off. Every stage here estimates each corner as
+# sign-off extracts it.
+export LAYER_PARASITICS_FILE  = $(COMMON)/layer_rc.tcl
 
 # GLOBAL ROUTE
 # Antenna cells go beside the partitions' pins before the first route, and the stock repair follows it.
@@ -87,6 +91,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 $(RESULTS)/2_1_floorplan.odb: $(ADDITIONAL_LEFS) $(BLOCK_DIR)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl \
   $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
-$(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl
+$(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl $(COMMON)/layer_rc.tcl
 $(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl
 $(RESULTS)/5_1_grt.odb: $(BLOCK_DIR)/antenna.tcl

@@ -35,15 +35,19 @@ $(PARTITION_DB):
 synth-warbler_rru floorplan-warbler_rru: partition-views
 
 # TIMING ECO
-# One round of repair on the routed top with sign-off's parasitics and the partition's views. It writes the fill
-# stage of the variant eco, from which the flow's own rules write the final database, reports, netlist, SPEF and GDS.
-# On the top this round does not complete: from the stored routes, setup repair stops on a net of the flow's own
-# repair (RSZ-0074, run t4); after a fresh global route, the first change to the netlist stops the incremental
-# router (GRT-0703, run t5-eco). The top's misses are therefore met in its flow, with margins, and this target is
-# not part of make signoff.
-TOP_ROUTED = build/warbler_rru/results/ihp-sg13g2/warbler_rru/base
-TOP_ECO    = build/warbler_rru/results/ihp-sg13g2/warbler_rru/eco
-TOP_SPEF  ?= build/signoff/warbler_rru_routed/parasitics
+# One round on the routed top (TOP_FROM) with sign-off's parasitics and the partition's views. It writes the fill
+# stage of the variant TOP_TO, from which the flow's own rules write the final database, reports, netlist, SPEF and
+# GDS. With repair the round does not complete on the top: from the stored routes, setup repair stops on a net of the
+# flow's own repair (RSZ-0074, run t4); after a fresh global route, the first change to the netlist stops the
+# incremental router (GRT-0703, run t5-eco). The top's timing is therefore met in its flow, and only the clock ECO
+# below, which repairs nothing, is part of make signoff.
+TOP_FROM       ?= base
+TOP_TO         ?= eco
+TOP_ROUTED      = build/warbler_rru/results/ihp-sg13g2/warbler_rru/$(TOP_FROM)
+TOP_ECO         = build/warbler_rru/results/ihp-sg13g2/warbler_rru/$(TOP_TO)
+TOP_SPEF       ?= build/signoff/warbler_rru_routed/parasitics
+TOP_ECO_REPAIR ?= 1
+TOP_ECO_EDITS  ?=
 
 .PHONY: eco-warbler_rru
 eco-warbler_rru: $(TOP_ROUTED)/6_final.odb
@@ -53,11 +57,21 @@ eco-warbler_rru: $(TOP_ROUTED)/6_final.odb
 	ECO_LIBS_FAST="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/head_channel_fast.lib" \
 	ECO_SPEF_SLOW=$(TOP_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_SPEF)/fast_1p32V_m40C.spef \
 	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_PRE_EDITS=$(TOP_ECO_EDITS) PARTITION=head_channel \
 	DONT_USE_CELLS="$$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/warbler_rru/config.mk print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	openroad -no_init -exit -threads $(NUM_CORES) flow/common/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
 	  || (tail -20 $(TOP_ECO)/eco.log; exit 1)
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/warbler_rru/config.mk \
-	  WORK_HOME=build/warbler_rru FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
-	  PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_GDS=$(PARTITION_GDS) do-6_report do-gds
+	  WORK_HOME=build/warbler_rru FLOW_VARIANT=$(TOP_TO) NUM_CORES=$(NUM_CORES) \
+	  PARTITION_VIEWS=$(PARTITION_VIEWS) do-6_report do-gds
+
+# CLOCK ECO
+# The same round without repair, for the delay cells of clock_eco_edits.tcl ahead of the clock gates that the tree
+# builder hung on the partitions' branch. It reads sign-off's parasitics of the routed top (TOP_SPEF) and writes the
+# variant ceco, which the top's sign-off reads.
+.PHONY: clock-eco-warbler_rru
+clock-eco-warbler_rru:
+	$(MAKE) --no-print-directory eco-warbler_rru TOP_TO=ceco TOP_ECO_REPAIR=0 \
+	  TOP_ECO_EDITS=flow/warbler_rru/clock_eco_edits.tcl
