@@ -15,3 +15,20 @@ head_channel,setup_slack_ns,-0.193965
 head_channel,synth_cells,10475
 head_channel,timed_endpoints,17524
 head_channel,wire_length_um,1.57533e+06
+warbler_rru,bench_close_cycles,13
+warbler_rru,bench_latency_cycles,17
+warbler_rru,bench_slice_cycles,571
+warbler_rru,bench_two_pass_cycles,1091
+warbler_rru,cell_area_um2,432508
+warbler_rru,core_area_um2,6.17106e+06
+warbler_rru,die_area_um2,6.2127e+06
+warbler_rru,excepted_endpoints,6
+warbler_rru,exceptions,4
+warbler_rru,hold_slack_ns,0.006685
+warbler_rru,max_delays_ns,8.333
+warbler_rru,period_ns,8.333
+warbler_rru,power_mw,105.812
+warbler_rru,setup_slack_ns,0.259316
+warbler_rru,synth_cells,19076
+warbler_rru,timed_endpoints,12649
+warbler_rru,wire_length_um,1.32991e+06

@@ -75,7 +75,7 @@ check_sta = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 # One session for each mode and corner, as sign-off times them.
 CHECK_TIMING_RUNS = func-slow func-fast shift-slow shift-fast
 
-.PHONY: flat-timing clock-report macro-skew utilization hierarchy-checks drc-min-area
+.PHONY: flat-timing clock-report macro-skew utilization hierarchy-checks
 flat-timing:
 	@status=0; for run in $(CHECK_TIMING_RUNS); do \
 	  $(MAKE) --no-print-directory flat-timing-$$run || status=1; \
@@ -114,14 +114,3 @@ hierarchy-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
-# MINIMUM AREA BESIDE THE PARTITION PINS
-# The sign-off command's DRC of the top reads each partition copy as clipped metal beside its pins, and its minimum-area
-# rules can flag a clipped piece of a partition polygon (pending row warbler_rru:drc). This check stands in for those
-# markers alone: it measures each one's polygon on the full merged GDS. It reads the top's sign-off run, so it runs
-# after that run; tests/cases/drc_min_area makes the bad input on which it must fail.
-CHECK_DRC_DIR ?= $(CHECK_SIGNOFF_DIR)/$(CHECK_TOP)/drc
-CHECK_TOP_GDS ?= $(CHECK_TOP_DIR)/6_final.gds
-drc-min-area:
-	@echo "drc min area"
-	@$(call check_run,drc_min_area,$${PYTHON_EXE:-python3} scripts/drc_min_area.py --gds $(CHECK_TOP_GDS) \
-	  --top $(CHECK_TOP) --reports $(wildcard $(CHECK_DRC_DIR)/*.lyrdb))

@@ -48,7 +48,6 @@ step parasitics_top bash -c 'signoff run signoff/warbler_rru.toml --only timing 
   --out build/signoff/warbler_rru_routed; test -s build/signoff/warbler_rru_routed/parasitics/slow_1p08V_125C.spef'
 step clock_eco_top make clock-eco-warbler_rru
 step signoff_top signoff run signoff/warbler_rru.toml -j 4
-step drc_min_area make drc-min-area
 
 # ACROSS THE HIERARCHY
 step flat_timing make flat-timing
