@@ -68,3 +68,7 @@ max = 600
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 6212702
