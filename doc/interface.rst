@@ -253,11 +253,16 @@ Ordering rules. The buffer manager follows two rules:
   slices older than the newest slice sent on any head. A head then never
   takes a new id for an old one or the reverse.
 
-A copy of slice ``s`` whose 18 beats were all accepted before DECODE ``s`` was
-accepted is always judged by the rules above. A copy of slice ``s`` accepted
-later breaks the first rule. It is merged if it reaches its partition before
-the close request of ``s`` and dropped otherwise, so for it the outcome is
-free. A copy of a slice whose codewords have begun to leave is always dropped.
+A copy of slice ``s`` whose header beat was accepted before DECODE ``s`` was
+accepted is always judged by the rules above, even when its later beats follow
+DECODE ``s``, because the close of ``s`` waits for a packet of ``s`` that is in
+progress. Its sender must then finish the packet, or the slice is never sent
+out. A copy of slice ``s`` whose header is accepted in the cycle of DECODE
+``s`` or later breaks the first rule. It is merged if its header reaches its
+partition before the close request of ``s`` and dropped otherwise, so for it
+the outcome is free. It is never merged in part. Either it counts as a kept
+copy with all of its bytes stored, or the kept copies stay as they were. A
+copy of a slice whose codewords have begun to leave is always dropped.
 
 Decoding
 --------
@@ -324,21 +329,131 @@ latency_cycles`` cycles after DECODE is accepted. ``close_cycles`` is
 measured as the cycles from DECODE acceptance to the first codeword, less
 ``latency_cycles`` of the idle case.
 
+Requests that meet
+------------------
+
+Where two requests can meet on one slice, buffer, table entry or command
+place, the outcome is as follows. Each case has a testbench run, named by its
+``+test`` argument, in which the requests meet in the cycles given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - requests
+     - outcome
+     - run
+   * - Two or more copies of one block on one head in one slice, down to back
+       to back with no idle cycle
+     - Each copy is judged against the copy kept when its CRC beat arrives, by
+       the rules in Copies and slices. The stored bytes are those of the kept
+       copy.
+     - ``early_next_slice`` (slice 2: trains of up to five copies on every
+       head, with ties, flagged and corrupt copies)
+   * - The header of a copy of slice ``s`` accepted before DECODE ``s``, with
+       its later beats after it
+     - Judged by the copy rules. The close of ``s`` waits for the CRC beat.
+     - ``close_race`` (slices 12, 13 and 17: header 1 and 2 cycles ahead of
+       DECODE, on heads 3 and 2)
+   * - The header of a copy of slice ``s`` accepted in the cycle of DECODE
+       ``s`` or after it
+     - Free. It is merged whole if its header reaches its partition before
+       the close request and dropped whole otherwise. With the decoder idle, a
+       header accepted in the cycle of DECODE is merged on heads 0 and 1 and
+       dropped on heads 2 and 3.
+     - ``close_race`` (slices 9, 10, 11 and 16: header 2, 1 and 0 cycles
+       behind DECODE; the copies carry the true data, so both outcomes give
+       the same codewords)
+   * - A block of slice ``s+1`` while the close of ``s`` waits for a commit
+     - The close of ``s`` takes the copies of ``s`` only. Slice ``s+1`` opens in
+       the other buffer, or waits for it.
+     - ``close_race`` (slices 4 to 8), ``early_next_slice``
+   * - DECODE ``s+1`` accepted while the close of slice ``s`` still waits in a
+       partition
+     - Taken into the DECODE place. Its close request is sent once the last
+       codeword of ``s`` has entered the correction register. Slices come out
+       in DECODE order.
+     - ``close_race`` (slice 15: its DECODE is accepted 2 cycles after the
+       close of slice 14 reaches partition 3, and 7 cycles before that close
+       completes)
+   * - A command beat while the DECODE place is full
+     - Waits in the command stations. ``cmd_ready`` drops once they are full.
+     - ``commands``, ``reset``
+   * - CONFIG while a slice decodes, or behind a full DECODE place
+     - Taken in command order when it reaches the parser. It applies to the
+       DECODEs taken after it, and never to the slice in decode or the DECODE
+       in the place.
+     - ``lanes_config`` (slices 0, 1, 3 and 4)
+   * - The close of a slice that a head has never opened
+     - The head opens the slice and closes it with all 8 tracks erased.
+     - ``lost_slice``, ``close_race`` (slice 15 on head 3)
+   * - A block that needs a third slice on its head
+     - Waits with ``headP_ready`` low until the oldest slice of that head has
+       been sent out.
+     - ``early_next_slice``, ``reset``
+   * - A beat offered on any input stream during reset, or in the cycle in
+       which ``rst_n`` rises
+     - Not taken until the port's ready rises, then taken as the first beat.
+     - ``reset`` (every head and ``cmd_*`` offer a beat from 1 cycle before
+       the release)
+
+With ``LANES`` at 3, a CONFIG can only set the lanes in use to 3, so whether a
+CONFIG reaches a DECODE before or after it cannot be seen at the ports of this
+build. The run shows that CONFIGs during a decode or behind the place change
+nothing, including those with values out of range.
+
 Reset
 -----
 
 There is one clock domain, so a reset always resets the whole block.
 ``rst_n`` low resets every slice, buffer state, the expected DECODE id, the
-lanes in use and every stream station at once. The codewords in flight and
-the packets partly received are lost. Memory contents are not cleared and are
-undefined.
+lanes in use and every stream station at once. ``rst_n`` must stay low for at
+least two rising edges of ``clk``, with the clock running, because some
+registers take their reset value from reset logic at a clock edge. The
+release is synchronized, so ready rises within 8 cycles of ``rst_n`` rising
+(4 cycles in functional operation, 1 in ``test_mode``).
 
-While ``rst_n`` is low and until the logic behind a port has left reset,
-``headP_ready`` and ``cmd_ready`` are low and ``out_valid`` is low, so no port
-accepts a transfer while in reset. The release is synchronized, so ready rises
-within 8 cycles of ``rst_n`` rising. A beat offered from the first cycle in
-which ready is high is accepted as any other. After a reset a sender starts a
-new packet with its header beat.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - port
+     - while in reset
+     - after the release
+   * - ``headP_ready``, ``cmd_ready``
+     - low, from the fall of ``rst_n`` without a clock edge
+     - high within 8 cycles of the rise of ``rst_n``
+   * - ``headP_data``, ``_valid``, ``_last``, ``cmd_data``, ``cmd_valid``
+     - ignored. A beat may be offered and held, and is not taken.
+     - taken from the first cycle in which ready is high
+   * - ``out_valid``, ``out_last``, ``out_fail``
+     - low
+     - low until the first codeword of the first DECODE taken after the reset
+   * - ``out_data``
+     - undefined
+     - valid with ``out_valid``
+   * - ``out_ready``
+     - ignored
+     - as in normal operation, and may be high from the first cycle
+   * - ``scan_out``
+     - no meaning outside scan shift
+     - no meaning outside scan shift
+
+A reset loses everything the block holds apart from its memory: the codewords
+in flight and the one waiting at ``out_*``, the packets partly received, the
+command beats accepted and not yet parsed, a DECODE in the place and the slice
+in decode. Memory contents are not cleared and are undefined, which never
+shows, since a track is read only where a copy was stored or is erased. After
+a reset a sender starts a new packet with its header beat. The rest of a
+packet begun before the reset would be taken as a new packet. On a head it is
+dropped by the length rule. On the command stream a payload beat would be taken
+as a header.
+
+The ``reset`` run resets in mid-traffic, in a cycle in which every head is in
+mid-packet, a command beat waits with ``cmd_ready`` low behind a full DECODE
+place and a codeword waits with ``out_ready`` low. After the release every
+head and the command stream take their first beat in the first cycle in which
+their ready is high, and ``out_ready`` is high from the first cycle.
 
 Test
 ----

@@ -359,6 +359,16 @@ def test_stale_class_is_kept_from_the_header_beat():
     assert len(channel.buffers) == 1
 
 
+def test_copy_headed_before_its_decode_is_merged():
+    channel = HeadChannel()
+    channel.receive(packet(0, 0, 0))
+    early = packet(0, 0, 1)
+    accepted = channel.accepted
+    channel.accept_decode(0)
+    assert channel.receive(early, False, accepted) == "written"
+    assert channel.close(0).kept.keys() == {(0, 0), (0, 1)}
+
+
 def test_crc_failure_has_no_effect():
     channel = HeadChannel()
     beats = model.build_packet(3, 0, 0, 0, False, block_bytes(4))
@@ -431,6 +441,34 @@ def test_copy_racing_its_decode_is_found():
     assert len(outcomes()) == 1
     phase.commands[0] = Command(phase.commands[0].word, 0, tuple(make_cases.ends_of(plans[0])))
     assert len(outcomes()) == 2
+
+
+def test_close_waits_for_a_copy_headed_before_its_decode():
+    rng = random.Random(25)
+    phase, plans = small_phase(rng, 2)
+    truth = plans[0].truth[24][:model.BLOCK_BYTES]
+    first = plans[0].packets[3].index(next(beats for beats in plans[0].packets[3]
+                                           if beats[0].word >> 4 & 0x3F == 0))
+    plans[0].packets[3].pop(first)
+    plans[0].packets[3].append(model.build_packet(0, 0, 0, 0, False, make_cases.altered(rng, truth)))
+    phase = make_cases.Phase(make_cases.OUT_READY_HIGH)
+    for plan in plans:
+        phase.add_slice(plan)
+    late_start = plans[0].packet_ends[3][-2]
+
+    def outcomes(offset):
+        thresholds = make_cases.ends_of(plans[0])
+        thresholds[3] = late_start + offset
+        commands = [Command(model.command_word(model.OPCODE_DECODE), 0, tuple(thresholds)),
+                    Command(model.command_word(model.OPCODE_DECODE, 0, 1), 0, tuple(make_cases.ends_of(plans[1])))]
+        return {tuple(model.slice_signature(item) for item in model.run_case(phase.streams(), commands, policy, seed))
+                for policy, seed in make_cases.SCHEDULES}
+
+    # The header comes before DECODE 0, so every order keeps the copy; otherwise some orders drop it
+    merged = outcomes(1)
+    assert len(merged) == 1
+    assert next(iter(merged))[0][1] == 0
+    assert len(outcomes(0)) == 2
 
 
 def test_close_during_a_stale_packet(monkeypatch):
@@ -549,15 +587,13 @@ def test_case_files(name):
         flags, streams, commands, expect = load_phase(folder, prefix)
         if prefix == "" and name == "reset":
             assert flags & make_cases.RESET_TEST and (flags >> 16) < len(expect)
-        reference = None
+        # The map of a slice may depend on the order where a copy breaks the ordering rule, its codewords never
+        passes = None
         for policy, seed in make_cases.SCHEDULES:
             decoded = model.run_case(streams, commands, policy, seed)
-            signature = [model.slice_signature(item) for item in decoded]
-            if reference is None:
-                reference = signature
-                assert [line for item in decoded for line in make_cases.slice_lines(item)] == expect
+            assert [line for item in decoded for line in make_cases.slice_lines(item)] == expect
+            if passes is None:
                 passes = [model.passes(erased_tracks(item), item.lanes) for item in decoded]
-            assert signature == reference
         for index, line in enumerate(expect):
             value = int(line, 16)
             assert (value >> 208) & 1 == (index % 512 == 511)
@@ -582,7 +618,7 @@ def test_pass_marks():
     assert slice_pass_marks("workload") == [0, 0, 1, 0, 0]
     assert slice_pass_marks("two_pass") == [1, 1, 1]
     assert slice_pass_marks("many_erasures") == [0, 0, 0]
-    assert slice_pass_marks("lanes_config") == [1, 1, 0]
+    assert slice_pass_marks("lanes_config") == [1, 1, 0, 1, 1]
 
 
 def test_rate_checked_phases_deliver_before_decode():

@@ -292,12 +292,14 @@ class HeadChannel:
             return False
         return self._target(copy)[0] is None
 
-    def would_progress(self, parsed, stale=False):
+    def would_progress(self, parsed, stale=False, accepted=None):
         copy, reason = parsed
         if copy is None or stale:
             return True
+        if accepted is None:
+            accepted = self.accepted
         number, _ = self._target(copy)
-        if number is None or number <= self.newest or number <= self.accepted:
+        if number is None or number <= self.newest or number <= accepted:
             return True
         return len(self.buffers) < 2
 
@@ -314,22 +316,27 @@ class HeadChannel:
                 opened.state = "sealed"
             self.buffers.append(opened)
 
-    def receive(self, parsed, stale=False):
-        """Takes one packet; raises Blocked when it needs a third slice (state may have advanced)."""
+    def receive(self, parsed, stale=False, accepted=None):
+        """Takes one packet; raises Blocked when it needs a third slice (state may have advanced).
+
+        `accepted` is the newest DECODE accepted when the header beat came. A copy whose header came before
+        its slice's DECODE is judged by the slice rules, since the close waits for it."""
         copy, reason = parsed
         if copy is None:
             return reason
         if stale:
             return "stale"
+        if accepted is None:
+            accepted = self.accepted
         number, reason = self._target(copy)
         if number is None:
             return reason
         if number == self.newest:
             buffer = self.find(number)
-            if buffer is None or buffer.state != "open" or number <= self.accepted:
+            if buffer is None or buffer.state != "open" or number <= accepted:
                 return "closed"
             return buffer.merge(copy)
-        if number <= self.accepted:
+        if number <= accepted:
             return "decoded"
         self._advance(number)
         return self.find(number).merge(copy)
@@ -461,6 +468,7 @@ LATENCY_PROBE = 0x1
 CLOSE_PROBE = 0x2
 SLICE_PROBE = 0x4
 TWO_PASS_PROBE = 0x8
+IDLE_WAIT = 0x10                           # offered only on an idle decoder, and not timed
 
 
 class Deadlock(Exception):
@@ -500,7 +508,8 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
     heads = [HeadChannel() for _ in range(HEADS)]
     position = [0] * HEADS
     # A packet of two beats or more is taken in two steps, its header and then the rest, so that commands
-    # and closes can fall in between. None means that no header is held.
+    # and closes can fall in between. None means that no header is held, else the header's stale class and
+    # the newest DECODE accepted at the header.
     header_class = [None] * HEADS
     parser = CommandParser()
     command_index = 0
@@ -524,7 +533,18 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
             return False
         if header_class[head] is None:
             return True
-        return heads[head].would_progress(parsed[head][position[head]], header_class[head])
+        return heads[head].would_progress(parsed[head][position[head]], *header_class[head])
+
+    def close_enabled(head):
+        # A close waits for a packet of its slice whose header came before the slice's DECODE
+        if header_class[head] is None:
+            return True
+        stale, accepted = header_class[head]
+        copy, _ = parsed[head][position[head]]
+        if copy is None or stale:
+            return True
+        number, _ = heads[head]._target(copy)
+        return number != active[0] or accepted >= active[0]
 
     def heads_quiet():
         for head in range(HEADS):
@@ -546,7 +566,7 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
                 return False
         if command.flags & LATENCY_PROBE and not (decoder_idle() and heads_quiet()):
             return False
-        if command.flags & (SLICE_PROBE | TWO_PASS_PROBE) and not decoder_idle():
+        if command.flags & (SLICE_PROBE | TWO_PASS_PROBE | IDLE_WAIT) and not decoder_idle():
             return False
         return True
 
@@ -557,7 +577,8 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
         if place is not None and active is None:
             actions.append(("start", None))
         for head in sorted(closes_pending):
-            actions.append(("close", head))
+            if close_enabled(head):
+                actions.append(("close", head))
         if command_enabled():
             actions.append(("command", None))
         # Heads run in step, as on the bench; in the commands order a head that is past the next command's
@@ -583,10 +604,10 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
         if kind == "head":
             current = parsed[head][position[head]]
             if header_class[head] is None and len(packets[head][position[head]]) > 1:
-                header_class[head] = heads[head].header_stale(current)
+                header_class[head] = (heads[head].header_stale(current), heads[head].accepted)
             else:
                 try:
-                    heads[head].receive(current, bool(header_class[head]))
+                    heads[head].receive(current, *(header_class[head] or (False, None)))
                     position[head] += 1
                     header_class[head] = None
                 except Blocked:

@@ -15,7 +15,7 @@ module warbler_rru_tb;
   localparam int READY_CYCLES  = 8;      // release to ready high
   localparam int QUIET_CYCLES  = 40;     // heads silent before an idle probe
   localparam int STALL_CYCLES  = 4000;   // longest time without any transfer
-  localparam int ARM_CYCLES    = 200;    // longest wait for a head in mid-packet
+  localparam int ARM_CYCLES    = 200;    // longest wait for every port in mid-traffic
   localparam int DRAIN_CYCLES  = 400;
   localparam int REPORT_LIMIT  = 12;
   localparam int ERROR_LIMIT   = 1000;
@@ -78,7 +78,7 @@ module warbler_rru_tb;
   // CASE FILES
   logic [31:0]  case_counts   [8];
   logic [35:0]  head_beats    [HEADS * HEAD_DEPTH];   // {3'b0, last, data}
-  logic [111:0] command_beats [COMMAND_DEPTH];        // {flags, four thresholds, beat}
+  logic [111:0] command_beats [COMMAND_DEPTH];        // {flags, four thresholds, beat}, flags: probes, idle wait
   logic [239:0] expect_words  [EXPECT_DEPTH];         // {3'b0, two_pass, mask, fail, last, data}
 
   string       test_name;
@@ -97,6 +97,7 @@ module warbler_rru_tb;
   wire stall_pattern = case_flags[4];
   wire reset_test    = case_flags[5] && phase == 1;
   wire boundary_stall = case_flags[6];
+  wire first_access  = case_flags[8];
 
   // Slices are timed only where out_ready stays high and the heads have no gaps
   wire rate_check = hold_ready && !random_ready && !head_gaps && !stall_pattern && !boundary_stall;
@@ -376,13 +377,13 @@ module warbler_rru_tb;
           if (head_index[p] + int'(head_take[p]) < int'(beat[95 - 16 * p -: 16]))
             ready_to_offer = 1'b0;
 
-        // Probes wait for an idle decoder and are never delayed by a gap.
+        // Probes, and beats marked to wait, go to an idle decoder and are never delayed by a gap.
         next_received = received + int'(out_take);
-        if ((kind[0] || kind[2] || kind[3]) && next_received != COLUMNS * next_taken)
+        if ((kind[0] || kind[2] || kind[3] || beat[100]) && next_received != COLUMNS * next_taken)
           ready_to_offer = 1'b0;
         if (kind[0] && next_quiet < QUIET_CYCLES)
           ready_to_offer = 1'b0;
-        if (kind == 4'd0 && command_gaps && random[1:0] == 2'd0)
+        if (kind == 4'd0 && !beat[100] && command_gaps && random[1:0] == 2'd0)
           ready_to_offer = 1'b0;
 
         cmd_valid <= ready_to_offer;
@@ -433,6 +434,9 @@ module warbler_rru_tb;
         first_valid_cycle[received] = cycle;
       head_seen <= out_valid === 1'b1 && !out_take;
 
+      if (out_valid === 1'b1 && taken == 0)
+        report_error("out_valid before any DECODE was taken since reset");
+
       if (out_take) begin
         if (received >= expect_count) begin
           report_error($sformatf("extra codeword %0d, only %0d expected (data %h last %b fail %b)",
@@ -472,16 +476,22 @@ module warbler_rru_tb;
             if (expected[236] && span > 2 * COLUMNS - 1)
               report_error($sformatf("rate: slice %0d of the phase (two passes) took %0d cycles from its first codeword to its last, more than %0d",
                                      received / COLUMNS, span, 2 * COLUMNS - 1));
+            if (expected[236] && span < 2 * COLUMNS - 2)
+              report_error($sformatf("rate: slice %0d of the phase (two passes) took %0d cycles from its first codeword to its last, faster than half rate",
+                                     received / COLUMNS, span));
           end
         end
         next_received++;
       end
       received <= next_received;
 
-      // Ready policy of the case, with the stall pattern and random ready taking turns by slice
+      // Ready policy of the case, with the stall pattern and random ready taking turns by slice. Once the
+      // reset is armed, ready stays low, so that a codeword waits at the port when the reset comes.
       random = next_random(out_random);
       out_random <= random;
-      if (stall_pattern && !(random_ready && received / COLUMNS % 2 == 1)) begin
+      if (reset_test && armed_at >= 0) begin
+        out_ready <= 1'b0;
+      end else if (stall_pattern && !(random_ready && received / COLUMNS % 2 == 1)) begin
         if (stall_left > 0) begin
           out_ready  <= 1'b0;
           stall_left <= stall_left - 1;
@@ -554,6 +564,26 @@ module warbler_rru_tb;
       if ($isunknown({out_valid, out_last, out_fail, cmd_ready, head_ready}))
         report_error($sformatf("unknown control output: out_valid %b out_last %b out_fail %b cmd_ready %b head ready %b",
                                out_valid, out_last, out_fail, cmd_ready, head_ready));
+
+      // In a case that offers a beat on every input port before the release, each port must take that beat
+      // in the first cycle in which its ready is high. The consumer's out_ready is high from the release.
+      if (first_access && release_edges <= READY_CYCLES) begin
+        for (int p = 0; p < HEADS; p++)
+          if (head_ready[p] === 1'b1 && !ready_seen[p]) begin
+            if (head_valid[p] !== 1'b1)
+              report_error($sformatf("head %0d: no beat offered in the first cycle of ready after reset", p));
+            else
+              $display("FIRST head %0d beat taken %0d cycles after reset release", p, release_edges);
+          end
+        if (cmd_ready === 1'b1 && !ready_seen[HEADS]) begin
+          if (cmd_valid !== 1'b1)
+            report_error("cmd: no beat offered in the first cycle of ready after reset");
+          else
+            $display("FIRST cmd beat taken %0d cycles after reset release", release_edges);
+        end
+        if (release_edges == 0 && out_ready !== 1'b1)
+          report_error("out_ready not high in the first cycle after reset release");
+      end
 
       // Ready must rise within READY_CYCLES of the release, seen one edge later
       if (release_edges <= READY_CYCLES) begin
@@ -743,11 +773,17 @@ module warbler_rru_tb;
           if (head_index[p] != head_count[p])
             all_sent = 1'b0;
 
-        // Reset in mid-traffic, then the second phase from scratch
+        // Reset in mid-traffic, then the second phase from scratch. It comes when every head is in mid-packet,
+        // a command beat waits at cmd_* and a codeword waits at out_*.
         if (reset_test && armed_at < 0 && next_received >= int'(case_flags[31:16]))
           armed_at <= cycle;
-        if (reset_test && armed_at >= 0 && (head_in_packet != '0 || cycle - armed_at >= ARM_CYCLES)) begin
-          $display("RESET at cycle %0d after %0d codewords, heads in mid-packet %b", cycle, next_received, head_in_packet);
+        if (reset_test && armed_at >= 0 && cycle - armed_at >= ARM_CYCLES)
+          stop_run($sformatf("no cycle with traffic on every port within %0d cycles of the reset point: heads in mid-packet %b, cmd_valid %b cmd_ready %b, out_valid %b",
+                             ARM_CYCLES, head_in_packet, cmd_valid, cmd_ready, out_valid));
+        if (reset_test && armed_at >= 0 && head_in_packet == '1 && cmd_valid && !cmd_ready
+            && out_valid === 1'b1 && !out_ready) begin
+          $display("RESET at cycle %0d after %0d codewords, heads in mid-packet %b, a command beat and a codeword waiting",
+                   cycle, next_received, head_in_packet);
           rst_n        <= 1'b0;
           running      <= 1'b0;
           reload       <= 1'b1;
