@@ -10,8 +10,9 @@ modes ``func`` and ``shift``.
 
 Every stream port of the partition is the edge of a registered station. An
 output port is driven by a skid buffer's output register or by its
-registered ready, and an input port feeds a skid buffer's push logic, its
-data registers and its clock gates. The far end is one of three things:
+registered ready, through the flow's port buffer, and an input port feeds a
+skid buffer's push logic, its data registers and its clock gates through
+another. The far end is one of three things:
 
 - a station of the neighbouring partition, across a plain channel of at most
   40 um,
@@ -55,6 +56,20 @@ Figures
    * - scan flop setup, slow
      - 0.33 ns
      - ``sg13g2_sdfrbpq_1``
+   * - top port buffer at a die pin ``P``, slow (derated), in / out / ``out_*``
+     - 0.14 / 0.16 / 0.21 ns
+     - ``sg13g2_buf_1`` into 10 fF, 10 fF and 20 fF
+   * - wire capacitance, Metal3 / Metal5, slow
+     - 0.205 / 0.096 fF/um
+     - platform values with sign-off's 12% at slow
+   * - port buffer input
+     - 2.1 fF
+     - ``sg13g2_buf_1``
+
+Both flows buffer every port at global placement, with ``sg13g2_buf_1``
+unless repair sizes it up. A die pin therefore reaches its partition pin
+through a buffer of the top and the edge band, and ``P`` was computed with
+OpenSTA on the slow Liberty for that cell, its input edge and its load.
 
 The offset ``D`` is a target of the top's clock tree: the four partition
 clock pins and the spine's registers are balanced so that their mean
@@ -85,8 +100,10 @@ between the two ends. An input that is fed by a station register gets
 so the sender's output needs only ``ODmin = -0.05`` ns and no hold buffer.
 
 Where the far end is a die pin, the top's budget ``B`` and minimum ``Bmin``
-apply there, so the partition needs ``ID, OD >= B + W + D`` and
-``IDmin, ODmin <= Bmin - D``. The top's minimum is 0, which gives -0.3 ns.
+apply there, and the top's port buffer stands between. The partition then
+needs ``ID, OD >= B + W + P + D`` and ``IDmin, ODmin <= Bmin - D``. The top's
+minimum is 0, which gives -0.3 ns, and the buffer only adds to the minimum
+arrival.
 
 A station of the spine is timed at the top against the partition's timing
 view, so the partition's budget at a spine-facing port only has to leave the
@@ -118,7 +135,7 @@ station outputs, and ``inner_head_in0..1`` are the lanes from the spine side.
      - budget, in / out
    * - P0
      - die pins ``head0..3`` (top: 3.3 ns, min 0)
-     - 3.65 / 3.65
+     - 3.79 / 3.81
      - 4.25 / 4.25
    * - P1
      - P0 ``inner_head_out0..2`` stations; lane 3 tied
@@ -302,6 +319,15 @@ outer end therefore carries the top's 4.2 ns, and the budget of
 ``outer_out_*`` is raised to 4.6 ns. The link from P2 to P3 then has
 4.6 + 4.25 = 8.85 ns against the 8.433 ns it needs.
 
+At P3 the 4.6 ns does not cover the top's port buffer. The outputs need
+4.2 + 0.05 + 0.21 + 0.3 = 4.76 ns and ``out_ready`` needs
+4.2 + 0.05 + 0.14 + 0.3 = 4.69 ns, so the budget is 0.16 ns short on paper.
+The top's own timing of these paths, through the partition's timing view,
+met setup in run t7, so the partition's paths to and from these ports are
+shorter than their budget allows. A budget of 4.8 ns would cover the need
+and leave the link 4.8 + 4.25 = 9.05 ns. The constraints and the sign-off
+configuration still carry 4.6 ns, and this stays open until they change.
+
 .. list-table:: ``inner_out_*`` (in)
    :header-rows: 1
    :widths: 14 46 20 20
@@ -341,7 +367,7 @@ outer end therefore carries the top's 4.2 ns, and the budget of
      - 4.6 / 4.6
    * - P3
      - die pins ``out_*`` (top: 4.2 ns, min 0)
-     - 4.55 / 4.55
+     - 4.76 / 4.69 (open)
      - 4.6 / 4.6
    * - P0, P1
      - left open (ready tied high)
@@ -362,7 +388,7 @@ outer end therefore carries the top's 4.2 ns, and the budget of
      - budget, in / out
    * - P3
      - die pins ``cmd_*`` (top: 3.7 ns, min 0)
-     - 4.05 / 4.05
+     - 4.19 / 4.21
      - 4.25 / 4.25
    * - P2
      - P3 ``inner_cmd`` station
@@ -422,7 +448,8 @@ Reset, test and strap
        ``rst_n`` through the test mux (top: 10 ns)
      - in 4.25, min -0.3
    * - ``scan_in``, ``scan_out``
-     - die pins ``scan_in``, ``scan_out`` (top: 25% of the period, min 0)
+     - die pins ``scan_in``, ``scan_out`` (top: 25% of the period, 2.08 ns
+       in ``func``, min 0), through the top's port buffer
      - 4.25, min -0.3
    * - ``scan_en``, ``test_mode``
      - die pins; held by case analysis in both modes
@@ -439,37 +466,163 @@ path from timing. Before the register, run p5 timed the strap's twenty
 levels from its 4.25 ns budget under a one-cycle bound and missed by
 0.415 ns.
 
+Drivers and loads
+-----------------
+
+Every input is driven by ``sg13g2_buf_4`` and every output drives 10 fF, in
+both modes and for every port group. What stands at the far end in the four
+placements:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - far end
+     - driver of a partition input
+     - load on a partition output
+     - where
+   * - die pin
+     - the top's port buffer across the 40.32 um edge band
+     - the band (8.2 fF on Metal3 at slow) and the top's port buffer (2.1 fF)
+     - P0 heads, P3 output and command streams, scan pins
+   * - neighbour's station
+     - the neighbour's output port buffer across the 39.84 um channel
+     - the channel (8.2 fF on Metal3, 3.8 fF on Metal5, at slow) and the
+       neighbour's input port buffer (2.1 fF)
+     - P0 to P1, P2 to P3
+   * - spine station
+     - a spine register or a repeater of the top
+     - the wire to the top's first repeater, sized by the top's repair
+     - P1 and P2, spine side
+   * - tie or nothing
+     - a tie cell
+     - none
+     - unused ports
+
+The load comes to at most 10.3 fF at slow against the 10 fF budgeted, which
+adds under 2 ps on a ``sg13g2_buf_1``. The driver is weaker than budgeted
+wherever a port buffer drives, since a ``sg13g2_buf_1`` gives a 0.08 to
+0.09 ns edge into 10 fF where ``sg13g2_buf_4`` gives 0.05 ns. The receiving
+port buffer is then about 0.02 ns slower than the receiver's own check
+assumed. A link has 8.5 - 8.433 = 0.067 ns to spare, which covers it. The
+die-pin cases have the spare shown in their tables, 0.04 ns at least,
+except ``outer_out_*`` at P3, which is open as described above. On the spine side
+the top times every path through the partition's timing view with its own
+drivers and loads, so the budget's driver and load serve only the
+partition's own check there.
+
+The channel and band widths are those of run t7 (``make utilization``), and
+the wire capacitances are the platform's with sign-off's scale at slow.
+
 Results
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 32 12 12 11 11 12 10
 
    * - ports
      - max, ``func``
      - max, ``shift``
      - min, in
      - min, out
+     - driver
+     - load
    * - ``outer_out_*``
-     - 4.6
+     - 4.6 (open, 4.8 needed)
      - 20.1
      - -0.3
      - -0.3
+     - ``sg13g2_buf_4``
+     - 10 fF
    * - ``outer_head_in*``, ``outer_cmd_*``, ``rst_n``, ``scan_*``, ``test_mode``
      - 4.25
      - 20.1
      - -0.3
      - -0.3
+     - ``sg13g2_buf_4``
+     - 10 fF
    * - every other stream port, ``place_east``
      - 4.25
      - 20.1
      - -0.2
      - -0.05
+     - ``sg13g2_buf_4``
+     - 10 fF
 
-Each figure applies to the inputs and the outputs of its group, and counts
+Each delay applies to the inputs and the outputs of its group, and counts
 from the partition's mean clock arrival. The partition is left
 ``T - Us - 4.25 = 3.83`` ns on each side of a station in ``func`` (3.48 ns
-behind ``outer_out_*``). A lane that crosses the 770 um partition needs
+behind ``outer_out_*``). A lane that crosses the 805 um partition needs
 about 0.35 ns of clock to output and 0.5 ns of buffered wire, so a station
 may stand anywhere along its corridor.
+
+Boundary slack
+--------------
+
+The budgets are checked by flat timing across both levels. The table holds
+the worst slack of the flat paths that cross the boundary of each copy, in
+ns. It is to be filled from the final flat timing run and has not yet been
+measured. The latest run (h4, on p13 and t7) printed only the worst such
+path over all four copies, and its record does not give that figure. The
+flat timing script reports the four copies together, so each row needs
+``report_checks -through`` on that copy's pins in the same session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - copy
+     - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``u_channel0`` (P0, R0)
+     - ``func``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_channel0`` (P0, R0)
+     - ``shift``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_channel1`` (P1, R0)
+     - ``func``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_channel1`` (P1, R0)
+     - ``shift``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_channel2`` (P2, MY)
+     - ``func``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_channel2`` (P2, MY)
+     - ``shift``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_channel3`` (P3, MY)
+     - ``func``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_channel3`` (P3, MY)
+     - ``shift``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured

@@ -9,12 +9,12 @@ sends the slice out as 512 RS(32,26) codewords with the erased data tracks
 filled in. It is built in IHP SG13G2 for 120 MHz (8.333 ns) at the slow
 corner, 1.08 V and 125 C.
 
-The design has two levels. The partition ``head_channel`` (about 14,000
-cells and four 512x32 SRAMs) serves one head and is hardened once and placed
-four times. The top ``warbler_rru`` (about 16,000 cells, no SRAM) holds the
-spine logic, the four partition instances and the die pins. The port-level
-behaviour is in the interface note. This note covers the structure, the
-floorplan, the clocking and the budgets.
+The design has two levels. The partition ``head_channel`` (10,475 cells as
+synthesized, and four 512x32 SRAMs) serves one head and is hardened once and
+placed four times. The top ``warbler_rru`` (19,076 cells with three lanes, no
+SRAM) holds the spine logic, the four partition instances and the die pins.
+The port-level behaviour is in the interface note. This note covers the
+structure, the floorplan, the clocking and the budgets.
 
 Data flow
 ---------
@@ -125,18 +125,87 @@ Top ``warbler_rru``
      - one skid for each of heads 2 and 3 between the inner partitions
 
 The spine pipeline advances on one local enable. The lanes serve erased data
-tracks only. ``LANES`` is 3: the first synthesis of the top gave about 22,100
-cells with six lanes against the planned 16,000, each lane costs about 800 to
-1,000 cells, and three lanes came to 19,080 cells, the nearest the range
-allows. With more erased data tracks than lanes in use, a codeword takes
-two cycles in the lanes. With more than six erased tracks no correction is
-done and ``out_fail`` is set.
+tracks only, and ``LANES`` is 3 (see Size). With more erased data tracks than
+lanes in use, a codeword takes two cycles in the lanes. With more than six
+erased tracks no correction is done and ``out_fail`` is set.
+
+Size
+----
+
+The requirements estimate the partition at about 14,000 cells and the top at
+about 16,000 with six lanes. Synthesis of the frozen RTL gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - level
+     - estimate
+     - synthesized
+     - run
+   * - partition ``head_channel``
+     - 14,000
+     - 10,475
+     - p13
+   * - top, ``LANES`` = 3
+     - none
+     - 19,076
+     - t7
+   * - top, ``LANES`` = 6
+     - 16,000
+     - 22,130
+     - synthesis of the frozen RTL with ``LANES`` = 6, not in the run table
+   * - die, four partitions and the top with three lanes
+     - 72,000
+     - 60,976
+     - p13, t7
+
+The counts are the standard cells of the synthesized netlist, without the
+SRAMs and the partition instances. They include the buffers that ABC adds
+and the floorplan removes (649 in the partition, 1,846 in the top with three
+lanes). Run t1 gives 19,080 for the same top because it counts the four
+partition instances. The first synthesis of the top gave about 22,100 cells
+with six lanes and is not in the run table either. The cell mix below comes
+from synthesis repeated on the frozen RTL, which gave exactly the counts of
+runs p13 and t7.
+
+The partition is mostly registers. Of its cells, 3,777 are flops, which take
+73% of its cell area, 123 are clock gates and about 5,900 are gates. The
+slice data lives in the SRAMs. The column queue, the stations and the
+staging buffer are registers behind clock gates with little logic around
+them, and the corner turn needs only 12 two-track byte registers.
+
+Much of the top is GF(256) arithmetic. With three lanes it has 2,436 flops,
+39 clock gates and about 14,750 gates, of which 5,332 are XOR or XNOR and
+3,622 are NAND2, the mix of the solver's row update, the six syndrome trees
+and the lanes' multipliers. A lane is six GF(256) multipliers of two
+variables and a six-input sum, about 1,020 cells, since six lanes have 3,054
+more cells than three and no more flops. Without its three lanes the top
+would take about 16,000 cells, which is the estimate for the whole top, so
+the estimate had no room for the lanes.
+
+The outlines of both levels were derived from the synthesized area, not from
+the estimates, so the floorplan does not change. Totalled over the die, the
+smaller partitions outweigh the larger top.
+
+The specification accepts 3 to 6 lanes and asks for the size nearest the
+plan. Since every lane adds about 1,020 cells, three lanes come nearest to
+16,000, and ``LANES`` is set to 3 (the parameter's default in
+``warbler_rru``). CONFIG then accepts 3 lanes in use and no other value. Four
+and five lanes were not synthesized. The cost is in slice time. A slice with
+four to six erased data tracks takes two passes through the lanes, 1,091
+cycles against 571 for one pass (testbench, runs p13 and t7), so the
+600-cycle slice time holds for slices with at most three erased data
+tracks.
 
 Latency and slice time
 ----------------------
 
-The latency from a group request leaving the sequencer to the first codeword
-of that group at the output, for the farthest partition:
+The latency runs from a group request leaving the sequencer, which the
+interface note takes as the cycle in which it stands in the spine's request
+stations, to the first codeword of that group at the output. The farthest
+partitions are ``u_channel0`` and ``u_channel3``. The table follows
+``u_channel0``, and ``u_channel3`` runs in step through ``u_channel2``.
 
 .. list-table::
    :header-rows: 1
@@ -145,43 +214,68 @@ of that group at the output, for the farthest partition:
    * - cycle
      - stage
    * - 0
-     - request in the spine's request station
+     - spine request station ``g_request[0].u_station``
    * - 1
-     - request station of the inner partition
+     - request station of the inner partition,
+       ``u_channel1.u_column_port.u_request_station``
    * - 2
-     - request register of the outer partition
+     - request register of the outer partition,
+       ``u_channel0.u_column_port.u_request_register``, second entry, while
+       the slice's close holds the first
    * - 3
-     - SRAM address register
+     - same register, first entry: ``group_accept`` and ``read_valid``
    * - 4
-     - macro samples the address
-   * - 5 to 8
-     - capture registers, one track pair per cycle
-   * - 9
-     - corner-turn output, head of the column queue
+     - SRAM port registers ``u_slice_memory.g_port[m].address_q`` and
+       ``enable_q``
+   * - 5
+     - the buffer's two macros (``u_sram0`` and ``u_sram1``, or ``u_sram2``
+       and ``u_sram3``) have sampled the address, and the words are at their
+       pins (``macro_valid_q``)
+   * - 6 to 9
+     - capture registers ``capture_q``, one track pair per cycle
+       (``capture_step_q`` 0 to 3), into the corner turn, whose first column
+       leaves with the fourth row
    * - 10
-     - column station of the inner partition
+     - head of the column queue ``u_column_port.head_data_q``
    * - 11
-     - spine landing
+     - column station of the inner partition,
+       ``u_channel1.u_column_port.u_column_station``
    * - 12
-     - syndromes
+     - spine landing ``u_codeword_pipeline.u_landing0`` to ``u_landing3``
    * - 13
-     - lanes
+     - syndrome register (``syndrome_data``, ``syndrome_values``)
    * - 14
-     - correction register, first entry of the output station
+     - lanes register (``lanes_data``, ``g_slot[s].slot_value``)
    * - 15
-     - output station of the east inner partition
+     - correction register, the first entry of the output station
+       ``u_codeword_pipeline.u_output``
    * - 16
-     - output station of the east outer partition, at the port
+     - output station of the east inner partition,
+       ``u_channel2.u_output_station``
+   * - 17
+     - output station of the east outer partition,
+       ``u_channel3.u_output_station``, ``out_valid`` at the port
 
-That leaves 4 of the 20 cycles. The testbench measures 17 cycles
-(``latency_cycles``), one more than the table; the extra cycle has not been
-located yet. A slice takes the close (3 cycles to the
-spine's request station, a few cycles in the partitions and 3 back), the
-solve (about ``e*e`` row updates plus set-up, under 48 cycles for ``e`` = 6),
-three stages from the lanes to the port and 511 more codewords, about 580
-cycles against the 600 allowed. Column requests follow the close at once and
-wait in the partitions' queues, so the solve and the first group read
-overlap.
+Cycle 2 is the wait behind the close. The first group request of a slice
+always follows the slice's close request, and the merge control answers a
+close through a register (``close_done_q``), one cycle after
+``close_valid``. The close therefore holds the first entry of
+``u_request_register`` for two cycles, and the group request spends one
+cycle in the second entry. Later groups of a slice wait for the four-cycle
+group reads in any case.
+
+The testbench measures 17 cycles (``latency_cycles``, runs p13 and t7),
+which leaves 3 of the 20 cycles. We checked the table by printing the stage
+valids of the first slice of the ``workload`` test on the frozen RTL. Each
+stage is valid in the cycle that the table gives.
+
+A slice takes the close (3 cycles to the spine's request station, a few
+cycles in the partitions and 3 back), the solve (about ``e*e`` row updates
+plus set-up, under 48 cycles for ``e`` = 6), three stages from the lanes to
+the port and 511 more codewords, about 580 cycles against the 600 allowed.
+The testbench measures 571 cycles (``slice_cycles``, runs p13 and t7).
+Column requests follow the close at once and wait in the partitions' queues,
+so the solve and the first group read overlap.
 
 Floorplan
 ---------
@@ -258,8 +352,12 @@ the insertion cap leaves none to borrow.
 The SRAM clock-to-output is 6.45 ns at slow, 6.76 ns with the 5% derate, and
 a scan flop needs about 0.32 ns of setup, so the capture register has about
 1.0 ns of slack after the 0.25 ns uncertainty. It sits at the macro pins with
-no logic in front, and each macro's clock pin and its 32 capture registers
-hang on one leaf branch with no clock gate between them.
+no logic in front, and no clock gate stands between the clock root and
+either the macro or its 32 capture registers. The tree builder gives the
+macros a tree of their own, so a macro and its capture registers share only
+the root. We accept that as built as long as the skew between each macro and
+its capture registers stays within 0.2 ns at slow and at fast in every
+build, which ``make macro-skew`` measures on the routed partition.
 
 Power
 -----

@@ -1,0 +1,443 @@
+Chip integration
+================
+
+Warbler-RRU is one hard block for the chip, ``warbler_rru``, with one clock,
+one reset, four head streams on its west edge, the output and command
+streams on its east edge, and its clock, reset and test pins on its north
+edge. It holds four copies of the partition ``head_channel`` (``u_channel0``
+to ``u_channel3``, 16 SRAMs in all) beside the spine logic, and brings its supplies
+up on TopMetal2. Nothing of the chip may be placed or routed inside its
+outline.
+
+Every figure below names the run that made it. Figures from runs p13, t7 and
+h4 are the latest committed ones and are marked with the run, so that the
+final runs can replace them one by one. Figures that follow from the
+committed floorplan scripts are marked as derived.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - figure
+     - value
+     - source
+   * - outline
+     - 3894.72 x 1595.16 um (2.44:1)
+     - run t7
+   * - margin between outline and rows, east and west / north and south
+     - 3.84 / 3.78 um
+     - derived
+   * - edge bands, east and west / north and south
+     - 40.32 / 41.58 um
+     - run t7 / derived
+   * - partition outline
+     - 805.44 x 1512.00 um
+     - run p13
+
+The partitions stand in one row at 41.58 um from the south edge, with
+channels of 39.84 um between them (run t7):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+   * - instance
+     - orientation
+     - x, west edge (um)
+     - holds
+   * - ``u_channel0``
+     - R0
+     - 40.32
+     - head 0, tracks 0 to 7
+   * - ``u_channel1``
+     - R0
+     - 885.60
+     - head 1, tracks 8 to 15
+   * - spine
+     - none
+     - 1730.88 to 2163.84
+     - the top's own cells
+   * - ``u_channel2``
+     - MY
+     - 2203.68
+     - head 2, tracks 16 to 23
+   * - ``u_channel3``
+     - MY
+     - 3048.96
+     - head 3, tracks 24 to 31
+
+The x positions are derived from the floorplan script and the outline of run
+t7. Each die pin of a stream sits at the height and on the layer of the
+partition pin on its net, so that a straight wire crosses the edge band.
+The heights below are derived from the pin lanes of the partition's
+floorplan script (top bit first, 0.84 um apart) and must be checked against
+the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - edge
+     - pins
+     - layer
+     - position
+   * - west
+     - ``head0_*`` to ``head3_*`` (35 each: data, valid, last, ready)
+     - Metal3
+     - y from about 1541 down to 1412 um, head 0 highest
+   * - east
+     - ``out_*`` (212: data, valid, last, fail, ready)
+     - Metal3
+     - y from about 1407 down to 1230 um
+   * - east
+     - ``cmd_*`` (34: data, valid, ready)
+     - Metal5
+     - y from about 1225 down to 1197 um
+   * - north
+     - ``clk``
+     - Metal4
+     - x 1947.36 um, the centre
+   * - north
+     - ``rst_n``, ``scan_in[19:16]``, ``scan_out[19:16]``, ``test_mode``
+     - Metal4
+     - from x 1966.56 um eastward, 9.6 um apart, in that order
+   * - north
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Metal4
+     - straight above each partition's own scan pins
+   * - north
+     - ``scan_en``
+     - Metal4
+     - straight above the ``scan_en`` pin of one partition
+   * - south
+     - none
+     -
+     -
+
+Clock
+-----
+
+``clk`` enters at the centre of the north edge from the formatter's clock
+block. The constraints drive it with a ``sg13g2_buf_4``. The top's tree
+runs from the pin to the spine's registers and to the four partition clock
+pins, which sit at the centre of each partition's north edge. A
+``sg13g2_buf_8`` beside each partition pin sharpens the edge, and the tree
+hook adds a delay cell ahead of it where that evens out the arrivals. No
+useful skew is used.
+
+The chip's root sees the following insertion, nominal delays from the die
+pin to every flop and SRAM clock pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slow
+     - fast
+     - run
+   * - earliest sink
+     - 3.243 ns
+     - 1.426 ns
+     - h4
+   * - latest sink (limit 5.1 ns)
+     - 3.982 ns
+     - 1.745 ns
+     - h4
+   * - skew over all flops and SRAMs (limit 0.8 ns)
+     - 0.739 ns
+     - 0.319 ns
+     - h4
+   * - inside a partition, its pin to its sinks (limit 3.0 ns)
+     - 2.018 to 2.417 ns
+     - not recorded
+     - h4
+
+The earliest sink is the latest less the skew. The buffer manager and the
+servo hang on the same root and are planned for up to 5.1 ns. If the root is
+balanced for 5.1 ns at those blocks, this branch needs about 1.1 ns more
+ahead of its pin at slow (5.1 less 3.982). The pin has no other clock, and
+shift runs on the same pin at 25 MHz.
+
+Power
+-----
+
+The block's supply pins are its TopMetal2 straps. They run east to west over
+the whole outline, 5.0 um wide, with VDD and VSS 5.0 um apart and a pair
+every 60 um, and they reach the west and east edges. The chip joins them on TopMetal2 at those edges. Below them the
+top's TopMetal1 straps (2.2 um at a 75.6 um pitch) take the rails of the
+spine, the channels and the bands, and drop onto each partition's TopMetal1
+straps, which are the partitions' supply pins.
+
+The specification allows a static drop of 3% per rail from the chip's supply
+to any cell. Each level is held to 1.5%, so by budget the two levels take it
+all and leave nothing to the chip's own grid. The measured drops leave more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - limit
+     - measured
+     - run
+   * - partition, with ideal supplies on its TopMetal1 pins
+     - 1.5%
+     - 0.11%
+     - p13
+   * - top
+     - 1.5%
+     - passed, figure not recorded
+     - t7
+   * - left to the chip
+     - none by budget
+     - at least 1.39%
+     - p13, t7
+
+The 1.39% assumes that the top uses its whole 1.5%. The top's own figure
+must be recorded in the final run before more can be given, and the levels'
+limits would have to be lowered to what they use if the chip is to count on
+the difference. Sign-off's power on the bench workload is 23.2 mW for the
+partition (run p13) and 105.8 mW for the top (run t7). The top's record does
+not say whether its figure includes the partition copies, so the die's total
+is not yet derived.
+
+Halos and keep-outs
+-------------------
+
+For the chip, the block is one macro, with every layer from Metal1 to
+TopMetal1 in use and TopMetal2 carrying its supply straps. The chip may route
+nothing over it. Its rows stop 3.84 um (east and west) and 3.78 um (north
+and south) inside the outline. We have not checked the well and spacing
+rules against chip cells that abut the outline, so we ask for a keep-out of
+one row height (3.78 um) around it until the chip's DRC has run.
+
+Inside the block the keep-outs are the block's own, listed here so that a
+chip-level check is not surprised by them:
+
+- The top's rows stop 1.92 um east and west of each partition and one row
+  (3.78 um) above and below it.
+- In each partition the rows stop 1.92 um from each SRAM and one row above
+  and below it. The ECO rounds move them to 2.40 um along the SRAMs' east
+  edges (from run p11 on, so in p13).
+- A routing corridor 67.2 um wide between the partition's outer edge and its
+  SRAMs, from the core's south edge to the corridor band, takes no cells.
+- The middle of each SRAM pair's pin channel, between the two rows of
+  interface registers, takes no cells.
+
+Reset and test mode
+-------------------
+
+``rst_n`` is active low and asserted asynchronously. The top synchronizes
+its release in ``u_reset_sync`` (two flops), and each partition retimes it
+once more in ``reset_retime_q``, so the partitions leave reset one cycle
+after the spine. While any logic behind a port is in reset, its ready is low
+and ``out_valid`` is low. The interface note allows 8 cycles from the rise
+of ``rst_n`` to ready, and the testbench sees every input ready 4 cycles
+after the release (``workload`` test on the frozen RTL). In the functional
+constraints ``rst_n`` has a one-cycle bound and no hold check, since it
+only clears the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - pin
+     - functional
+     - scan shift
+   * - ``test_mode``
+     - 0
+     - 1. Every block's reset then comes straight from ``rst_n``, past the
+       synchronizer and the retiming registers, which are scan flops.
+   * - ``scan_en``
+     - 0
+     - 1. Every flop takes its scan input, and every clock gate is forced on.
+
+A reset must follow a shift before traffic. A chip-level simulation must
+give ``rst_n`` a falling edge after time zero, with ``test_mode`` high while
+it falls, as the testbench does (record g1). The RTL and the gate models
+take each asynchronous clear from the fall of its input, so a clear that is
+low from time zero leaves a register in its random state until the first
+clock edge.
+
+Scan chains
+-----------
+
+Every flop is a scan flop, and the chains are stitched by location after
+global placement, so their order is only in the final netlists. Chain ``i``
+runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz (40 ns),
+and the constraints give every port a quarter of the period in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 32 20
+
+   * - chains
+     - instance
+     - flops per chain
+     - run
+   * - 0 to 3
+     - ``u_channel0``, its ``scan_in[3:0]``
+     - 944, 944, 944, 945
+     - h4
+   * - 4 to 7
+     - ``u_channel1``
+     - 944, 944, 944, 945
+     - h4
+   * - 8 to 11
+     - ``u_channel2``
+     - 944, 944, 944, 945
+     - h4
+   * - 12 to 15
+     - ``u_channel3``
+     - 944, 944, 944, 945
+     - h4
+   * - 16 to 19
+     - spine
+     - 609 each
+     - h4
+
+Each partition has 3,777 flops (run p13), and the stitching gives the odd
+one to its fourth chain. The partition's reset retiming register is flop 4 of chains 1,
+5, 9 and 13 (run h1). ``make scan-shift`` flushed all 20 chains through the
+routed netlists of both levels (run h4).
+
+SRAM test pins
+--------------
+
+Each of the 16 SRAMs (``RM_IHPSG13_1P_512x32_c2_bm_bist``) has its BIST port
+tied off inside ``sram_512x32``, with tie cells beside the macro's pins. No
+memory test reaches the die pins. The SRAMs can only be tested through the
+functional path, by writing blocks on the head streams and reading the slice
+out on DECODE. The scan chains cover the address, data and capture registers
+around each SRAM but not the array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - pin
+     - tied to
+     - note
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``
+     - 0
+     - BIST port disabled
+   * - ``A_BIST_ADDR[8:0]``, ``A_BIST_DIN[31:0]``, ``A_BIST_BM[31:0]``
+     - 0
+     -
+   * - ``A_BM[31:0]``
+     - 1
+     - every bit is written
+   * - ``A_DLY``
+     - 1
+     - as the macro's datasheet asks
+
+Constraints and timing views
+----------------------------
+
+Both modes use ``constraints/warbler_rru.sdc``, which takes the mode from
+``MODE``. Left unset, the file gives the flow's own mode, which is not for
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - mode
+     - constraints
+     - port budgets
+   * - ``func``
+     - ``MODE = func``: 8.333 ns, ``scan_en`` and ``test_mode`` held at 0
+     - 3.3 ns on the head streams, 3.7 ns on the command stream and 4.2 ns
+       on the output stream, in and out, 2.08 ns on the test pins, and a
+       one-cycle bound on ``rst_n``
+   * - ``shift``
+     - ``MODE = shift``: 40 ns, ``scan_en`` and ``test_mode`` held at 1
+     - 10 ns on every port
+
+In both modes every input is driven by ``sg13g2_buf_4``, the output stream
+drives 20 fF and every other output 10 fF. Every delay counts from the
+block's mean clock arrival, which the file gets from the sign-off command's
+SDC helper. Outside that installation the mean
+arrival must be given another way. The same Liberty serves both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - cells and SRAM
+     - partition view
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``, SRAM ``slow_1p08V_125C``
+     - ``head_channel_slow.lib``
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``, SRAM ``typ_1p20V_25C``
+     - ``head_channel_typ.lib``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``, SRAM ``fast_1p32V_m55C``
+     - ``head_channel_fast.lib``
+
+The partition views are timing models of the routed partition, one per
+corner, written with ``test_mode`` free so that the top sees both reset
+paths. The kit has no SRAM model at -40 C, so the fast corner pairs the
+cells at -40 C with the SRAM at -55 C. For flat timing of the whole block,
+the partition's netlist is read once for each copy with its own SPEF
+(``read_spef -path``), as ``make flat-timing`` does. ``make handoff`` writes
+the GDS, netlist, SPEF and SDC of both levels and the LEF and Liberty of the
+partition. It writes no LEF and no Liberty of ``warbler_rru`` itself yet.
+
+Known limits and open items
+---------------------------
+
+The block is not signed off. The partition's full sign-off ends open on
+setup and electrical rules (run p13). The top's ends open only on ``levels``,
+which stays open while the partition's run is open (run t7). The sign-off
+misses in the pending list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - item
+     - figure
+     - run
+   * - partition setup
+     - -0.194 ns at slow in ``func``, 3 of 7,852 endpoints, between the
+       merge control's commit register and the data registers in the
+       channels, and between the capture-select registers and the column
+       port
+     - p13
+   * - partition electrical rules
+     - 57 pins over the slew limit (worst 3.694 ns against 2.507) and 16
+       over 300 fF (worst 446.9 fF, at capture register outputs)
+     - p13
+   * - flat timing
+     - setup -0.194 ns at slow in ``func``, 8 endpoints, the partition's own
+       miss in each copy. Hold is +0.002 ns at fast in both modes.
+     - h4
+   * - SRAM clock branch (review R9)
+     - each SRAM shares only the clock root with its capture registers, at
+       a skew of 0.102 to 0.132 ns against 0.2
+     - p13
+
+Other limits and open items:
+
+- The stricter antenna deck flags one net inside ``u_channel2`` at a ratio
+  of 201.1 against 200 (up to 220 may stand with that deck). It ran on the
+  GDS of run t5 only (record a1).
+- The partition's budget on ``outer_out_*`` is 4.6 ns, and with the top's
+  port buffer the die pins of the output stream need 4.76 ns. The top met
+  setup on these paths in run t7. The budget note gives the figures.
+- The top's static drop is not recorded, so the share of the drop limit left
+  to the chip rests on the top's limit.
+- The hand-off has no LEF or Liberty of ``warbler_rru``, and its SDC needs
+  the sign-off command's helper for the mean clock arrival.
+- The block has no status port. Dropped blocks show only as erased tracks.
+- The SRAMs have no test access from the die pins.
+- The top's ECO round with repair does not run on its routed database, so
+  the top's timing is met in its flow. Only the clock ECO runs (run t7).
