@@ -55,7 +55,7 @@ place-picture: place
 early: place
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_place.odb
 
-# Layout picture of any stage, e.g. make picture BLOCK=head_channel FLOW_VARIANT=eco2 PICTURE_STAGE=6_final
+# Layout picture of any stage, e.g. make picture BLOCK=head_channel FLOW_VARIANT=eco1 PICTURE_STAGE=6_final
 PICTURE_STAGE ?= 6_final
 PICTURE_WIDTH ?= 1600
 .PHONY: picture
@@ -83,8 +83,8 @@ four-state:
 
 # Every chain of the die, through the routed netlists of both levels.
 .PHONY: scan-shift
-SCAN_TOP_V       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/ceco/6_final.v
-SCAN_PARTITION_V ?= build/head_channel/results/$(PLATFORM)/head_channel/eco2/6_final.v
+SCAN_TOP_V       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.v
+SCAN_PARTITION_V ?= build/head_channel/results/$(PLATFORM)/head_channel/eco1/6_final.v
 scan-shift:
 	scripts/scan_shift_sim.sh -o build/scan_shift 20 $(SCAN_TOP_V) $(SCAN_PARTITION_V)
 
@@ -103,17 +103,87 @@ signoff:
 	scripts/signoff.sh
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level, gathered from the routed results.
-HANDOFF   = build/handoff
-PART_DONE = build/head_channel/results/$(PLATFORM)/head_channel/eco2
-TOP_DONE  = build/warbler_rru/results/$(PLATFORM)/warbler_rru/ceco
+# GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and SDC of each mode for both levels, from the final
+# database of each. The partition's database is PARTITION_DB, and its LEF and Liberty are the views in PARTITION_VIEWS
+# that the top was built and signed off with (partition-views), copied as they are. The top's are written here, each
+# corner in a session of its own. Every session writes its log under $(HANDOFF)/logs.
+HANDOFF               ?= build/handoff
+HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.odb
+HANDOFF_PARTITION_GDS ?= $(PARTITION_DB:.odb=.gds)
+HANDOFF_TOP_GDS       ?= $(HANDOFF_TOP_ODB:.odb=.gds)
+HANDOFF_RCX_RULES     ?= $(VIEW_PLATFORM)/rcx_patterns.rules
+HANDOFF_CORNERS        = slow typ fast
+HANDOFF_MODES          = func shift
+HANDOFF_LOGS           = $(HANDOFF)/logs
+
+# Liberty of each corner: cells and SRAM in the partition, cells and the partition's views at the top.
+handoff_libs_head_channel = $(VIEW_LIBS_$(1))
+handoff_libs_warbler_rru  = $(filter-out $(VIEW_SRAM)_%,$(VIEW_LIBS_$(1))) $(HANDOFF)/head_channel/head_channel_$(1).lib
+
+handoff_session = mkdir -p $(HANDOFF_LOGS) $(@D); \
+	$(1) openroad -no_init -no_splash -threads 1 -exit $(2) > $(HANDOFF_LOGS)/$(@F).log 2>&1 && test -s $@ \
+	  || (rm -f $@; tail -20 $(HANDOFF_LOGS)/$(@F).log; echo "$@ was not written"; exit 1)
+
+# GDS, netlist, SPEF and SDC of one level: $(1) the level, $(2) its database, $(3) its GDS.
+define handoff_level
+HANDOFF_FILES_$(1) = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$(HANDOFF_FILES_$(1))
+	@for file in $$^; do test -s $$$$file || { echo "$$$$file is missing or empty"; exit 1; }; done
+	@echo "$$(words $$^) hand-off files of $(1) in $(HANDOFF)/$(1)"
+
+$(HANDOFF)/$(1)/$(1).gds: $(3)
+	mkdir -p $$(@D)
+	cp $$< $$@
+	test -s $$@
+
+# The flow's own netlist leaves out the antenna diodes that the SPEF names.
+$(HANDOFF)/$(1)/$(1).v: $(2) scripts/write_netlist.tcl
+	@$$(call handoff_session,CHECK_ODB=$(2) CHECK_NETLIST=$$@,scripts/write_netlist.tcl)
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(2) scripts/handoff_spef.tcl
+	@$$(call handoff_session,HANDOFF_ODB=$(2) HANDOFF_CORNER=$$* HANDOFF_SPEF=$$@ \
+	  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES),scripts/handoff_spef.tcl)
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(2) constraints/$(1).sdc scripts/handoff_sdc.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_libs_$(1),$(corner)))
+	@$$(call handoff_session,HANDOFF_ODB=$(2) HANDOFF_MODE=$$* HANDOFF_SDC=$$@ \
+	  HANDOFF_SDC_SOURCE=constraints/$(1).sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))" \
+	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef),scripts/handoff_sdc.tcl)
+endef
+
+$(eval $(call handoff_level,head_channel,$(PARTITION_DB),$(HANDOFF_PARTITION_GDS)))
+$(eval $(call handoff_level,warbler_rru,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_GDS)))
+
+# PARTITION LEF AND LIBERTY
+$(HANDOFF)/head_channel/head_channel.lef: $(PARTITION_VIEWS)/head_channel.lef
+	mkdir -p $(@D)
+	cp $< $@
+	test -s $@
+
+$(HANDOFF)/head_channel/head_channel_%.lib: $(PARTITION_VIEWS)/head_channel_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+	test -s $@
+
+# TOP LEF AND LIBERTY
+# write_timing_model gives every corner the slow delays when several are loaded, so each corner has its own session.
+$(HANDOFF)/warbler_rru/warbler_rru.lef: $(HANDOFF_TOP_ODB) scripts/handoff_lef.tcl
+	@$(call handoff_session,HANDOFF_ODB=$< HANDOFF_LEF=$@,scripts/handoff_lef.tcl)
+
+$(HANDOFF)/warbler_rru/warbler_rru_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF)/warbler_rru/warbler_rru_%.spef \
+  $(HANDOFF)/head_channel/head_channel_%.lib constraints/warbler_rru.sdc scripts/handoff_liberty.tcl
+	@$(call handoff_session,HANDOFF_ODB=$< HANDOFF_CORNER=$* HANDOFF_LIB=$@ \
+	  HANDOFF_LIBS="$(call handoff_libs_warbler_rru,$*)" HANDOFF_SPEF=$(HANDOFF)/warbler_rru/warbler_rru_$*.spef \
+	  HANDOFF_SDC_SOURCE=constraints/warbler_rru.sdc,scripts/handoff_liberty.tcl)
+
+# SOURCES
+$(HANDOFF_TOP_ODB) $(HANDOFF_PARTITION_GDS) $(HANDOFF_TOP_GDS):
+	@echo "$@ is missing: the level's flow must reach its final database first"; exit 1
 
 .PHONY: handoff
-handoff:
-	$(MAKE) partition-views
-	mkdir -p $(HANDOFF)/head_channel $(HANDOFF)/warbler_rru
-	cp $(PART_DONE)/6_final.gds $(PART_DONE)/6_final.v $(PART_DONE)/6_final.spef $(HANDOFF)/head_channel/
-	cp $(PARTITION_VIEWS)/head_channel.lef $(PARTITION_VIEWS)/head_channel_*.lib $(HANDOFF)/head_channel/
-	cp constraints/head_channel.sdc $(HANDOFF)/head_channel/
-	cp $(TOP_DONE)/6_final.gds $(TOP_DONE)/6_final.v $(TOP_DONE)/6_final.spef $(HANDOFF)/warbler_rru/
-	cp constraints/warbler_rru.sdc $(HANDOFF)/warbler_rru/
+handoff: handoff-head_channel handoff-warbler_rru

@@ -8,6 +8,7 @@
     "rtl/crc32_beat.sv",
     "rtl/block_receiver.sv",
     "rtl/merge_control.sv",
+    "rtl/pair_select.sv",
     "rtl/slice_memory.sv",
     "rtl/corner_turn.sv",
     "rtl/column_port.sv",

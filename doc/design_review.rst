@@ -66,7 +66,8 @@ First review
        slice racing the close request stretched the close without bound.
      - high
      - The ordering rule for DECODE is specified. A header of the slice
-       accepted after DECODE is dropped. ``slice_cycles`` counts from DECODE.
+       accepted in the cycle of DECODE or later may be dropped (see F9).
+       ``slice_cycles`` counts from DECODE.
        Column requests follow the close request at once and wait in the
        partitions, and codewords wait at the lanes for the coefficients.
      - ``workload`` (``slice_cycles`` and ``close_cycles``), ``close_race``
@@ -84,7 +85,11 @@ First review
      - The latency table left out the macro's sampling cycle and the output
        skid.
      - medium
-     - Table recounted to 16 cycles, 4 to spare.
+     - Table recounted. The bench then measured 17 cycles against the
+       table's 16; the missing cycle is the first group request waiting one
+       cycle behind its slice's close in the column port's request register,
+       since the merge control answers a close through a register. The
+       table now shows 17 cycles, 3 to spare.
      - ``workload`` (``latency_cycles``, first column of a group)
    * - R8
      - The first floorplan gave 52.6% and 45.9% utilization and a 2.65:1 die.
@@ -219,3 +224,54 @@ Further findings
      - The routing corridor west of the macros is 67.2 um, with the outline
        unchanged.
      - global route of runs p7 and later (no overflow)
+   * - F8
+     - A copy of slice s whose header is accepted one cycle before DECODE s
+       reaches partition 3 a cycle ahead of the close request and is merged.
+       The reference model dropped it, since it judged the copy at its CRC
+       beat, and a close that ignored the copy in progress survived as a
+       mutant.
+     - medium
+     - The interface judges such a copy by the copy rules, and the close
+       waits for its CRC beat. The model judges a copy by the DECODEs taken
+       at its header.
+     - ``close_race`` (slices 12, 13 and 17); the mutant at
+       ``merge_control.sv:208`` is caught (record m2)
+   * - F9
+     - R5's fix said that a header accepted after DECODE is dropped. A header
+       accepted in the cycle of DECODE reaches partitions 0 and 1 four and
+       two cycles before the close request and is merged there.
+     - low
+     - None in the RTL. The interface keeps the case free, merged whole or
+       dropped whole, and gives the outcome by head.
+     - ``close_race`` (slices 9, 10, 11 and 16, whose copies carry the true
+       data, so that both outcomes give the same codewords)
+   * - F10
+     - The reset run reset with the heads in mid-packet only. A lost first
+       command beat after the release, or a codeword that outlived the reset,
+       could pass.
+     - medium
+     - The run resets when every head is in mid-packet, a command beat waits
+       behind a full DECODE place and a codeword waits at ``out_*``. After
+       the release every input port takes a beat in its first cycle of
+       ready.
+     - ``reset``
+   * - F11
+     - The interface set no minimum reset width. A reset pulse with no clock
+       edge leaves ``written`` and ``kept_good``, which are cleared at an
+       edge, at their old values.
+     - low
+     - The interface asks for ``rst_n`` low for at least two rising edges.
+     - none at the ports (the bench holds reset for 12 cycles)
+   * - F12
+     - The partition's two slowest paths ran about 800 um between the band
+       and the far macro pair in one cycle: the commit track's bank select
+       into the data registers (64 mux selects from one register) and the
+       read swap into the column port (one swap register for both pairs,
+       with the fixed capture registers driving the long wires). Two ECO
+       rounds left -0.194 ns, 57 slew and 16 capacitance misses (run p13).
+     - medium
+     - The commit port registers its words already sorted by bank. Each
+       macro pair selects its banks beside its capture registers with a swap
+       register of its own (``pair_select``, kept as a module in synthesis).
+       No latency changes.
+     - partition runs p15 to p21 (records p15 to p21), every bench run

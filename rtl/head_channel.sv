@@ -104,8 +104,8 @@ module head_channel (
   logic        commit_buffer;
   logic [2:0]  commit_track;
   logic [5:0]  commit_pair;
-  logic [31:0] commit_data_even;
-  logic [31:0] commit_data_odd;
+  logic [31:0] commit_data_bank0;
+  logic [31:0] commit_data_bank1;
 
   logic        close_valid;
   logic [3:0]  close_slice;
@@ -218,8 +218,8 @@ module head_channel (
     .commit_buffer    (commit_buffer),
     .commit_track     (commit_track),
     .commit_pair      (commit_pair),
-    .commit_data_even (commit_data_even),
-    .commit_data_odd  (commit_data_odd),
+    .commit_data_bank0 (commit_data_bank0),
+    .commit_data_bank1 (commit_data_bank1),
     .close_valid      (close_valid),
     .close_slice      (close_slice),
     .close_done       (close_done),
@@ -238,8 +238,8 @@ module head_channel (
     .commit_buffer    (commit_buffer),
     .commit_track     (commit_track),
     .commit_pair      (commit_pair),
-    .commit_data_even (commit_data_even),
-    .commit_data_odd  (commit_data_odd),
+    .commit_data_bank0 (commit_data_bank0),
+    .commit_data_bank1 (commit_data_bank1),
     .read_valid       (read_valid),
     .read_buffer      (read_buffer),
     .read_group       (read_group),

@@ -13,8 +13,8 @@ module merge_control (
   output logic        commit_buffer,
   output logic [2:0]  commit_track,
   output logic [5:0]  commit_pair,
-  output logic [31:0] commit_data_even,
-  output logic [31:0] commit_data_odd,
+  output logic [31:0] commit_data_bank0, // word for the bank-0 macro of the buffer
+  output logic [31:0] commit_data_bank1, // word for the bank-1 macro of the buffer
 
   input  logic        close_valid,
   input  logic [3:0]  close_slice,
@@ -95,8 +95,8 @@ module merge_control (
   logic              commit_out_buffer_q;
   logic [2:0]        commit_out_track_q;
   logic [5:0]        commit_out_pair_q;
-  logic [31:0]       commit_out_even_q;
-  logic [31:0]       commit_out_odd_q;
+  logic [31:0]       commit_out_bank0_q;
+  logic [31:0]       commit_out_bank1_q;
   logic              commit_out_clk;
 
   logic              close_done_q;
@@ -385,6 +385,10 @@ module merge_control (
 
   // The commit port is registered here, beside the staging buffer, since the macros' data registers stand
   // across the partition. The staging words are still read in the same cycles as before.
+  // Word w of track t goes to bank (t+w)%2 (slice_memory), so the even word of a pair goes to bank t[0]. The
+  // words are sorted by bank here, ahead of the port register, so that the macros' data registers load straight
+  // from these registers: in run p13 the bank select at the far macro pair (commit_track[0], 64 mux selects about
+  // 800 um from the band) was the partition's worst setup path.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -404,16 +408,18 @@ module merge_control (
     commit_out_buffer_q <= commit_buffer_q;
     commit_out_track_q  <= commit_track_q;
     commit_out_pair_q   <= {commit_block_q, commit_index_q};
-    commit_out_even_q   <= stage_words[{commit_index_q, 1'b0}];
-    commit_out_odd_q    <= stage_words[{commit_index_q, 1'b1}];
+    commit_out_bank0_q  <= commit_track_q[0] ? stage_words[{commit_index_q, 1'b1}]
+                                             : stage_words[{commit_index_q, 1'b0}];
+    commit_out_bank1_q  <= commit_track_q[0] ? stage_words[{commit_index_q, 1'b0}]
+                                             : stage_words[{commit_index_q, 1'b1}];
   end
 
   assign commit_valid     = commit_out_valid_q;
   assign commit_buffer    = commit_out_buffer_q;
   assign commit_track     = commit_out_track_q;
   assign commit_pair      = commit_out_pair_q;
-  assign commit_data_even = commit_out_even_q;
-  assign commit_data_odd  = commit_out_odd_q;
+  assign commit_data_bank0 = commit_out_bank0_q;
+  assign commit_data_bank1 = commit_out_bank1_q;
 
   // CLOSE
   always_ff @(posedge clk or negedge rst_n) begin

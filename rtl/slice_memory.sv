@@ -8,8 +8,8 @@ module slice_memory (
   input  logic        commit_buffer,
   input  logic [2:0]  commit_track,
   input  logic [5:0]  commit_pair,
-  input  logic [31:0] commit_data_even,
-  input  logic [31:0] commit_data_odd,
+  input  logic [31:0] commit_data_bank0, // word for the bank-0 macro of the buffer
+  input  logic [31:0] commit_data_bank1, // word for the bank-1 macro of the buffer
 
   input  logic        read_valid,
   input  logic        read_buffer,
@@ -46,8 +46,9 @@ module slice_memory (
   logic [1:0]  macro_step_q;
   logic        capture_valid_q;
   logic        capture_buffer_q;
-  logic        capture_swap_q;
   logic [1:0]  capture_step_q;
+  logic [31:0] pair_even [2];
+  logic [31:0] pair_odd  [2];
 
   // MACRO PORT REGISTERS
   // Macro m is bank m[0] of buffer m[1]. Word w of track t sits in bank (t+w)%2 at address
@@ -68,7 +69,7 @@ module slice_memory (
 
     assign next_address[m] = write_hit[m] ? {commit_track, commit_pair}
                                           : {read_step, BANK ^ read_group[0], read_group[6:1]};
-    assign next_data[m]    = (commit_track[0] == BANK) ? commit_data_even : commit_data_odd;
+    assign next_data[m]    = BANK ? commit_data_bank1 : commit_data_bank0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -158,7 +159,6 @@ module slice_memory (
       macro_step_q     <= 2'd0;
       capture_valid_q  <= 1'b0;
       capture_buffer_q <= 1'b0;
-      capture_swap_q   <= 1'b0;
       capture_step_q   <= 2'd0;
     end else begin
       address_valid_q  <= read_valid;
@@ -171,19 +171,34 @@ module slice_memory (
       macro_step_q     <= address_step_q;
       capture_valid_q  <= macro_valid_q;
       capture_buffer_q <= macro_buffer_q;
-      capture_swap_q   <= macro_swap_q;
       capture_step_q   <= macro_step_q;
     end
   end
 
   // ROW TO THE CORNER TURN
-  // For an odd group the even track of a pair sits in bank 1.
+  // For an odd group the even track of a pair sits in bank 1. Each macro pair selects its banks beside its own
+  // capture registers, with a swap register of its own, and only the selected words cross to the band, where the
+  // buffer is selected. With one select for both pairs, synthesis folded the bank and buffer selects into one gate
+  // level that zig-zagged between the band and the channels (run p15), and in run p13 the fixed capture registers
+  // drove the 800 um wires themselves. The pair select is kept as a module, so that synthesis keeps the split.
+  for (genvar b = 0; b < 2; b++) begin : g_pair
+    pair_select u_select (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .swap_next  (macro_swap_q),
+      .bank0_word (capture_q[2*b]),
+      .bank1_word (capture_q[2*b+1]),
+      .even_word  (pair_even[b]),
+      .odd_word   (pair_odd[b])
+    );
+  end
+
   assign next_row_valid = macro_valid_q;
   assign next_row_step  = macro_step_q;
   assign row_valid      = capture_valid_q;
   assign row_step       = capture_step_q;
-  assign row_even       = capture_q[{capture_buffer_q, capture_swap_q}];
-  assign row_odd        = capture_q[{capture_buffer_q, ~capture_swap_q}];
+  assign row_even       = pair_even[capture_buffer_q];
+  assign row_odd        = pair_odd[capture_buffer_q];
 
   // BUFFER EXCLUSION
   // The open buffer only takes commits and the decoding buffer only serves reads.

@@ -25,29 +25,44 @@ step() {
 }
 
 # signoff exits 0 on SIGNOFF OPEN, when every miss stands in a pending list. Its log gives the verdict.
-# PARTITION
-# Each ECO round reads the parasitics that sign-off extracts from the database before it. Those timing runs miss
-# before the ECO, so only their parasitics are checked here.
-parasitics() {
-  signoff run signoff/head_channel.toml --only timing -D routed=$1 -j 4 --out build/signoff/head_channel_$1
-  test -s build/signoff/head_channel_$1/parasitics/slow_1p08V_125C.spef
+# A step in the background writes its status to a file, which wait_step reads.
+step_background() {
+  local name=$1
+  shift
+  echo "=== $name, in the background ($(date -u +%H:%M))"
+  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
 }
+
+wait_step() {
+  local name=$1
+  wait
+  if [ "$(cat "$out/$name.status" 2>/dev/null)" = 0 ]; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (log: $out/$name.log)"
+    tail -15 "$out/$name.log"
+    failed=$((failed + 1))
+    failed_names+=("$name")
+  fi
+}
+
+# PARTITION
+# The ECO round reads the parasitics that sign-off extracts from the flow's routed database. That timing run may
+# miss before the ECO, so only its parasitics are checked here.
 step flow_partition make finish-head_channel
-step parasitics_partition parasitics base
-step eco1_partition make eco-head_channel ECO_FROM=base ECO_TO=eco1
-step parasitics_eco1_partition parasitics eco1
-step eco2_partition make eco-head_channel ECO_FROM=eco1 ECO_TO=eco2
-step signoff_partition signoff run signoff/head_channel.toml -j 4
+step parasitics_partition bash -c 'signoff run signoff/head_channel.toml --only timing -D routed=base -j 4 \
+  --out build/signoff/head_channel_base; test -s build/signoff/head_channel_base/parasitics/slow_1p08V_125C.spef'
+step eco_partition make eco-head_channel ECO_FROM=base ECO_TO=eco1
 step views_partition make partition-views
 
+# The partition's sign-off runs beside the top's flow.
+step_background signoff_partition signoff run signoff/head_channel.toml -j 4
+
 # TOP
-# The clock ECO reads the parasitics of a sign-off timing run on the routed top (base) and writes ceco, which the
-# top's full run reads.
 step flow_top make finish-warbler_rru
-step parasitics_top bash -c 'signoff run signoff/warbler_rru.toml --only timing -D routed=base -j 4 \
-  --out build/signoff/warbler_rru_routed; test -s build/signoff/warbler_rru_routed/parasitics/slow_1p08V_125C.spef'
-step clock_eco_top make clock-eco-warbler_rru
-step signoff_top signoff run signoff/warbler_rru.toml -j 4
+wait_step signoff_partition
+step signoff_top signoff run signoff/warbler_rru.toml -j 8
 
 # ACROSS THE HIERARCHY
 step flat_timing make flat-timing

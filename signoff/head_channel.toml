@@ -2,7 +2,7 @@ include = "signoff/head_channel.limits.toml"
 design = "designs/head_channel.json"
 
 [vars]
-routed = "eco2"
+routed = "eco1"
 
 [files]
 synth = "build/head_channel/results/ihp-sg13g2/head_channel/base/1_2_yosys.v"

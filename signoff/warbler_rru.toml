@@ -3,7 +3,7 @@ design = "designs/warbler_rru.json"
 
 [vars]
 views = "build/warbler_rru/partition"
-routed = "ceco"
+routed = "base"
 
 [files]
 synth = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/1_2_yosys.v"
@@ -26,7 +26,7 @@ vars = { MODE = "shift" }
 [[macro]]
 name = "head_channel"
 lef = "$views/head_channel.lef"
-gds = "build/head_channel/results/ihp-sg13g2/head_channel/eco2/6_final.gds"
+gds = "build/head_channel/results/ihp-sg13g2/head_channel/eco1/6_final.gds"
 lib = { slow = "$views/head_channel_slow.lib", typical = "$views/head_channel_typ.lib", fast = "$views/head_channel_fast.lib" }
 
 [[inserted]]

@@ -17,8 +17,15 @@ set cell_count 0
 set buffer_area 0.0
 set macro_area 0.0
 set macro_count 0
+# With modules kept in the hierarchy, the report lists each module and then the whole design, which alone is read.
 set stream [open $report r]
-while {[gets $stream line] >= 0} {
+set text [read $stream]
+close $stream
+set whole [string first "=== design hierarchy ===" $text]
+if {$whole >= 0} {
+  set text [string range $text $whole end]
+}
+foreach line [split $text "\n"] {
   if {![regexp {^\s+(\d+)\s+\S+\s+(sg13g2_\w+|RM_\w+)\s*$} $line -> count name]} {
     continue
   }
@@ -45,7 +52,6 @@ while {[gets $stream line] >= 0} {
     incr cell_count $count
   }
 }
-close $stream
 
 set die_height [expr {round($::env(OUTLINE_HEIGHT) / $row_height) * $row_height}]
 set core_height [expr {$die_height - 2 * $margin_y}]

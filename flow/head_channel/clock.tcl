@@ -7,6 +7,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# CLOCK FANOUT
+# The tree builder can leave a gated clock's root driving more buffers than the kit's fanout limit of 8 allows
+# (run p10: 16). Such drivers are copied before repair (flow/common/clock_fanout.tcl). No net is routed yet.
+proc eco_reroute {net} {}
+source flow/common/clock_fanout.tcl
+puts "Clock fanout: [split_clock_fanout 8] clock nets split"
+detailed_placement
+
 # REPAIR AFTER THE TREE
 # The SDC counts port budgets from the mean clock arrival, which exists only
 # once the tree is built, so it is read again before timing repair.

@@ -10,7 +10,10 @@ SRAM      = RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # SOURCES
-export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/head_channel.json"))["files"]))')
+# The list is read once: as a recursive variable it cost a Python start at each of its many uses in the flow.
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/head_channel.json"))["files"]))')
+endif
 export SDC_FILE      ?= constraints/head_channel.sdc
 export BLOCK_SDC      = $(SDC_FILE)
 
@@ -26,6 +29,8 @@ export CORNERS              = slow fast
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
+# Each macro pair's bank select stays a module, so that it is placed beside its pair (slice_memory.sv).
+export SYNTH_KEEP_MODULES = $(foreach pair,0 1,pair_select$$head_channel.u_slice_memory.g_pair[$(pair)].u_select)
 
 # FLOORPLAN
 # The outline is sized from the synthesis report at the starting utilization,
@@ -57,7 +62,18 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN      = 0.08
+
+# REPAIR MARGINS AND PARASITICS
+# Sign-off extracts 12% more wire capacitance at slow than the platform's estimates (record c1); each corner gets
+# sign-off's scale (flow/common/layer_rc.tcl), as at the top. Run p13 still missed 57 slew and 16 capacitance pins
+# and 0.194 ns of setup after two ECO rounds, so repair keeps margins on slew, capacitance and setup. Routed long
+# nets carried 20 to 50% more capacitance than their global-route estimates (run p17), and sign-off read a hold
+# miss of 0.037 ns at the head ports' ready outputs where the flow left 0.05 ns, hence the margins of 0.3 and 0.08 ns.
+export LAYER_PARASITICS_FILE = $(COMMON)/layer_rc.tcl
+export SETUP_SLACK_MARGIN    = 0.3
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # ROUTING
 # Fill goes in before detailed routing, so that no diode fits after it. The router's last antenna misses are
@@ -65,6 +81,7 @@ export HOLD_SLACK_MARGIN      = 0.05
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL         = $(COMMON)/fill.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_GLOBAL_ROUTE_TCL        = $(COMMON)/grt_repair.tcl
 
 # STAGE INPUTS
 # The stock rules do not depend on the hook scripts. These lines make an
@@ -72,6 +89,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 $(RESULTS)/2_1_floorplan.odb: $(COMMON)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
 $(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl
-$(RESULTS)/3_4_place_resized.odb: $(COMMON)/place_repair.tcl
-$(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl
+$(RESULTS)/3_4_place_resized.odb: $(COMMON)/place_repair.tcl $(COMMON)/layer_rc.tcl
+$(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl $(COMMON)/clock_fanout.tcl
+$(RESULTS)/5_1_grt.odb: $(COMMON)/grt_repair.tcl
 $(RESULTS)/5_2_route.odb: $(COMMON)/fill.tcl

@@ -57,8 +57,11 @@ foreach {lower upper} $macros pair_y0 [list $core_y0 [expr {$band_y0 - $pair_hei
 puts [format "Macro column: channels of %.2f um, band from %.2f um" $channel_height $band_y0]
 
 # KEEP-OUTS
-# Rows stop short of every macro edge, and the corridor takes no cells.
-cut_rows -halo_width_x 1.92 -halo_width_y $row_height
+# Rows stop short of every macro edge, and the corridor takes no cells. At 1.92 um off the macros' east edge,
+# sign-off's DRC found 106 NW.b1 violations (run p10): the macro's n-well ends on its edge, the cells' n-well
+# reaches 0.24 um beyond their own, and 1.68 um of p-well remained against 1.8. The ECO round moved the rows to
+# 2.40 um (5 sites); since run p15 the floorplan cuts them there.
+cut_rows -halo_width_x 2.40 -halo_width_y $row_height
 create_blockage -region [list $core_x0 $core_y0 [expr {$core_x0 + $corridor}] $band_y0]
 
 # SCAN FLOPS
@@ -186,6 +189,7 @@ foreach channel $channels pair {0 1} {
 # the macro column, so such a driver gets a copy for the second channel.
 # Clock, reset and scan enable, the nets with more than a few pins, reach
 # both channels anyway and are buffered later.
+set shared_registers 0
 foreach net [$block getNets] {
   if {[llength [$net getITerms]] > 4} {
     continue
@@ -204,8 +208,14 @@ foreach net [$block getNets] {
     continue
   }
   set original [$driver getInst]
-  if {[string match sg13g2_*df* [[$original getMaster] getName]] || [is_tie $original]} {
+  if {[is_tie $original]} {
     error "[$original getName] drives registers in both channels"
+  }
+  # The commit port's registers in the band feed both channels' data registers. Such a net is left whole for
+  # repair to buffer: a copied register would be a second state element that the RTL does not have.
+  if {[string match sg13g2_*df* [[$original getMaster] getName]]} {
+    incr shared_registers
+    continue
   }
   set copy [odb::dbInst_create $block [$original getMaster] "[$original getName]_channel1"]
   foreach iterm [$original getITerms] {
@@ -221,11 +231,16 @@ foreach net [$block getNets] {
   }
   puts "Copied [$original getName] for channel 1"
 }
+puts "$shared_registers registers drive both channels"
 
 # CHANNEL ROWS
 # The registers' rows start one row clear of the macro, beyond its halo. The
-# rows between the two macros' registers take no cells: logic placed there
-# would be wired straight across the macro column.
+# global placer puts no cells in the rows between the two macros' registers,
+# since logic placed there would be wired straight across the macro column.
+# The blockage is soft: legalization may use those rows for the pair selects
+# and the buffers that repair adds beside the registers. With a hard one,
+# legalization moved such cells up to 318 um out of the full channel rows,
+# and each repair round lost its gain (run p20).
 foreach channel $channels cells $channel_cells pair {0 1} {
   lassign [lindex $channel 2] x0 y0 x1 y1
   lassign $cells lower_cells upper_cells
@@ -240,7 +255,7 @@ foreach channel $channels cells $channel_cells pair {0 1} {
   if {$open_y1 < $open_y0} {
     error "channel $pair is too low for its registers"
   }
-  create_blockage -region [list $x0 $open_y0 $x1 $open_y1]
+  create_blockage -soft -region [list $x0 $open_y0 $x1 $open_y1]
   puts [format "Channel %d: %d and %d cells in %d and %d rows, open from %.2f to %.2f um" $pair \
     [dict size $lower_cells] [dict size $upper_cells] $lower_rows $upper_rows $open_y0 $open_y1]
 }

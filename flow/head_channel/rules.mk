@@ -1,8 +1,8 @@
 # TIMING ECO
 # A round of repair on the routed partition with sign-off's parasitics. It reads the final database of the variant
 # ECO_FROM and writes the fill stage of the variant ECO_TO, from which the flow's own rules write the final database,
-# reports, netlist, SPEF and GDS. The first round reads the flow's result (base) and writes eco1. The second reads
-# eco1, with the parasitics of sign-off's timing run on it, and writes eco2, the partition's result.
+# reports, netlist, SPEF and GDS. The round reads the flow's result (base) and writes eco1, the partition's result.
+# Until run p13 two rounds were needed; since run p17 the flow comes out of routing near closure.
 ECO_FROM        ?= base
 ECO_TO          ?= eco1
 PARTITION_RESULTS = build/head_channel/results/ihp-sg13g2/head_channel

@@ -17,9 +17,8 @@ unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-set spef [file rootname $::env(ABSTRACT_ODB)].spef
-if {[file exists $spef]} {
-  read_spef $spef
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
 } else {
   estimate_parasitics -placement
 }

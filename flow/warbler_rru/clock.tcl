@@ -183,6 +183,15 @@ foreach inst [get_cells -filter "ref_name == $::env(PARTITION)"] {
 }
 report_partition_balance
 
+# EARLY CLOCK GATES
+# Until run t7 these delay cells went in by a clock ECO on the routed top. They go in here, ahead of repair.
+source flow/warbler_rru/early_gates.tcl
+if {[delay_early_gates sg13g2_dlygate4sd1_1 0.4] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_partition_balance
+}
+
 # RESET REMOVAL IN SHIFT
 source flow/warbler_rru/reset_removal.tcl
 

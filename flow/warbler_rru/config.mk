@@ -13,7 +13,9 @@ COMMON    = flow/common
 DESIGN_FILES     = import json, sys; print(" ".join(json.load(open(f"designs/{sys.argv[1]}.json"))["files"]))
 SHARED_FILES     = rtl/clock_gate.sv rtl/skid_buffer.sv
 PARTITION_FILES := $(filter-out $(SHARED_FILES),$(shell python3 -c '$(DESIGN_FILES)' head_channel))
-export VERILOG_FILES ?= $(filter-out $(PARTITION_FILES),$(shell python3 -c '$(DESIGN_FILES)' warbler_rru))
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(filter-out $(PARTITION_FILES),$(shell python3 -c '$(DESIGN_FILES)' warbler_rru))
+endif
 export SDC_FILE      ?= constraints/warbler_rru.sdc
 export BLOCK_SDC      = $(SDC_FILE)
 
@@ -22,7 +24,7 @@ export BLOCK_SDC      = $(SDC_FILE)
 # written from the partition's database by the rule in rules.mk.
 export PARTITION       = head_channel
 export PARTITION_VIEWS ?= build/warbler_rru/partition
-export PARTITION_GDS  ?= build/head_channel/results/$(PLATFORM)/head_channel/eco2/6_final.gds
+export PARTITION_GDS  ?= build/head_channel/results/$(PLATFORM)/head_channel/eco1/6_final.gds
 
 export ADDITIONAL_LEFS      = $(PARTITION_VIEWS)/$(PARTITION).lef
 export ADDITIONAL_GDS       = $(PARTITION_GDS)
@@ -92,5 +94,5 @@ RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 $(RESULTS)/2_1_floorplan.odb: $(ADDITIONAL_LEFS) $(BLOCK_DIR)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl \
   $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
 $(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl $(COMMON)/layer_rc.tcl
-$(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl
+$(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/early_gates.tcl
 $(RESULTS)/5_1_grt.odb: $(BLOCK_DIR)/antenna.tcl

@@ -5,7 +5,7 @@
 PARTITION_VIEWS ?= build/warbler_rru/partition
 PARTITION_STAGE ?= 6_final
 # The routed partition is the result of its ECO stage.
-PARTITION_VARIANT ?= $(if $(filter 6_final,$(PARTITION_STAGE)),eco2,base)
+PARTITION_VARIANT ?= $(if $(filter 6_final,$(PARTITION_STAGE)),eco1,base)
 PARTITION_DB      ?= build/head_channel/results/ihp-sg13g2/head_channel/$(PARTITION_VARIANT)/$(PARTITION_STAGE).odb
 
 VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -18,9 +18,23 @@ VIEW_LIBS_fast = $(VIEW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEW_
 partition-views: $(PARTITION_VIEWS)/head_channel.lef $(PARTITION_VIEWS)/head_channel_slow.lib \
   $(PARTITION_VIEWS)/head_channel_fast.lib
 
-$(PARTITION_VIEWS)/head_channel_%.lib: $(PARTITION_DB) constraints/head_channel.sdc flow/warbler_rru/abstract.tcl
+# A routed partition's views are timed with its wires extracted at each corner, scaled as sign-off scales them. The
+# flow's own SPEF is nominal, and with it the slow view was 0.06 ns early at outer_out_valid (run p17). A placed
+# partition has no wires, and its views are timed with placement estimates.
+VIEW_SPEF = $(if $(filter 6_final,$(PARTITION_STAGE)),$(PARTITION_VIEWS)/head_channel_$(1).spef)
+
+$(PARTITION_VIEWS)/head_channel_%.spef: $(PARTITION_DB) scripts/handoff_spef.tcl
 	mkdir -p $(PARTITION_VIEWS)
-	ABSTRACT_ODB=$(PARTITION_DB) ABSTRACT_CORNER=$* ABSTRACT_DIR=$(PARTITION_VIEWS) \
+	HANDOFF_ODB=$(PARTITION_DB) HANDOFF_CORNER=$* HANDOFF_SPEF=$@ HANDOFF_RCX_RULES=$(VIEW_PLATFORM)/rcx_patterns.rules \
+	openroad -no_init -exit scripts/handoff_spef.tcl > $(PARTITION_VIEWS)/head_channel_$*_spef.log 2>&1 \
+	  || (tail -20 $(PARTITION_VIEWS)/head_channel_$*_spef.log; exit 1)
+	test -s $@
+
+.SECONDEXPANSION:
+$(PARTITION_VIEWS)/head_channel_%.lib: $(PARTITION_DB) constraints/head_channel.sdc flow/warbler_rru/abstract.tcl \
+  $$(call VIEW_SPEF,$$*)
+	mkdir -p $(PARTITION_VIEWS)
+	ABSTRACT_ODB=$(PARTITION_DB) ABSTRACT_CORNER=$* ABSTRACT_DIR=$(PARTITION_VIEWS) ABSTRACT_SPEF=$(call VIEW_SPEF,$*) \
 	ABSTRACT_SDC=constraints/head_channel.sdc ABSTRACT_LIBS="$(VIEW_LIBS_$*)" PLATFORM_DIR=$(VIEW_PLATFORM) \
 	openroad -no_init -exit flow/warbler_rru/abstract.tcl > $(PARTITION_VIEWS)/head_channel_$*.log 2>&1 \
 	  || (tail -20 $(PARTITION_VIEWS)/head_channel_$*.log; exit 1)
@@ -70,7 +84,7 @@ eco-warbler_rru: $(TOP_ROUTED)/6_final.odb
 # CLOCK ECO
 # The same round without repair, for the delay cells of clock_eco_edits.tcl ahead of the clock gates that the tree
 # builder hung on the partitions' branch. It reads sign-off's parasitics of the routed top (TOP_SPEF) and writes the
-# variant ceco, which the top's sign-off reads.
+# variant ceco. Since run t8 the clock hook inserts those cells before repair, so make signoff runs no clock ECO.
 .PHONY: clock-eco-warbler_rru
 clock-eco-warbler_rru:
 	$(MAKE) --no-print-directory eco-warbler_rru TOP_TO=ceco TOP_ECO_REPAIR=0 \
