@@ -388,15 +388,18 @@ paths. The kit has no SRAM model at -40 C, so the fast corner pairs the
 cells at -40 C with the SRAM at -55 C. For flat timing of the whole block,
 the partition's netlist is read once for each copy with its own SPEF
 (``read_spef -path``), as ``make flat-timing`` does. ``make handoff`` writes
-the GDS, netlist, SPEF and SDC of both levels and the LEF and Liberty of the
-partition. It writes no LEF and no Liberty of ``warbler_rru`` itself yet.
+the GDS, netlist, LEF, Liberty and SPEF at each corner and a resolved SDC
+for each mode of both levels. The SDCs need no project or tool file: the
+port budgets are numbers counted from one named register's clock pin.
 
 Known limits and open items
 ---------------------------
 
-The block is not signed off. The partition's full sign-off ends open on
-setup and electrical rules (run p13). The top's ends open only on ``levels``,
-which stays open while the partition's run is open (run t7). The sign-off
+The block is not signed off. The partition's full sign-off on run p21e
+passes every check but its electrical rules (3 capacitance pins), its
+equivalence run, which read a stale synthesized netlist and passes against
+the right one, and the die-area goal, which the frozen outline width now
+holds. The top has not been signed off on that partition. The sign-off
 misses in the pending list:
 
 .. list-table::
@@ -406,23 +409,16 @@ misses in the pending list:
    * - item
      - figure
      - run
-   * - partition setup
-     - -0.194 ns at slow in ``func``, 3 of 7,852 endpoints, between the
-       merge control's commit register and the data registers in the
-       channels, and between the capture-select registers and the column
-       port
-     - p13
    * - partition electrical rules
-     - 57 pins over the slew limit (worst 3.694 ns against 2.507) and 16
-       over 300 fF (worst 446.9 fF, at capture register outputs)
-     - p13
+     - 3 pins over 300 fF (worst 332.1 fF), at the commit port's bank
+       registers
+     - p21e
    * - flat timing
-     - setup -0.194 ns at slow in ``func``, 8 endpoints, the partition's own
-       miss in each copy. Hold is +0.002 ns at fast in both modes.
+     - not run on p21e; on p13 and t7, setup -0.194 ns at slow in ``func``,
+       the partition's own miss, and hold +0.002 ns at fast
      - h4
-   * - SRAM clock branch (review R9)
-     - each SRAM shares only the clock root with its capture registers, at
-       a skew of 0.102 to 0.132 ns against 0.2
+   * - SRAM to capture skew (review R9)
+     - 0.102 to 0.132 ns at slow against 0.2 on p13; not run on p21e
      - p13
 
 Other limits and open items:
@@ -435,8 +431,6 @@ Other limits and open items:
   setup on these paths in run t7. The budget note gives the figures.
 - The top's static drop is not recorded, so the share of the drop limit left
   to the chip rests on the top's limit.
-- The hand-off has no LEF or Liberty of ``warbler_rru``, and its SDC needs
-  the sign-off command's helper for the mean clock arrival.
 - The block has no status port. Dropped blocks show only as erased tracks.
 - The SRAMs have no test access from the die pins.
 - The top's ECO round with repair does not run on its routed database, so

@@ -3,18 +3,18 @@ head_channel,bench_close_cycles,13
 head_channel,bench_latency_cycles,17
 head_channel,bench_slice_cycles,571
 head_channel,bench_two_pass_cycles,1091
-head_channel,cell_area_um2,443089
-head_channel,core_area_um2,1.20018e+06
-head_channel,die_area_um2,1.21783e+06
+head_channel,cell_area_um2,455206
+head_channel,core_area_um2,1.20163e+06
+head_channel,die_area_um2,1.21928e+06
 head_channel,excepted_endpoints,0
 head_channel,exceptions,2
-head_channel,hold_slack_ns,0.022355
+head_channel,hold_slack_ns,0.048751
 head_channel,period_ns,8.333
-head_channel,power_mw,23.2169
-head_channel,setup_slack_ns,-0.193965
+head_channel,power_mw,23.4107
+head_channel,setup_slack_ns,0.024035
 head_channel,synth_cells,10475
-head_channel,timed_endpoints,17524
-head_channel,wire_length_um,1.57533e+06
+head_channel,timed_endpoints,17530
+head_channel,wire_length_um,1.41343e+06
 warbler_rru,bench_close_cycles,13
 warbler_rru,bench_latency_cycles,17
 warbler_rru,bench_slice_cycles,571

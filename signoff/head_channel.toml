@@ -3,9 +3,10 @@ design = "designs/head_channel.json"
 
 [vars]
 routed = "eco1"
+flow = "base"
 
 [files]
-synth = "build/head_channel/results/ihp-sg13g2/head_channel/base/1_2_yosys.v"
+synth = "build/head_channel/results/ihp-sg13g2/head_channel/$flow/1_2_yosys.v"
 odb = "build/head_channel/results/ihp-sg13g2/head_channel/$routed/6_final.odb"
 gds = "build/head_channel/results/ihp-sg13g2/head_channel/$routed/6_final.gds"
 

@@ -4,9 +4,10 @@ design = "designs/warbler_rru.json"
 [vars]
 views = "build/warbler_rru/partition"
 routed = "base"
+flow = "base"
 
 [files]
-synth = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/1_2_yosys.v"
+synth = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$flow/1_2_yosys.v"
 odb = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$routed/6_final.odb"
 gds = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$routed/6_final.gds"
 

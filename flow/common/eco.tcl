@@ -28,9 +28,17 @@ report_tns
 # REPAIR
 set block [ord::get_db_block]
 set fill_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_fill_*]]
+# Each cell's place, master and the net on each of its pins, so that a moved, resized or pin-swapped cell is found.
+proc eco_cell_state {inst} {
+  set pins [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }]
+  return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [eco_cell_state $inst]
 }
 
 remove_fillers
@@ -76,7 +84,7 @@ set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      && [dict get $before $name] eq [eco_cell_state $inst]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -87,11 +95,12 @@ foreach inst $held {
 }
 
 # CHANGED NETS
-# A net is routed again when one of its cells is new, resized or moved.
+# A net is routed again when one of its cells is new, resized, moved or has its pins swapped. Until run p21e the
+# check left out swapped pins, whose nets then kept wires that end on the other pin.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [eco_cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -59,6 +59,14 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil($core_area / $core_height / (2 * $site_width)) * 2 * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 
+# FROZEN OUTLINE
+# Once the outline is frozen, OUTLINE_WIDTH holds it, and the utilization that the synthesis gives is printed.
+if {[info exists ::env(OUTLINE_WIDTH)] && $::env(OUTLINE_WIDTH) ne ""} {
+  puts [format "Outline width %.2f um from the synthesis, frozen at %.2f um" $die_width $::env(OUTLINE_WIDTH)]
+  set die_width $::env(OUTLINE_WIDTH)
+  set core_width [expr {$die_width - 2 * $margin_x}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -66,5 +74,6 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
 puts "Outline from $report"
 puts [format "  standard cells  %10.0f um2  %d cells, without %.0f um2 of ABC buffers" $cell_area $cell_count $buffer_area]
 puts [format "  macros          %10.0f um2  %d instances" $macro_area $macro_count]
-puts [format "  core at %2.0f%%     %10.0f um2  %.2f x %.2f um" $::env(OUTLINE_UTILIZATION) $core_area $core_width $core_height]
+puts [format "  core at %.1f%%   %10.0f um2  %.2f x %.2f um" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {$core_width * $core_height}] $core_width $core_height]
 puts [format "  die                            %.2f x %.2f um" $die_width $die_height]

@@ -38,6 +38,9 @@ export SYNTH_KEEP_MODULES = $(foreach pair,0 1,pair_select$$head_channel.u_slice
 export PRE_FLOORPLAN_TCL   = $(COMMON)/outline.tcl
 export OUTLINE_HEIGHT      = 1512
 export OUTLINE_UTILIZATION = 54
+# The outline frozen at RTL freeze (run p5). The bank select of commit 4104944 made synthesis 0.08% larger, and at
+# 54% the width came to 806.40 um, over the locked die-area goal (run p21e).
+export OUTLINE_WIDTH       = 805.44
 export OUTLINE_MARGIN      = 3.84 3.78
 export MAKE_TRACKS         = $(COMMON)/tracks.tcl
 export FASTROUTE_TCL       = $(COMMON)/fastroute.tcl
