@@ -1,6 +1,6 @@
 BLOCK        ?= head_channel
 FLOW_VARIANT ?= base
-NUM_CORES    := 4
+NUM_CORES    := 8
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM   = ihp-sg13g2
@@ -101,6 +101,12 @@ model:
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# The kit's extra DRC rules on the top's GDS, which the top's full run leaves out (signoff/warbler_rru.toml). Near
+# three hours on one core (runs t6 and t7).
+.PHONY: drc-extra
+drc-extra:
+	signoff run signoff/warbler_rru_extra_drc.toml --only drc -j 2 --out build/signoff/warbler_rru_extra_drc
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and SDC of each mode for both levels, from the final

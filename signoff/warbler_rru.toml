@@ -1,44 +1,8 @@
-include = "signoff/warbler_rru.limits.toml"
-design = "designs/warbler_rru.json"
+include = "signoff/warbler_rru.common.toml"
 
-[vars]
-views = "build/warbler_rru/partition"
-routed = "base"
-flow = "base"
-
-[files]
-synth = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$flow/1_2_yosys.v"
-odb = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$routed/6_final.odb"
-gds = "build/warbler_rru/results/ihp-sg13g2/warbler_rru/$routed/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/warbler_rru.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/warbler_rru.sdc"]
-vars = { MODE = "shift" }
-
-[[macro]]
-name = "head_channel"
-lef = "$views/head_channel.lef"
-gds = "build/head_channel/results/ihp-sg13g2/head_channel/eco1/6_final.gds"
-lib = { slow = "$views/head_channel_slow.lib", typical = "$views/head_channel_typ.lib", fast = "$views/head_channel_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the floorplan swaps every flop for its scan twin and the chains are stitched after global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.first_q", "u_reset_sync.reset_n"]
-modes = ["func"]
-reason = "rst_n is asynchronous and only clears the reset synchronizer, whose release is retimed by two stages"
+# DRC with the kit's main rules. The extra rules took 9,997 and 10,204 s of the full runs on t6 and t7 (one core
+# each, 0 violations both times), most of a make signoff. As in a release run of a design over 10,000 cells, the
+# full run leaves them out; make drc-extra runs them alone on the same GDS, and runs/README.rst says on which GDS
+# they last ran.
+[decks]
+extra_rules = false

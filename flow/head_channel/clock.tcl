@@ -21,5 +21,13 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
+
+# SRAM CLOCKS
+# Each SRAM's clock is brought to the middle of its capture registers' (flow/head_channel/macro_clock.tcl), ahead of
+# repair, which then sees the new arrivals.
+source flow/head_channel/macro_clock.tcl
+puts "SRAM clock: [centre_macro_clocks sg13g2_buf_1 6] buffers inserted"
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -93,6 +93,6 @@ RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 $(RESULTS)/2_1_floorplan.odb: $(COMMON)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
 $(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl
 $(RESULTS)/3_4_place_resized.odb: $(COMMON)/place_repair.tcl $(COMMON)/layer_rc.tcl
-$(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl $(COMMON)/clock_fanout.tcl
+$(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/macro_clock.tcl $(COMMON)/clock_fanout.tcl
 $(RESULTS)/5_1_grt.odb: $(COMMON)/grt_repair.tcl
 $(RESULTS)/5_2_route.odb: $(COMMON)/fill.tcl

@@ -1,6 +1,8 @@
 source flow/common/pins.tcl
+source flow/common/flat_names.tcl
 
 set block [ord::get_db_block]
+flatten_names $block
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
@@ -173,6 +175,7 @@ proc place_in_rows {targets x0 x1 edge_y step row_height} {
 
 set channel_of [dict create]
 set channel_cells {}
+set open_rows {}
 foreach channel $channels pair {0 1} {
   lassign $channel lower upper
   set lower_cells [macro_cells [$block findInst $lower]]
@@ -213,7 +216,15 @@ foreach net [$block getNets] {
   }
   # The commit port's registers in the band feed both channels' data registers. Such a net is left whole for
   # repair to buffer: a copied register would be a second state element that the RTL does not have.
+  # Its x1 drive left three such nets at 305 to 332 fF against the register's 300 fF limit at sign-off: routed, the
+  # nets carried more than the global route's estimate, so repair at 20% margin saw no miss (runs p21 and p21e). The
+  # register takes the x2 drive of its kind, whose limit is 600 fF.
   if {[string match sg13g2_*df* [[$original getMaster] getName]]} {
+    set stronger [regsub {_1$} [[$original getMaster] getName] _2]
+    set master [[ord::get_db] findMaster $stronger]
+    if {$master ne "NULL"} {
+      $original swapMaster $master
+    }
     incr shared_registers
     continue
   }
@@ -231,7 +242,7 @@ foreach net [$block getNets] {
   }
   puts "Copied [$original getName] for channel 1"
 }
-puts "$shared_registers registers drive both channels"
+puts "$shared_registers registers drive both channels, each at x2 drive"
 
 # CHANNEL ROWS
 # The registers' rows start one row clear of the macro, beyond its halo. The
@@ -256,8 +267,58 @@ foreach channel $channels cells $channel_cells pair {0 1} {
     error "channel $pair is too low for its registers"
   }
   create_blockage -soft -region [list $x0 $open_y0 $x1 $open_y1]
+  lappend open_rows [list $x0 $open_y0 $x1]
   puts [format "Channel %d: %d and %d cells in %d and %d rows, open from %.2f to %.2f um" $pair \
     [dict size $lower_cells] [dict size $upper_cells] $lower_rows $upper_rows $open_y0 $open_y1]
+}
+
+# PAIR SELECT REGISTERS
+# Each macro pair's swap register (rtl/pair_select.sv) selects the 64 read muxes between its two macros' capture
+# registers. Left to the placer, the register of pair 0 stood next to its source in the band, 600 um from its
+# channel, and its buffered fanout took 3.9 ns, the worst path of run p21 (swap register to the column port's
+# output data, -0.345 ns). The register is placed in the first open row of its pair's channel, at the middle, so
+# that its fanout and the muxes stay in the channel and its one input crosses to the band with a whole cycle. Its
+# pair is found by connection: its muxes read the channel's capture registers.
+proc select_channel {register channel_of} {
+  set votes [dict create]
+  foreach load [[[$register findITerm Q] getNet] getITerms] {
+    foreach iterm [[$load getInst] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || $net eq [[$register findITerm Q] getNet]} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set name [[$source getInst] getName]
+        if {[$source isOutputSignal] && [dict exists $channel_of $name]} {
+          dict incr votes [dict get $channel_of $name]
+        }
+      }
+    }
+  }
+  if {[dict size $votes] != 1} {
+    error "[$register getName]: its muxes read registers of [dict size $votes] channels"
+  }
+  return [lindex [dict keys $votes] 0]
+}
+
+set select_registers 0
+foreach inst [$block getInsts] {
+  if {![string match *.u_select.* [$inst getName]] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [lindex $open_rows [select_channel $inst $channel_of]] x0 open_y0 x1
+  set site [ord::microns_to_dbu 0.48]
+  set x [expr {([ord::microns_to_dbu [expr {($x0 + $x1) / 2}]] / $site) * $site}]
+  set y [ord::microns_to_dbu $open_y0]
+  $inst setOrient [row_orient $block $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  odb::dbBoolProperty_create $inst fix_after_macro_placement 1
+  puts [format "Pair select register %s at %.2f %.2f um" [$inst getName] [ord::dbu_to_microns $x] $open_y0]
+  incr select_registers
+}
+if {$select_registers != 2} {
+  error "expected two pair select registers, found $select_registers"
 }
 
 # PIN LANES
