@@ -193,3 +193,16 @@ $(HANDOFF_TOP_ODB) $(HANDOFF_PARTITION_GDS) $(HANDOFF_TOP_GDS):
 
 .PHONY: handoff
 handoff: handoff-head_channel handoff-warbler_rru
+
+# LAYOUT PICTURE AND BUS ROUTES OF THE DIE
+# The README's picture of the whole routed die, partitions inside, from the top's merged GDS; and the routed layers
+# and spans of each bus that crosses a partition, from the top's final database, which doc/bus_plan.rst follows.
+PYTHON_EXE ?= python3
+.PHONY: die-picture bus-routes
+die-picture:
+	$(PYTHON_EXE) scripts/die_picture.py $(HANDOFF_TOP_GDS) doc/images/warbler_rru_die.png 1200
+
+bus-routes:
+	mkdir -p build/checks
+	openroad -python -no_splash -exit scripts/bus_routes.py $(HANDOFF_TOP_ODB) > build/checks/bus_routes.txt
+	@grep -v ORD-0039 build/checks/bus_routes.txt | cut -c1-200

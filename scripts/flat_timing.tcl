@@ -66,6 +66,58 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# EACH COPY
+# For each copy of the partition: the worst path that ends inside it, and the worst path through its boundary pins,
+# whose slack shows whether the partition's port budgets (doc/budgets.rst) hold in that placement. Paths of every
+# group count (clk and the asynchronous reset checks).
+proc worst_path {paths} {
+  set worst ""
+  foreach path $paths {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    error "no path found"
+  }
+  return $worst
+}
+
+proc path_line {path} {
+  return [format "%.3f ns, %s to %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
+set end_pins [all_registers -data_pins]
+foreach macro_cell [get_cells -quiet -hierarchical -filter "ref_name == $::env(CHECK_MACRO)"] {
+  lappend end_pins {*}[get_pins -of_objects $macro_cell -filter "direction == input"]
+}
+puts "\nCOPIES"
+foreach copy $copies {
+  foreach {check side} {setup max hold min} {
+    set worst_pin ""
+    set worst_slack 1e30
+    foreach pin $end_pins {
+      if {![string match $copy/* [get_full_name $pin]]} {
+        continue
+      }
+      set slack [get_property $pin slack_$side]
+      if {[string is double -strict $slack] && $slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_pin $pin
+      }
+    }
+    if {$worst_pin eq ""} {
+      error "$copy: no $check endpoint with a slack"
+    }
+    # A path found is valid only until the next search, so each is printed at once.
+    puts "$copy $check, worst ending inside: [path_line [worst_path \
+      [find_timing_paths -path_delay $side -to $worst_pin -group_path_count 1]]]"
+    puts "$copy $check, worst across its boundary: [path_line [worst_path \
+      [find_timing_paths -path_delay $side -through [get_pins $copy/*] -group_path_count 1]]]"
+  }
+}
+
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
 puts "\nflat timing $::env(MODE) $corner: [join $summary {, }]: $verdict"
 exit $failed
