@@ -12,57 +12,57 @@ Pin rows
 --------
 
 A lane is a group of pins, one per bit, two Metal3 tracks (0.84 um) apart.
-Lanes are 10 tracks apart. Heights are the top bit of each lane, from the
-partition's south edge, in the run of the first floorplan (core
-732.48 x 1409.94 um).
+Lanes are 10 tracks apart. Heights are from the partition's south edge, as
+the partition's LEF of run p22e gives them (outline 805.44 x 1512.00 um). The
+same heights hold in all four placements.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 10 35 35
+   :widths: 10 8 18 32 32
 
    * - lane
      - bits
-     - top (um)
-     - outer edge
-     - inner edge
+     - height (um)
+     - outer edge (x = 0)
+     - inner edge (x = 805.44)
    * - head0
      - 35
-     - 1405.32
+     - 1471.26 to 1499.82
      - ``outer_head_in0`` Metal3, ``outer_head_out0`` Metal5
      - ``inner_head_out0`` Metal3, ``inner_head_in0`` Metal5
    * - head1
      - 35
-     - 1371.72
+     - 1437.66 to 1466.22
      - ``outer_head_in1`` Metal3
      - ``inner_head_out1`` Metal3, ``inner_head_in1`` Metal5
    * - head2
      - 35
-     - 1338.12
+     - 1404.06 to 1432.62
      - ``outer_head_in2`` Metal3
      - ``inner_head_out2`` Metal3
    * - head3
      - 35
-     - 1304.52
+     - 1370.46 to 1399.02
      - ``outer_head_in3`` Metal3
      - none
    * - out
      - 212
-     - 1270.92
+     - 1188.18 to 1365.42
      - ``outer_out`` Metal3
      - ``inner_out`` Metal3
    * - cmd
      - 34
-     - 1088.64
+     - 1155.42 to 1183.14
      - ``outer_cmd`` Metal5
      - ``inner_cmd`` Metal5
    * - req
      - 14
-     - 1055.88
+     - 1139.46 to 1150.38
      - ``outer_req`` Metal3
      - ``inner_req`` Metal3, ``inner_reqft`` Metal5
    * - col
      - 67
-     - 1039.92
+     - 1078.98 to 1134.42
      - ``outer_colft`` Metal3
      - ``inner_col`` Metal3, ``inner_colft`` Metal5
 

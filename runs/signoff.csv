@@ -8,10 +8,10 @@ head_channel,core_area_um2,1.20163e+06
 head_channel,die_area_um2,1.21928e+06
 head_channel,excepted_endpoints,0
 head_channel,exceptions,2
-head_channel,hold_slack_ns,0.048751
+head_channel,hold_slack_ns,0.054182
 head_channel,period_ns,8.333
 head_channel,power_mw,23.4107
-head_channel,setup_slack_ns,0.024035
+head_channel,setup_slack_ns,0.277459
 head_channel,synth_cells,10475
 head_channel,timed_endpoints,17530
 head_channel,wire_length_um,1.41343e+06
