@@ -54,6 +54,66 @@ if {[info exists ::env(ECO_PRE_EDITS)] && $::env(ECO_PRE_EDITS) ne ""} {
 set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 if {$eco_repair} {
   repair_design
+}
+
+# SLEW ON EXTRACTED WIRES
+# repair_design sizes by wire-load estimates on a routed block (EST-0027) and left a 1x gate driving 300 um of wire
+# at 2.63 ns against 2.51 (run p22e). A driver whose extracted slew comes within 5% of the limit gets a buffer
+# beside it, which takes the wire.
+set slew_limit ""
+foreach lib $::env(ECO_LIBS_SLOW) {
+  set stream [open $lib]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $line -> slew_limit]} {
+      break
+    }
+  }
+  close $stream
+  break
+}
+if {$slew_limit eq ""} {
+  error "no default_max_transition in [lindex $::env(ECO_LIBS_SLOW) 0]"
+}
+set slew_buffers 0
+if {$eco_repair} {
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    foreach driver [get_pins -of_objects $cell -filter "direction == output"] {
+      # An open output (the tree's dummy loads) and a port are NULL.
+      set net [get_nets -quiet -of_objects $driver]
+      if {$net in {"" NULL} || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set slew 0
+      set loads {}
+      foreach pin [get_pins -of_objects $net] {
+        if {$pin eq "NULL"} {
+          continue
+        }
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+        if {$pin ne $driver} {
+          lappend loads $pin
+        }
+      }
+      if {$slew < 0.95 * $slew_limit || ![llength $loads]} {
+        continue
+      }
+      set name eco_slew_buffer_[incr slew_buffers]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $name -net_name ${name}_net]
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+      set box [[sta::sta_to_db_pin $driver] getBBox]
+      $buffer_inst setLocation [$box xMin] [$box yMin]
+      $buffer_inst setPlacementStatus PLACED
+      puts "ECO: [get_full_name $net] at [format %.3f $slew] ns, buffered by $name"
+    }
+  }
+}
+puts "ECO: $slew_buffers drivers buffered for slew (limit $slew_limit ns)"
+
+if {$eco_repair} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
 
@@ -143,6 +203,12 @@ if {[catch {check_placement -verbose -report_file $::env(ECO_DIR)/eco_placement.
 puts "ECO after repair, with estimated parasitics on the new nets"
 report_worst_slack -max
 report_worst_slack -min
+
+# FLAT NAMES
+# Repair inside a kept module names its new cells and nets with a '/' again (net5516 under the pair select in run
+# p22e), which the checks across the hierarchy cannot read from the SPEF.
+source flow/common/flat_names.tcl
+flatten_names $block
 
 write_db $::env(ECO_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_DIR)/6_1_fill.sdc

@@ -23,10 +23,13 @@ read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # SRAM CLOCKS
-# Each SRAM's clock is brought to the middle of its capture registers' (flow/head_channel/macro_clock.tcl), ahead of
-# repair, which then sees the new arrivals.
+# The capture registers of each SRAM hang on several leaves and spread over up to 0.38 ns, so no SRAM clock could
+# come within 0.2 ns of all of them (runs p21e and p22). Their early leaves are delayed first, and then the SRAM's
+# clock is brought to the middle of theirs with the buffer cell that comes nearest (flow/head_channel/macro_clock.tcl),
+# ahead of repair, which then sees the new arrivals.
 source flow/head_channel/macro_clock.tcl
-puts "SRAM clock: [centre_macro_clocks sg13g2_buf_1 6] buffers inserted"
+puts "Capture clocks: [balance_capture_clocks sg13g2_buf_1 10] buffers inserted"
+puts "SRAM clock: [centre_macro_clocks {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1} 6] buffers inserted"
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
