@@ -34,7 +34,8 @@ proc read_parasitics {file args} {
   return $open_ports
 }
 
-# Stops the session unless every driver of a net has parasitics. Dummy clock loads drive no net and are passed.
+# Stops the session unless every driver of a net has parasitics. Dummy clock loads drive no net and are passed, as
+# are drivers whose net reaches nothing else (the outer partitions' unused outputs at the top).
 proc check_annotation {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -48,13 +49,21 @@ proc check_annotation {} {
     error "the parasitic annotation report lists [llength $names] of $unannotated unannotated drivers"
   }
   set missing {}
+  set unloaded 0
   foreach name $names {
     set name [string trim $name]
-    if {[[sta::find_pin $name] net] ne "NULL"} {
-      lappend missing $name
+    set net [[sta::find_pin $name] net]
+    if {$net eq "NULL"} {
+      continue
     }
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+      incr unloaded
+      continue
+    }
+    lappend missing $name
   }
-  puts "parasitics: [llength $missing] of $unannotated unannotated drivers drive a net, $partial partly annotated"
+  puts "parasitics: [llength $missing] of $unannotated unannotated drivers drive a net with loads, $unloaded drive\
+    nothing, $partial partly annotated"
   if {[llength $missing] || $partial} {
     puts $annotation
     error "[llength $missing] drivers without parasitics and $partial partly annotated"
