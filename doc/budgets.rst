@@ -562,11 +562,13 @@ Boundary slack
 
 The budgets are checked by flat timing across both levels. The table holds
 the worst slack of the flat paths that cross the boundary of each copy, in
-ns. It is to be filled from the final flat timing run and has not yet been
-measured. The latest run (h4, on p13 and t7) printed only the worst such
-path over all four copies, and its record does not give that figure. The
-flat timing script reports the four copies together, so each row needs
-``report_checks -through`` on that copy's pins in the same session.
+ns, from ``make flat-timing`` in run h5b (partition p22f in each copy of the
+top t9, each copy with its own SPEF). A path crosses a copy's boundary when
+it starts or ends outside the copy and passes one of its pins. Every copy
+meets the budgets in both modes at both corners. The smallest figures are
+hold on the column buses into the spine's landing registers (+0.069 ns at
+fast in ``u_channel2``) and setup from ``out_ready`` into ``u_channel3``'s
+output station (+0.515 ns at slow).
 
 .. list-table::
    :header-rows: 1
@@ -580,49 +582,50 @@ flat timing script reports the four copies together, so each row needs
      - hold, fast
    * - ``u_channel0`` (P0, R0)
      - ``func``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +0.732
+     - +0.975
+     - +3.189
+     - +0.372
    * - ``u_channel0`` (P0, R0)
      - ``shift``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +22.881
+     - +0.975
+     - +27.169
+     - +0.372
    * - ``u_channel1`` (P1, R0)
      - ``func``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +2.072
+     - +0.374
+     - +5.007
+     - +0.092
    * - ``u_channel1`` (P1, R0)
      - ``shift``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +22.633
+     - +0.374
+     - +27.112
+     - +0.092
    * - ``u_channel2`` (P2, MY)
      - ``func``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +1.079
+     - +0.360
+     - +5.003
+     - +0.069
    * - ``u_channel2`` (P2, MY)
      - ``shift``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +22.457
+     - +0.360
+     - +27.049
+     - +0.069
    * - ``u_channel3`` (P3, MY)
      - ``func``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +0.515
+     - +0.953
+     - +2.569
+     - +0.356
    * - ``u_channel3`` (P3, MY)
      - ``shift``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - +22.262
+     - +0.953
+     - +26.955
+     - +0.356
+

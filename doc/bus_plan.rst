@@ -76,65 +76,90 @@ it on Metal4.
 Crossing buses
 --------------
 
+The table gives each crossing bus as routed in run t9, read from the top's
+final database by ``make bus-routes`` (``scripts/bus_routes.py``), which
+follows each bus through the top's buffers and sums its wire by layer. A hop
+is the top's wire between two blocks; inside a partition a bus runs in the
+partition's own routing and is not shown. The share is that of the hop's
+wire length.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 30 10 20
+   :widths: 16 22 26 8 28
 
    * - bus
      - route
      - stations
      - width
-     - layers
+     - routed layers, by hop
    * - head 0
      - west pin to P0
      - P0 lane register
      - 35
-     - Metal3
+     - pin to P0: Metal3 86%
    * - head 1
      - west pin, across P0, to P1
      - P0, P1 lane registers
      - 35
-     - Metal3
+     - pin to P0: Metal3 85%; P0 to P1: Metal5 48%, Metal3 45%
    * - head 2
      - across P0, P1 and the spine, to P2
      - P0, P1, spine, P2 lane registers
      - 35
-     - Metal3 to the spine, Metal5 into P2
+     - pin to P0: Metal3 86%; P0 to P1: Metal3 52%, Metal5 41%; P1 to the
+       spine: Metal5 62%, Metal3 31%; spine to P2: Metal3 39%, Metal5 39%
    * - head 3
      - across P0, P1, the spine and P2, to P3
      - P0, P1, spine, P2, P3 lane registers
      - 35
-     - Metal3 to the spine, Metal5 from P2
+     - pin to P0: Metal3 83%; P0 to P1: Metal3 89%; P1 to the
+       spine: Metal3 45%, Metal5 34%; spine to P2: Metal5 86%; P2 to P3:
+       Metal5 93%
    * - columns of P0
      - across P1 to the spine
      - P0 column queue, P1 column station, spine landing
      - 67
-     - Metal3 into P1, Metal5 out of P1
+     - P0 to P1: Metal3 89%; P1 to the spine: Metal4 60%, Metal3 13%,
+       Metal5 12%, TopMetal1 10%
    * - columns of P3
      - across P2 to the spine
      - P3 column queue, P2 column station, spine landing
      - 67
-     - as P0's, mirrored
+     - P3 to P2: Metal3 81%; P2 to the spine: Metal4 66%, Metal5 23%
    * - requests to P0
      - spine across P1
      - spine request station, P1 request station, P0 request register
      - 14
-     - Metal5 into P1, Metal3 out of P1
+     - spine to P1: Metal4 71%, Metal3 16%; P1 to P0: Metal3 81%
    * - requests to P3
      - spine across P2
      - as P0's
      - 14
-     - as P0's, mirrored
+     - spine to P2: Metal5 62%, Metal4 30%; P2 to P3: Metal3 76%
    * - output stream
      - spine across P2 and P3 to the east pins
      - spine output station, P2 and P3 stations
      - 212
-     - Metal3
+     - spine to P2: Metal4 40%, Metal3 37%, Metal2 16%; P2 to P3: Metal3
+       88%; P3 to the pins: Metal3 89%
    * - command stream
      - east pins across P3 and P2 to the spine
      - P3 and P2 stations, spine parser
      - 34
-     - Metal5
+     - pins to P3: Metal3 44%, Metal5 44%; P3 to P2: Metal5 80%; P2 to the
+       spine: Metal4 69% (12 of 32 data bits; the spine reads no more)
+
+Where the plan and the routed top differ:
+
+- The hops between neighbouring partitions and to the die pins stay on the
+  pins' layer, as planned, except heads 1 and 2 between P0 and P1, whose
+  Metal3 pins the router joined about half on Metal5.
+- Every hop into or out of the spine leaves its pin layer. The spine's
+  landing and station registers sit up to 380 um below the pins (the
+  columns of P0 span 1090 to 1468 um in height), so the router takes the
+  vertical run on Metal4, and the horizontal one on Metal3 or Metal5.
+- The requests to P0 were planned on Metal5 into P1 and run mostly on
+  Metal4 in the spine, for the same reason.
 
 Every station is a 2-entry skid buffer with registered ready. A station's
 register drives the partition's output pin directly, so each crossing wire

@@ -103,12 +103,17 @@ First review
      - medium
      - No clock gate stands between the root and either a macro or its
        capture registers. The tree builder gives the macros a tree of their
-       own, so a macro and its capture registers share only the root. That is
-       accepted as built where the skew between each macro and its capture
-       registers stays within 0.2 ns at slow and at fast in every build.
-     - ``make macro-skew`` (slow and fast) on the routed partition: 0.102 to
-       0.132 ns at slow on p13. Not yet run on p21e, whose parasitics the
-       script cannot read (open in the pending list)
+       own, so a macro and its capture registers share only the root. After
+       the tree, the capture registers' earliest leaves are delayed by one
+       buffer each, and each SRAM's clock is then brought to the middle of
+       its registers' arrivals by the buffer or delay cell that comes nearest
+       (``flow/head_channel/macro_clock.tcl``). That is accepted as built
+       where the skew between each macro and its capture registers stays
+       within 0.2 ns at slow and at fast in every build.
+     - ``make macro-skew`` (slow and fast) on the routed partition of every
+       clean run. Run h5b (p22f, centring only): 0.125 to 0.171 ns at slow
+       and 0.094 to 0.105 ns at fast. The capture balancing (commit e15c602)
+       has not yet run to sign-off
 
 Second review
 -------------

@@ -8,36 +8,37 @@ corrects one 32-track codeword per cycle. The partition `head_channel` (four
 512x32 SRAMs) is hardened once and placed four times beside the spine of the
 top `warbler_rru`.
 
-![head_channel routed, run p21e](doc/images/head_channel_6_final.png)
+![The routed die, run t9](doc/images/warbler_rru_die.png)
 
-The routed partition of run p21e: the routing corridor and the four macros on
-the west, the two channels between the macro pairs with their register rows
-and a few cells of the pair selects between them, the band along the north
-edge and the strip to the east. The routed top of run t7 (the previous build)
-is in `doc/images/warbler_rru_6_final.png`.
+The routed die of run t9 (3894.72 x 1595.16 um, routing layers only): the
+four copies of `head_channel` in one row, each with its four SRAMs on the
+side away from the spine and its register band along the north edge, and the
+spine's logic in the middle. `make die-picture` draws it from the top's
+merged GDS. The routed partition alone is in
+`doc/images/head_channel_6_final.png` (run p21e).
 
-**Status: not signed off.** This state was rebuilt from the committed scripts
-on a new machine. The partition's flow now comes out of routing 0.345 ns
-short on 2 endpoints with 3 capacitance misses and no slew miss (run p21,
-where p13's flow needed two ECO rounds to reach -0.194 ns, 57 slew and 16
-capacitance misses), and one ECO round meets setup and hold (run p21e).
-The partition's full sign-off run on p21e passes every check except
-`electrical` (3 pins over 300 fF, listed in `signoff/pending`) and
-`equiv`, which compared against a stale synthesized netlist and passes
-against p21's own (see the table). The top of run t8 was built on p21's
-views; its routing had not ended when this state was recorded, and neither
-its sign-off nor the checks across the hierarchy ran on it. The top's and
-the hierarchy's figures below are still those of t7 and h4, built on the RTL
-before commit 4104944 and the partition of p13. The figures come from the runs named in the table
-(records in `runs/README.rst`).
+**Status: not signed off.** The first clean `make signoff` from a fresh
+clone (run ms1, commit fce8ed4, 2 h 19 min) built both levels to GDS. The
+top passed every check of its own (run t9); its `levels` check failed
+because the partition's run did. The partition (run p22e) passed every
+check but two: 3 pins over the slew limit (2.628 ns against 2.507, one
+`o21ai_1` driving 300 um of wire), and the record check, because its setup
+slack rose from +0.024 to +0.277 ns, whose figures are now renewed. The
+checks across the hierarchy could not read the partition's parasitics
+(names under the pair select held a `/` again). Commit e15c602 fixes both
+in the ECO stage: on p22's database the same stage gives no electrical miss
+(run p22f), and with p22f in t9 every check across the hierarchy passes
+(run h5b). A second clean run on e15c602 (ms2) was under way when this
+state was recorded, and no result of it is in this README. Release 1.0 is
+not marked: no clean run has yet given SIGNOFF PASS at both levels. The
+records are in `runs/README.rst`.
 
 **RTL freeze.** The RTL is frozen as of commit 492d6f9. Since then one
 change had a reason from the reports of runs p9, p13 and p14: commit
 4104944 sorts the commit port's words by bank and gives each macro pair its
 own bank select (review F12), with no change at the ports or in latency.
 Any further RTL change needs a reason from a report, a review or a failing
-test. The outlines that the 54% and 52%
-utilizations give are:
+test. The outlines that the 54% and 52% utilizations give are:
 
 | level | outline (um) | from |
 | --- | --- | --- |
@@ -46,34 +47,50 @@ utilizations give are:
 
 | target | goal | measured | run |
 | --- | --- | --- | --- |
-| slice time, one pass | at most 600 cycles | 571 | bench `workload` |
-| latency, group request to codeword | at most 20 cycles | 17 | bench `workload` |
-| close time | at most 24 cycles | 13 | bench `close_race` |
-| slice time, two passes | none | 1,091 | bench `two_pass` |
+| slice time, one pass | at most 600 cycles | 571 | bench `workload`, ms1 |
+| latency, group request to codeword | at most 20 cycles | 17 | bench `workload`, ms1 |
+| close time | at most 24 cycles | 13 | bench `close_race`, ms1 |
+| slice time, two passes | none | 1,091 | bench `two_pass`, ms1 |
 | rate with `out_ready` high | 1 codeword per cycle | 511 cycles per one-pass slice | bench, every timed run |
-| coverage, mutants (partition run) | 90% lines and branches; 85% caught | 100%, 100%; 27 of 30 (90%), 20 of 20 in control logic | sign-off p21e |
-| coverage, mutants (top run) | 90% lines and branches; 85% caught | 99.6%, 99.6%; 26 of 30 (86.7%), 17 of 20 (85%) in control logic | sign-off t7 |
-| partition setup, slow | 8.333 ns | +0.024 ns after one ECO round (-0.345 ns, 2 endpoints, out of the flow) | sign-off p21e (p21) |
-| partition hold, fast | met | +0.049 ns, both modes | sign-off p21e |
-| partition slew, capacitance | within the kit's limits | no slew miss; 3 pins over 300 fF, worst 332.1 fF (open) | sign-off p21e |
-| partition equivalence, outline | proved; 805.44 x 1512.00 um | proved against p21's synthesis (the full run compared a stale netlist); die 806.40 um wide, over the goal (outline now held at 805.44 um) | sign-off p21e, `--only equiv` |
-| top setup, slow | 8.333 ns | +0.259 ns (was -0.144 ns in t5) | sign-off t7 |
-| top hold, fast | met | +0.007 ns (was -0.008 ns in t5) | sign-off t7 |
-| top removal in shift | met | met | sign-off t7 |
-| flat setup / hold across both levels | met | setup -0.194 ns at slow, 8 endpoints, the partition's own in its copies (open); hold +0.002 ns at fast, both modes | `make flat-timing`, p13 + t7 |
-| clock insertion, die pin to any flop or SRAM | at most 5.1 ns | 3.982 ns | `make clock-report`, p13 + t7, slow |
-| clock insertion inside a partition | at most 3.0 ns | 2.018 to 2.417 ns | `make macro-skew`, p13, slow |
-| skew over all flops and SRAMs | at most 0.8 ns | 0.739 ns at slow, 0.319 ns at fast (0.852 ns in t6, before the clock ECO) | `make clock-report`, p13 + t7 |
-| SRAM to capture skew (review R9) | at most 0.2 ns at slow and fast | 0.102 to 0.132 ns at slow (p13); not measured on p21e, whose parasitics the script cannot read (open) | `make macro-skew`, p13 |
-| static IR drop | 1.5% per level | partition passed (p21e); top passed (t7) | sign-off p21e, t7 |
-| DRC, LVS, antennas | clean | partition clean (p21e); top clean on the previous build (862 rules, 0 violations, t7) | sign-off p21e, t7 |
-| gate simulation | every test from every start | partition 24 of 24 (p21e), top 24 of 24 (t7) | sign-off p21e, t7 |
-| scan shift, 20 chains | every chain flushes | 16 chains of 944 or 945 flops and 4 of 609, all pass | `make scan-shift`, p13 + t7 |
-| four-state, control outputs after reset | never unknown | 729 cycles, none unknown | `make four-state` |
-| partition cells | about 14,000 | 10,475 synthesized | sign-off p21e |
-| top cells (`LANES` = 3) | about 16,000 | 19,080 synthesized | run t1 |
-| utilization | 54% partition, 52% spine at the floorplan | 54.1%, 52.0% (routed: 63.3%, 63.3%) | floorplan check, `make utilization` on p13 + t7 |
-| channels between partitions and bands | at most 40 um | 39.84 um channels, 40.32 um bands | `make utilization`, t7 |
+| coverage, mutants (partition run) | 90% lines and branches; 85% caught | 100%, 100%; 27 of 30 (90%), 20 of 20 in control logic | sign-off p22e |
+| coverage, mutants (top run) | 90% lines and branches; 85% caught | 99.65%, 99.64%; 26 of 30 (86.7%), 17 of 20 (85%) in control logic | sign-off t9 |
+| partition setup, slow | 8.333 ns | +0.277 ns after one ECO round (-0.505 ns, 2 endpoints, out of the flow) | sign-off p22e (p22) |
+| partition hold, fast | met | +0.054 ns, both modes | sign-off p22e |
+| partition slew, capacitance | within the kit's limits | 3 slew pins over (2.628 ns against 2.507) in p22e; none in p22f; no capacitance pin over | sign-off p22e, p22f |
+| partition equivalence, outline | proved; 805.44 x 1512.00 um | proved; 805.44 x 1512.00 um | sign-off p22e |
+| top setup, slow | 8.333 ns | +0.218 ns | sign-off t9 |
+| top hold, fast | met | +0.010 ns, both modes | sign-off t9 |
+| flat setup / hold across both levels | met | setup +0.218 ns at slow; hold +0.010 ns at fast, both modes | `make flat-timing`, h5b (p22f + t9) |
+| clock insertion, die pin to any flop or SRAM | at most 5.1 ns | 3.930 ns at slow, 1.736 ns at fast | `make clock-report`, h5b |
+| clock insertion inside a partition | at most 3.0 ns | 2.120 to 2.143 ns at slow | `make clock-report`, h5b |
+| skew over all flops and SRAMs | at most 0.8 ns | 0.681 ns at slow, 0.315 ns at fast | `make clock-report`, h5b |
+| SRAM to capture skew (review R9) | at most 0.2 ns at slow and fast | 0.125 to 0.171 ns at slow, 0.094 to 0.105 ns at fast | `make macro-skew`, h5b |
+| static IR drop | 1.5% per level | partition 0.14%, top 0.12% | sign-off p22e, t9 |
+| DRC, LVS, antennas | clean | both levels clean (main rule decks; the extra rules last ran on t7, 0 violations) | sign-off p22e, t9 |
+| gate simulation | every test from every start | partition 24 of 24, top 24 of 24 | sign-off p22e, t9 |
+| scan shift, 20 chains | every chain flushes | 16 chains of 944 or 945 flops and 4 of 609, all pass | `make scan-shift`, ms1 |
+| four-state, control outputs after reset | never unknown | 729 cycles, none unknown | `make four-state`, ms1 |
+| partition cells | about 14,000 | 10,539 synthesized | sign-off p22e |
+| top cells (`LANES` = 3) | about 16,000 | 19,076 synthesized | sign-off t9 |
+| utilization | 54% partition, 52% spine at the floorplan | routed 63.9% partition, 63.7% spine | `make utilization`, ms1 |
+| channels between partitions and bands | at most 40 um | 39.84 um channels, 40.32 um bands | `make utilization`, ms1 |
+
+## Hand-off views
+
+`make handoff` writes the views of both levels into `build/handoff`, each
+from the final database of its level. The partition's LEF and Liberty are
+copied from the views that the top was built and signed off with. None of
+them is committed. They were last built from the databases of run ms1
+(partition p22e, top t9).
+
+| view | partition `head_channel` | top `warbler_rru` |
+| --- | --- | --- |
+| GDS | `make handoff-head_channel`, from `eco1/6_final.gds` | `make handoff-warbler_rru`, from `base/6_final.gds` (partitions merged) |
+| LEF | the top's input view (`make partition-views`) | written from the final database |
+| Liberty, slow, typ and fast | the top's input views, one session a corner | written from the final database and its SPEF, one session a corner |
+| netlist | written from the final database, with antenna diodes | the same |
+| SPEF, slow, typ and fast | extracted from the final database | the same |
+| SDC, `func` and `shift` | resolved from `constraints/head_channel.sdc` | resolved from `constraints/warbler_rru.sdc` |
 
 ## Using it
 
@@ -131,30 +148,20 @@ alone and does not measure them. Each is seen to fail on a bad input in
 
 Every sign-off miss is listed in `signoff/pending`. In short:
 
-- The partition's 3 capacitance misses (worst 332.1 fF against 300) sit on
-  the commit port's bank registers, whose nets now reach both channels. The
-  ECO round's repair_design works from wire-load estimates on a routed
-  database and left them (p21e).
-- The worst partition path before the ECO round is the pair select's swap
-  register, which the global placer puts between the band and the channel;
-  its fanout tree takes 3.9 ns (p21).
-- The checks across the hierarchy (flat timing, clock report, SRAM to
-  capture skew) cannot read the current partition's parasitics, because the
-  names under the kept module `pair_select` hold a `/`. They have not run
-  on p21e, and review R9 is not measured at the fast corner yet.
-- The top has not been signed off on the new partition. Its last full run
-  (t7) was on the previous partition and RTL. The top's ECO round with
-  repair still stops (RSZ-0074, GRT-0703); the top's flow meets timing
-  without it in t6 and t7.
-- A clean `make signoff` from a fresh clone has not run on this state. The
-  top's full sign-off alone takes nearly three hours, most of it in two of
-  the kit's extra DRC decks.
-- The stricter antenna deck (`make antenna-strict`) ran only on an
-  intermediate partition without antenna repair (p17, worst ratio 959.3);
-  on the top it ran on t5 only (201.1, record a1).
-- The partition comes out smaller (10,475 cells) and the top larger (19,076
+- No clean run has given SIGNOFF PASS at both levels yet. ms1 left the
+  partition's 3 slew pins and its record check; the fix (commit e15c602)
+  passed on p22's database (p22f) but not yet in a clean run.
+- The top's ECO round with repair still stops (RSZ-0074, GRT-0703). The top
+  meets timing in its flow (t9), so `make signoff` runs no top ECO.
+- The stricter antenna deck (`make antenna-strict`) has not run on the
+  final GDS of either level; its last runs were on p17 (959.3, before
+  antenna repair) and on the top of t5 (201.1, record a1).
+- The kit's extra DRC rules last ran on t6 and t7 (0 violations). They take
+  nearly three hours on one core and are left out of the full run.
+- The partition comes out smaller (10,539 cells) and the top larger (19,076
   cells with three lanes) than the plan's estimates. The locked limits of
   28,000 and 32,000 cells are twice the requirements' estimates.
-- Three of the partition's 30 mutants and four of the top's 30 survive;
-  none changes anything at the ports (records m1 and m2).
+- Three of the partition's 30 mutants and four of the top's 30 survive.
+  None changes anything that a test at the ports can see (record m3 gives
+  the reason for each).
 - No drop counters are built (review F1).
