@@ -9,9 +9,9 @@ to ``u_channel3``, 16 SRAMs in all) beside the spine logic, and brings its suppl
 up on TopMetal2. Nothing of the chip may be placed or routed inside its
 outline.
 
-Every figure below names the run that made it. Figures from runs p13, t7 and
-h4 are the latest committed ones and are marked with the run, so that the
-final runs can replace them one by one. Figures that follow from the
+Every figure below names the run that made it: the clean run ms1 (partition
+p22e, top t9), the partition's ECO on the fixed stage (p22f) and the checks
+across the hierarchy on p22f and t9 (h5b). Figures that follow from the
 committed floorplan scripts are marked as derived.
 
 Outline and pins
@@ -26,19 +26,19 @@ Outline and pins
      - source
    * - outline
      - 3894.72 x 1595.16 um (2.44:1)
-     - run t7
+     - run t9
    * - margin between outline and rows, east and west / north and south
      - 3.84 / 3.78 um
      - derived
    * - edge bands, east and west / north and south
      - 40.32 / 41.58 um
-     - run t7 / derived
+     - run ms1 / derived
    * - partition outline
      - 805.44 x 1512.00 um
-     - run p13
+     - run p22e
 
 The partitions stand in one row at 41.58 um from the south edge, with
-channels of 39.84 um between them (run t7):
+channels of 39.84 um between them (run ms1):
 
 .. list-table::
    :header-rows: 1
@@ -70,11 +70,10 @@ channels of 39.84 um between them (run t7):
      - head 3, tracks 24 to 31
 
 The x positions are derived from the floorplan script and the outline of run
-t7. Each die pin of a stream sits at the height and on the layer of the
+t9. Each die pin of a stream sits at the height and on the layer of the
 partition pin on its net, so that a straight wire crosses the edge band.
-The heights below are derived from the pin lanes of the partition's
-floorplan script (top bit first, 0.84 um apart) and must be checked against
-the final layout.
+The heights below are those of the routed top (run t9, ``make bus-routes``),
+0.84 um apart within a stream.
 
 .. list-table::
    :header-rows: 1
@@ -87,15 +86,15 @@ the final layout.
    * - west
      - ``head0_*`` to ``head3_*`` (35 each: data, valid, last, ready)
      - Metal3
-     - y from about 1541 down to 1412 um, head 0 highest
+     - y from 1546.9 down to 1410.8 um, head 0 highest
    * - east
      - ``out_*`` (212: data, valid, last, fail, ready)
      - Metal3
-     - y from about 1407 down to 1230 um
+     - y from 1407.8 down to 1227.7 um
    * - east
      - ``cmd_*`` (34: data, valid, ready)
      - Metal5
-     - y from about 1225 down to 1197 um
+     - y from 1229.3 down to 1195.3 um
    * - north
      - ``clk``
      - Metal4
@@ -140,26 +139,26 @@ pin to every flop and SRAM clock pin:
      - fast
      - run
    * - earliest sink
-     - 3.243 ns
-     - 1.426 ns
-     - h4
+     - 3.249 ns
+     - 1.421 ns
+     - h5b
    * - latest sink (limit 5.1 ns)
-     - 3.982 ns
-     - 1.745 ns
-     - h4
+     - 3.930 ns
+     - 1.736 ns
+     - h5b
    * - skew over all flops and SRAMs (limit 0.8 ns)
-     - 0.739 ns
-     - 0.319 ns
-     - h4
-   * - inside a partition, its pin to its sinks (limit 3.0 ns)
-     - 2.018 to 2.417 ns
-     - not recorded
-     - h4
+     - 0.681 ns
+     - 0.315 ns
+     - h5b
+   * - inside a partition, its pin to its latest sink (limit 3.0 ns)
+     - 2.120 to 2.143 ns
+     - 0.986 to 1.005 ns
+     - h5b
 
 The earliest sink is the latest less the skew. The buffer manager and the
 servo hang on the same root and are planned for up to 5.1 ns. If the root is
-balanced for 5.1 ns at those blocks, this branch needs about 1.1 ns more
-ahead of its pin at slow (5.1 less 3.982). The pin has no other clock, and
+balanced for 5.1 ns at those blocks, this branch needs about 1.17 ns more
+ahead of its pin at slow (5.1 less 3.930). The pin has no other clock, and
 shift runs on the same pin at 25 MHz.
 
 Power
@@ -186,24 +185,23 @@ all and leave nothing to the chip's own grid. The measured drops leave more:
      - run
    * - partition, with ideal supplies on its TopMetal1 pins
      - 1.5%
-     - 0.11%
-     - p13
-   * - top
+     - 0.14%
+     - p22e
+   * - top, with ideal supplies on its TopMetal2 pins
      - 1.5%
-     - passed, figure not recorded
-     - t7
+     - 0.12%
+     - t9
    * - left to the chip
      - none by budget
-     - at least 1.39%
-     - p13, t7
+     - 2.74% as measured
+     - p22e, t9
 
-The 1.39% assumes that the top uses its whole 1.5%. The top's own figure
-must be recorded in the final run before more can be given, and the levels'
-limits would have to be lowered to what they use if the chip is to count on
-the difference. Sign-off's power on the bench workload is 23.2 mW for the
-partition (run p13) and 105.8 mW for the top (run t7). The top's record does
-not say whether its figure includes the partition copies, so the die's total
-is not yet derived.
+The measured 2.74% is what the two levels leave of the 3% today. By budget
+each level may use its whole 1.5%, so the chip can count on the difference
+only if the levels' limits are lowered to what they use. Sign-off's power on
+the bench workload is 23.14 mW for the partition (run p22e) and 105.68 mW
+for the whole block (run t9), which counts the four partition copies at
+92.57 mW through their views.
 
 Halos and keep-outs
 -------------------
@@ -222,7 +220,7 @@ chip-level check is not surprised by them:
   (3.78 um) above and below it.
 - In each partition the rows stop 1.92 um from each SRAM and one row above
   and below it. The ECO rounds move them to 2.40 um along the SRAMs' east
-  edges (from run p11 on, so in p13).
+  edges (from run p11 on).
 - A routing corridor 67.2 um wide between the partition's outer edge and its
   SRAMs, from the core's south edge to the corridor band, takes no cells.
 - The middle of each SRAM pair's pin channel, between the two rows of
@@ -282,28 +280,28 @@ and the constraints give every port a quarter of the period in shift.
    * - 0 to 3
      - ``u_channel0``, its ``scan_in[3:0]``
      - 944, 944, 944, 945
-     - h4
+     - ms1
    * - 4 to 7
      - ``u_channel1``
      - 944, 944, 944, 945
-     - h4
+     - ms1
    * - 8 to 11
      - ``u_channel2``
      - 944, 944, 944, 945
-     - h4
+     - ms1
    * - 12 to 15
      - ``u_channel3``
      - 944, 944, 944, 945
-     - h4
+     - ms1
    * - 16 to 19
      - spine
      - 609 each
-     - h4
+     - ms1
 
-Each partition has 3,777 flops (run p13), and the stitching gives the odd
-one to its fourth chain. The partition's reset retiming register is flop 4 of chains 1,
-5, 9 and 13 (run h1). ``make scan-shift`` flushed all 20 chains through the
-routed netlists of both levels (run h4).
+Each partition has 3,777 flops in its chains, and the stitching gives the
+odd one to its fourth chain. The partition's reset retiming register is flop
+4 of chains 1, 5, 9 and 13 (run h1). ``make scan-shift`` flushed all 20
+chains through the routed netlists of both levels (run ms1).
 
 SRAM test pins
 --------------
@@ -395,43 +393,26 @@ port budgets are numbers counted from one named register's clock pin.
 Known limits and open items
 ---------------------------
 
-The block is not signed off. The partition's full sign-off on run p21e
-passes every check but its electrical rules (3 capacitance pins), its
-equivalence run, which read a stale synthesized netlist and passes against
-the right one, and the die-area goal, which the frozen outline width now
-holds. The top has not been signed off on that partition. The sign-off
-misses in the pending list:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 58 20
-
-   * - item
-     - figure
-     - run
-   * - partition electrical rules
-     - 3 pins over 300 fF (worst 332.1 fF), at the commit port's bank
-       registers
-     - p21e
-   * - flat timing
-     - not run on p21e; on p13 and t7, setup -0.194 ns at slow in ``func``,
-       the partition's own miss, and hold +0.002 ns at fast
-     - h4
-   * - SRAM to capture skew (review R9)
-     - 0.102 to 0.132 ns at slow against 0.2 on p13; not run on p21e
-     - p13
+The block is not signed off. In the clean run ms1 the top passed every check
+of its own, and the partition every check but its slew limit (3 pins at
+2.628 ns against 2.507) and the record of its figures. The ECO stage now
+buffers such drivers, and on the same routed partition it leaves no
+electrical miss (run p22f). With p22f in the top, flat timing, the clock
+limits and review R9 pass (run h5b). No clean run has yet passed at both
+levels, and the pending list gives what stays open.
 
 Other limits and open items:
 
-- The stricter antenna deck flags one net inside ``u_channel2`` at a ratio
-  of 201.1 against 200 (up to 220 may stand with that deck). It ran on the
-  GDS of run t5 only (record a1).
+- The stricter antenna deck has not run on the final GDS of either level.
+  On the GDS of run t5 it flagged one net inside ``u_channel2`` at a ratio
+  of 201.1 against 200 (up to 220 may stand with that deck, record a1).
+- The kit's extra DRC rules last ran on the tops of t6 and t7 (no
+  violation). They take nearly three hours on one core and are left out of
+  the full run.
 - The partition's budget on ``outer_out_*`` is 4.6 ns, and with the top's
   port buffer the die pins of the output stream need 4.76 ns. The top met
-  setup on these paths in run t7. The budget note gives the figures.
-- The top's static drop is not recorded, so the share of the drop limit left
-  to the chip rests on the top's limit.
+  setup on these paths in run t9. The budget note gives the figures.
 - The block has no status port. Dropped blocks show only as erased tracks.
 - The SRAMs have no test access from the die pins.
-- The top's ECO round with repair does not run on its routed database, so
-  the top's timing is met in its flow. Only the clock ECO runs (run t7).
+- The top's ECO round with repair does not run on its routed database
+  (RSZ-0074, GRT-0703), so the top's timing is met in its flow.
