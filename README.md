@@ -107,6 +107,7 @@ KLayout, Rumur (`make model` only) and Python 3 with pytest.
     make handoff                 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff
     make hierarchy-checks        # flat timing, clock insertion and skew, SRAM to capture skew, utilization
     make antenna-strict          # the stricter antenna deck on both levels' GDS
+    make die-picture bus-routes  # the README's die picture, the routed layers of each crossing bus
     make scan-shift four-state   # 20-chain scan flush, four-state simulation
     make model                   # Rumur check of the slice handoff (not in CI)
     python3 model/make_cases.py  # regenerate tests/cases from the model
