@@ -2,10 +2,11 @@
 # Usage: scripts/antenna_strict.sh OUT LIMIT NAME=GDS...
 set -uo pipefail
 
-out=$1
+# KLayout takes a relative report path from the input's folder, so the folder is made absolute.
+mkdir -p "$1"
+out=$(cd "$1" && pwd)
 limit=$2
 shift 2
-mkdir -p "$out"
 
 # STRICT DECK
 # The kit's antenna deck counts a diode that only a higher metal joins, so it passes most nets that cross a
