@@ -562,13 +562,11 @@ Boundary slack
 
 The budgets are checked by flat timing across both levels. The table holds
 the worst slack of the flat paths that cross the boundary of each copy, in
-ns, from ``make flat-timing`` in run h5b (partition p22f in each copy of the
-top t9, each copy with its own SPEF). A path crosses a copy's boundary when
+ns, from ``make flat-timing`` in run h6 (partition p23e in each copy of the
+top t10, each copy with its own SPEF). A path crosses a copy's boundary when
 it starts or ends outside the copy and passes one of its pins. Every copy
-meets the budgets in both modes at both corners. The smallest figures are
-hold on the column buses into the spine's landing registers (+0.069 ns at
-fast in ``u_channel2``) and setup from ``out_ready`` into ``u_channel3``'s
-output station (+0.515 ns at slow).
+meets the budgets in both modes at both corners; the one flat miss of h6 is
+a hold path of the top's own, outside every copy.
 
 .. list-table::
    :header-rows: 1
@@ -582,50 +580,50 @@ output station (+0.515 ns at slow).
      - hold, fast
    * - ``u_channel0`` (P0, R0)
      - ``func``
-     - +0.732
-     - +0.975
-     - +3.189
-     - +0.372
+     - +0.743
+     - +0.918
+     - +3.180
+     - +0.352
    * - ``u_channel0`` (P0, R0)
      - ``shift``
-     - +22.881
-     - +0.975
-     - +27.169
-     - +0.372
+     - +22.566
+     - +0.918
+     - +27.081
+     - +0.352
    * - ``u_channel1`` (P1, R0)
      - ``func``
-     - +2.072
-     - +0.374
-     - +5.007
-     - +0.092
+     - +3.069
+     - +0.378
+     - +4.974
+     - +0.077
    * - ``u_channel1`` (P1, R0)
      - ``shift``
-     - +22.633
-     - +0.374
-     - +27.112
-     - +0.092
+     - +22.181
+     - +0.378
+     - +26.953
+     - +0.077
    * - ``u_channel2`` (P2, MY)
      - ``func``
-     - +1.079
-     - +0.360
-     - +5.003
-     - +0.069
+     - +1.159
+     - +0.332
+     - +4.977
+     - +0.058
    * - ``u_channel2`` (P2, MY)
      - ``shift``
-     - +22.457
-     - +0.360
-     - +27.049
-     - +0.069
+     - +22.133
+     - +0.332
+     - +26.944
+     - +0.058
    * - ``u_channel3`` (P3, MY)
      - ``func``
-     - +0.515
-     - +0.953
-     - +2.569
-     - +0.356
+     - +0.304
+     - +1.088
+     - +2.503
+     - +0.385
    * - ``u_channel3`` (P3, MY)
      - ``shift``
-     - +22.262
-     - +0.953
-     - +26.955
-     - +0.356
+     - +22.463
+     - +1.088
+     - +27.036
+     - +0.385
 

@@ -76,7 +76,7 @@ it on Metal4.
 Crossing buses
 --------------
 
-The table gives each crossing bus as routed in run t9, read from the top's
+The table gives each crossing bus as routed in run t10, read from the top's
 final database by ``make bus-routes`` (``scripts/bus_routes.py``), which
 follows each bus through the top's buffers and sums its wire by layer. A hop
 is the top's wire between two blocks; inside a partition a bus runs in the
@@ -96,58 +96,58 @@ wire length.
      - west pin to P0
      - P0 lane register
      - 35
-     - pin to P0: Metal3 86%
+     - pin to P0: Metal3 85%
    * - head 1
      - west pin, across P0, to P1
      - P0, P1 lane registers
      - 35
-     - pin to P0: Metal3 85%; P0 to P1: Metal5 48%, Metal3 45%
+     - pin to P0: Metal3 86%; P0 to P1: Metal3 47%, Metal5 46%
    * - head 2
      - across P0, P1 and the spine, to P2
      - P0, P1, spine, P2 lane registers
      - 35
-     - pin to P0: Metal3 86%; P0 to P1: Metal3 52%, Metal5 41%; P1 to the
-       spine: Metal5 62%, Metal3 31%; spine to P2: Metal3 39%, Metal5 39%
+     - pin to P0: Metal3 85%; P0 to P1: Metal3 58%, Metal5 35%; P1 to the
+       spine: Metal5 69%, Metal3 24%; spine to P2: Metal3 45%, Metal5 36%
    * - head 3
      - across P0, P1, the spine and P2, to P3
      - P0, P1, spine, P2, P3 lane registers
      - 35
-     - pin to P0: Metal3 83%; P0 to P1: Metal3 89%; P1 to the
-       spine: Metal3 45%, Metal5 34%; spine to P2: Metal5 86%; P2 to P3:
+     - pin to P0: Metal3 79%; P0 to P1: Metal3 89%; P1 to the
+       spine: Metal3 48%, Metal5 27%; spine to P2: Metal5 89%; P2 to P3:
        Metal5 93%
    * - columns of P0
      - across P1 to the spine
      - P0 column queue, P1 column station, spine landing
      - 67
-     - P0 to P1: Metal3 89%; P1 to the spine: Metal4 60%, Metal3 13%,
-       Metal5 12%, TopMetal1 10%
+     - P0 to P1: Metal3 90%; P1 to the spine: Metal4 57%, Metal5 14%,
+       TopMetal1 12%, Metal3 11%
    * - columns of P3
      - across P2 to the spine
      - P3 column queue, P2 column station, spine landing
      - 67
-     - P3 to P2: Metal3 81%; P2 to the spine: Metal4 66%, Metal5 23%
+     - P3 to P2: Metal3 81%; P2 to the spine: Metal4 66%, Metal5 22%
    * - requests to P0
      - spine across P1
      - spine request station, P1 request station, P0 request register
      - 14
-     - spine to P1: Metal4 71%, Metal3 16%; P1 to P0: Metal3 81%
+     - spine to P1: Metal4 60%, Metal3 15%; P1 to P0: Metal3 80%
    * - requests to P3
      - spine across P2
      - as P0's
      - 14
-     - spine to P2: Metal5 62%, Metal4 30%; P2 to P3: Metal3 76%
+     - spine to P2: Metal5 62%, Metal4 30%; P2 to P3: Metal3 84%
    * - output stream
      - spine across P2 and P3 to the east pins
      - spine output station, P2 and P3 stations
      - 212
-     - spine to P2: Metal4 40%, Metal3 37%, Metal2 16%; P2 to P3: Metal3
-       88%; P3 to the pins: Metal3 89%
+     - spine to P2: Metal4 39%, Metal3 35%, Metal2 18%; P2 to P3: Metal3
+       88%; P3 to the pins: Metal3 90%
    * - command stream
      - east pins across P3 and P2 to the spine
      - P3 and P2 stations, spine parser
      - 34
      - pins to P3: Metal3 44%, Metal5 44%; P3 to P2: Metal5 80%; P2 to the
-       spine: Metal4 69% (12 of 32 data bits; the spine reads no more)
+       spine: Metal4 87% (12 of 32 data bits; the spine reads no more)
 
 Where the plan and the routed top differ:
 
@@ -156,7 +156,7 @@ Where the plan and the routed top differ:
   Metal3 pins the router joined about half on Metal5.
 - Every hop into or out of the spine leaves its pin layer. The spine's
   landing and station registers sit up to 380 um below the pins (the
-  columns of P0 span 1090 to 1468 um in height), so the router takes the
+  columns of P0 span 1080 to 1471 um in height), so the router takes the
   vertical run on Metal4, and the horizontal one on Metal3 or Metal5.
 - The requests to P0 were planned on Metal5 into P1 and run mostly on
   Metal4 in the spine, for the same reason.

@@ -89,3 +89,11 @@ eco-warbler_rru: $(TOP_ROUTED)/6_final.odb
 clock-eco-warbler_rru:
 	$(MAKE) --no-print-directory eco-warbler_rru TOP_TO=ceco TOP_ECO_REPAIR=0 \
 	  TOP_ECO_EDITS=flow/warbler_rru/clock_eco_edits.tcl
+
+# HOLD ECO
+# The same round without repair, for a delay cell ahead of each data pin that misses hold at sign-off
+# (hold_eco_edits.tcl). It reads sign-off's parasitics of the routed top and writes the variant heco.
+.PHONY: hold-eco-warbler_rru
+hold-eco-warbler_rru:
+	$(MAKE) --no-print-directory eco-warbler_rru TOP_TO=heco TOP_ECO_REPAIR=0 \
+	  TOP_ECO_EDITS=flow/warbler_rru/hold_eco_edits.tcl

@@ -8,30 +8,31 @@ corrects one 32-track codeword per cycle. The partition `head_channel` (four
 512x32 SRAMs) is hardened once and placed four times beside the spine of the
 top `warbler_rru`.
 
-![The routed die, run t9](doc/images/warbler_rru_die.png)
+![The routed die, run t10](doc/images/warbler_rru_die.png)
 
-The routed die of run t9 (3894.72 x 1595.16 um, routing layers only): the
+The routed die of run t10 (3894.72 x 1595.16 um, routing layers only): the
 four copies of `head_channel` in one row, each with its four SRAMs on the
 side away from the spine and its register band along the north edge, and the
 spine's logic in the middle. `make die-picture` draws it from the top's
 merged GDS. The routed partition alone is in
 `doc/images/head_channel_6_final.png` (run p21e).
 
-**Status: not signed off.** The first clean `make signoff` from a fresh
-clone (run ms1, commit fce8ed4, 2 h 19 min) built both levels to GDS. The
-top passed every check of its own (run t9); its `levels` check failed
-because the partition's run did. The partition (run p22e) passed every
-check but two: 3 pins over the slew limit (2.628 ns against 2.507, one
-`o21ai_1` driving 300 um of wire), and the record check, because its setup
-slack rose from +0.024 to +0.277 ns, whose figures are now renewed. The
-checks across the hierarchy could not read the partition's parasitics
-(names under the pair select held a `/` again). Commit e15c602 fixes both
-in the ECO stage: on p22's database the same stage gives no electrical miss
-(run p22f), and with p22f in t9 every check across the hierarchy passes
-(run h5b). A second clean run on e15c602 (ms2) was under way when this
-state was recorded, and no result of it is in this README. Release 1.0 is
-not marked: no clean run has yet given SIGNOFF PASS at both levels. The
-records are in `runs/README.rst`.
+**Status: not signed off.** The second clean `make signoff` from a fresh
+clone (run ms2, commit e15c602, started 23:38 UTC) built both levels to
+GDS. The partition `head_channel` is signed off: its full run gave SIGNOFF
+PASS (run p23e, 29 checks), and so did `signoff run --release` on it. The
+top `warbler_rru` passed 29 of its 30 checks (run t10) and failed on hold
+by 2.5 ps at one scan input at the fast corner, so the block as a whole is
+not signed off. `make hold-eco-warbler_rru` places a delay cell there
+(variant `heco`, see the open items), but it is not yet a step of the clean
+run. The first clean run (ms1, commit fce8ed4) and the runs between the two
+are in `runs/README.rst`.
+
+**Release 1.0 is not marked.** It waits for a clean run that gives SIGNOFF
+PASS at both levels. What stands today: the partition is signed off at
+commit e15c602 (full and release runs); the top misses only the hold path
+above; the top's release run and the kit's extra DRC rules on the top were
+not run on this build.
 
 **RTL freeze.** The RTL is frozen as of commit 492d6f9. Since then one
 change had a reason from the reports of runs p9, p13 and p14: commit
@@ -47,32 +48,33 @@ test. The outlines that the 54% and 52% utilizations give are:
 
 | target | goal | measured | run |
 | --- | --- | --- | --- |
-| slice time, one pass | at most 600 cycles | 571 | bench `workload`, ms1 |
-| latency, group request to codeword | at most 20 cycles | 17 | bench `workload`, ms1 |
-| close time | at most 24 cycles | 13 | bench `close_race`, ms1 |
-| slice time, two passes | none | 1,091 | bench `two_pass`, ms1 |
+| slice time, one pass | at most 600 cycles | 571 | bench `workload`, ms2 |
+| latency, group request to codeword | at most 20 cycles | 17 | bench `workload`, ms2 |
+| close time | at most 24 cycles | 13 | bench `close_race`, ms2 |
+| slice time, two passes | none | 1,091 | bench `two_pass`, ms2 |
 | rate with `out_ready` high | 1 codeword per cycle | 511 cycles per one-pass slice | bench, every timed run |
-| coverage, mutants (partition run) | 90% lines and branches; 85% caught | 100%, 100%; 27 of 30 (90%), 20 of 20 in control logic | sign-off p22e |
-| coverage, mutants (top run) | 90% lines and branches; 85% caught | 99.65%, 99.64%; 26 of 30 (86.7%), 17 of 20 (85%) in control logic | sign-off t9 |
-| partition setup, slow | 8.333 ns | +0.277 ns after one ECO round (-0.505 ns, 2 endpoints, out of the flow) | sign-off p22e (p22) |
-| partition hold, fast | met | +0.054 ns, both modes | sign-off p22e |
-| partition slew, capacitance | within the kit's limits | 3 slew pins over (2.628 ns against 2.507) in p22e; none in p22f; no capacitance pin over | sign-off p22e, p22f |
-| partition equivalence, outline | proved; 805.44 x 1512.00 um | proved; 805.44 x 1512.00 um | sign-off p22e |
-| top setup, slow | 8.333 ns | +0.218 ns | sign-off t9 |
-| top hold, fast | met | +0.010 ns, both modes | sign-off t9 |
-| flat setup / hold across both levels | met | setup +0.218 ns at slow; hold +0.010 ns at fast, both modes | `make flat-timing`, h5b (p22f + t9) |
-| clock insertion, die pin to any flop or SRAM | at most 5.1 ns | 3.930 ns at slow, 1.736 ns at fast | `make clock-report`, h5b |
-| clock insertion inside a partition | at most 3.0 ns | 2.120 to 2.143 ns at slow | `make clock-report`, h5b |
-| skew over all flops and SRAMs | at most 0.8 ns | 0.681 ns at slow, 0.315 ns at fast | `make clock-report`, h5b |
-| SRAM to capture skew (review R9) | at most 0.2 ns at slow and fast | 0.125 to 0.171 ns at slow, 0.094 to 0.105 ns at fast | `make macro-skew`, h5b |
-| static IR drop | 1.5% per level | partition 0.14%, top 0.12% | sign-off p22e, t9 |
-| DRC, LVS, antennas | clean | both levels clean (main rule decks; the extra rules last ran on t7, 0 violations) | sign-off p22e, t9 |
-| gate simulation | every test from every start | partition 24 of 24, top 24 of 24 | sign-off p22e, t9 |
-| scan shift, 20 chains | every chain flushes | 16 chains of 944 or 945 flops and 4 of 609, all pass | `make scan-shift`, ms1 |
-| four-state, control outputs after reset | never unknown | 729 cycles, none unknown | `make four-state`, ms1 |
-| partition cells | about 14,000 | 10,539 synthesized | sign-off p22e |
-| top cells (`LANES` = 3) | about 16,000 | 19,076 synthesized | sign-off t9 |
-| utilization | 54% partition, 52% spine at the floorplan | routed 63.9% partition, 63.7% spine | `make utilization`, ms1 |
+| coverage, mutants (partition run) | 90% lines and branches; 85% caught | 100%, 100%; 27 of 30 (90%), 20 of 20 in control logic | sign-off p23e |
+| coverage, mutants (top run) | 90% lines and branches; 85% caught | 99.65%, 99.64%; 26 of 30 (86.7%), 17 of 20 (85%) in control logic | sign-off t10 |
+| partition setup, slow | 8.333 ns | +0.248 ns after one ECO round (-0.262 ns, 1 endpoint, out of the flow) | sign-off p23e (p23) |
+| partition hold, fast | met | +0.050 ns, both modes | sign-off p23e |
+| partition slew, capacitance | within the kit's limits | no pin over (2 slew pins out of the flow, buffered by the ECO) | sign-off p23e (p23) |
+| partition equivalence, outline | proved; 805.44 x 1512.00 um | proved; 805.44 x 1512.00 um | sign-off p23e |
+| top setup, slow | 8.333 ns | +0.221 ns | sign-off t10 |
+| top hold, fast | met | -0.0025 ns at one scan input, both modes (open); +0.031 ns after the hold ECO (t10h, timing only) | sign-off t10 |
+| flat setup / hold across both levels | met | setup +0.221 ns at slow; hold -0.003 ns at fast at the top's own scan path (open, see t10); every copy's boundary paths met | `make flat-timing`, h6 |
+| clock insertion, die pin to any flop or SRAM | at most 5.1 ns | 4.141 ns at slow, 1.821 ns at fast | `make clock-report`, h6 |
+| clock insertion inside a partition | at most 3.0 ns | 2.260 to 2.286 ns at slow, 1.023 to 1.044 ns at fast | `make clock-report`, h6 |
+| skew over all flops and SRAMs | at most 0.8 ns | 0.796 ns at slow (4 ps margin), 0.350 ns at fast | `make clock-report`, h6 |
+| SRAM to capture skew (review R9) | at most 0.2 ns at slow and fast | 0.103 to 0.192 ns at slow, 0.061 to 0.074 ns at fast | `make macro-skew`, h6 |
+| static IR drop | 1.5% per level | partition 0.14%, top 0.13% | sign-off p23e, t10 |
+| DRC, LVS, antennas | clean | both levels clean; the partition with the kit's main and extra rules, the top with its main rules (extra rules last ran on t7, 0 violations) | sign-off p23e, t10 |
+| stricter antenna deck | ratio at most 220 may stand | partition 203.2 (32 markers), top not finished when this state was recorded | `make antenna-strict`, p23e, t10 |
+| gate simulation | every test from every start | partition 24 of 24, top 24 of 24 | sign-off p23e, t10 |
+| scan shift, 20 chains | every chain flushes | not finished in ms2 when this state was recorded; all 20 chains passed in ms1 | `make scan-shift`, ms2 |
+| four-state, control outputs after reset | never unknown | not finished in ms2 when this state was recorded; 729 cycles, none unknown, in ms1 | `make four-state`, ms2 |
+| partition cells | about 14,000 | 10,539 synthesized | sign-off p23e |
+| top cells (`LANES` = 3) | about 16,000 | 19,076 synthesized | sign-off t10 |
+| utilization | 54% partition, 52% spine at the floorplan | routed 63.9% partition, 63.7% spine (ms1; not finished in ms2) | `make utilization`, ms1 |
 | channels between partitions and bands | at most 40 um | 39.84 um channels, 40.32 um bands | `make utilization`, ms1 |
 
 ## Hand-off views
@@ -80,8 +82,8 @@ test. The outlines that the 54% and 52% utilizations give are:
 `make handoff` writes the views of both levels into `build/handoff`, each
 from the final database of its level. The partition's LEF and Liberty are
 copied from the views that the top was built and signed off with. None of
-them is committed. They were last built from the databases of run ms1
-(partition p22e, top t9).
+them is committed. They were last built from the databases of run ms2
+(partition p23e, top t10).
 
 | view | partition `head_channel` | top `warbler_rru` |
 | --- | --- | --- |
@@ -149,20 +151,21 @@ alone and does not measure them. Each is seen to fail on a bad input in
 
 Every sign-off miss is listed in `signoff/pending`. In short:
 
-- No clean run has given SIGNOFF PASS at both levels yet. ms1 left the
-  partition's 3 slew pins and its record check; the fix (commit e15c602)
-  passed on p22's database (p22f) but not yet in a clean run.
-- The top's ECO round with repair still stops (RSZ-0074, GRT-0703). The top
-  meets timing in its flow (t9), so `make signoff` runs no top ECO.
-- The stricter antenna deck (`make antenna-strict`) has not run on the
-  final GDS of either level; its last runs were on p17 (959.3, before
-  antenna repair) and on the top of t5 (201.1, record a1).
-- The kit's extra DRC rules last ran on t6 and t7 (0 violations). They take
-  nearly three hours on one core and are left out of the full run.
+- The top misses hold by 2.5 ps at one scan input at fast (t10). The hold
+  ECO (`make hold-eco-warbler_rru`, t10h) fixes it in sign-off's timing,
+  but is not yet a step of `make signoff`, and its full sign-off has not run.
+- The skew over all flops and SRAMs is 0.796 ns at slow against 0.8 (h6):
+  the capture-clock buffers lengthened the partitions' insertion, and the
+  top's tree has 4 ps to spare.
+- The top's release run, the stricter antenna deck on the top's GDS, the
+  scan flush, the four-state run and the utilization check of ms2 had not
+  finished when this state was recorded. `doc/integration.rst` still gives
+  the figures of ms1 and h5b.
+- The kit's extra DRC rules last ran on the tops of t6 and t7 (0 violations).
+- The top's ECO round with repair still stops (RSZ-0074, GRT-0703).
 - The partition comes out smaller (10,539 cells) and the top larger (19,076
   cells with three lanes) than the plan's estimates. The locked limits of
   28,000 and 32,000 cells are twice the requirements' estimates.
 - Three of the partition's 30 mutants and four of the top's 30 survive.
-  None changes anything that a test at the ports can see (record m3 gives
-  the reason for each).
+  None changes anything that a test at the ports can see (record m3).
 - No drop counters are built (review F1).
