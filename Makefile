@@ -83,7 +83,7 @@ four-state:
 
 # Every chain of the die, through the routed netlists of both levels.
 .PHONY: scan-shift
-SCAN_TOP_V       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.v
+SCAN_TOP_V       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/heco/6_final.v
 SCAN_PARTITION_V ?= build/head_channel/results/$(PLATFORM)/head_channel/eco1/6_final.v
 scan-shift:
 	scripts/scan_shift_sim.sh -o build/scan_shift 20 $(SCAN_TOP_V) $(SCAN_PARTITION_V)
@@ -114,7 +114,7 @@ drc-extra:
 # that the top was built and signed off with (partition-views), copied as they are. The top's are written here, each
 # corner in a session of its own. Every session writes its log under $(HANDOFF)/logs.
 HANDOFF               ?= build/handoff
-HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/6_final.odb
+HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/heco/6_final.odb
 HANDOFF_PARTITION_GDS ?= $(PARTITION_DB:.odb=.gds)
 HANDOFF_TOP_GDS       ?= $(HANDOFF_TOP_ODB:.odb=.gds)
 HANDOFF_RCX_RULES     ?= $(VIEW_PLATFORM)/rcx_patterns.rules

@@ -6,7 +6,7 @@ CHECK_TOP      ?= warbler_rru
 CHECK_PARTITION ?= head_channel
 CHECK_MACRO    ?= RM_IHPSG13_1P_512x32_c2_bm_bist
 
-CHECK_TOP_DIR       ?= build/$(CHECK_TOP)/results/ihp-sg13g2/$(CHECK_TOP)/base
+CHECK_TOP_DIR       ?= build/$(CHECK_TOP)/results/ihp-sg13g2/$(CHECK_TOP)/heco
 CHECK_PARTITION_DIR ?= build/$(CHECK_PARTITION)/results/ihp-sg13g2/$(CHECK_PARTITION)/eco1
 CHECK_TOP_ODB       ?= $(CHECK_TOP_DIR)/6_final.odb
 CHECK_PARTITION_ODB ?= $(CHECK_PARTITION_DIR)/6_final.odb

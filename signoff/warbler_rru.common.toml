@@ -5,7 +5,7 @@ design = "designs/warbler_rru.json"
 
 [vars]
 views = "build/warbler_rru/partition"
-routed = "base"
+routed = "heco"
 flow = "base"
 
 [files]

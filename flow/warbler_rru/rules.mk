@@ -53,7 +53,7 @@ synth-warbler_rru floorplan-warbler_rru: partition-views
 # stage of the variant TOP_TO, from which the flow's own rules write the final database, reports, netlist, SPEF and
 # GDS. With repair the round does not complete on the top: from the stored routes, setup repair stops on a net of the
 # flow's own repair (RSZ-0074, run t4); after a fresh global route, the first change to the netlist stops the
-# incremental router (GRT-0703, run t5-eco). The top's timing is therefore met in its flow, and only the clock ECO
+# incremental router (GRT-0703, run t5-eco). The top's timing is therefore met in its flow, and only the hold ECO
 # below, which repairs nothing, is part of make signoff.
 TOP_FROM       ?= base
 TOP_TO         ?= eco
@@ -92,7 +92,9 @@ clock-eco-warbler_rru:
 
 # HOLD ECO
 # The same round without repair, for a delay cell ahead of each data pin that misses hold at sign-off
-# (hold_eco_edits.tcl). It reads sign-off's parasitics of the routed top and writes the variant heco.
+# (hold_eco_edits.tcl). It reads sign-off's parasitics of the routed top and writes the variant heco, which the
+# top's sign-off, the checks across the hierarchy and the hand-off read. make signoff runs it on every build, with
+# TOP_SPEF=build/signoff/warbler_rru_base/parasitics from a timing run on the flow's routed top.
 .PHONY: hold-eco-warbler_rru
 hold-eco-warbler_rru:
 	$(MAKE) --no-print-directory eco-warbler_rru TOP_TO=heco TOP_ECO_REPAIR=0 \
