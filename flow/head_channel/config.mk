@@ -84,7 +84,9 @@ export CAP_MARGIN            = 20
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL         = $(COMMON)/fill.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export POST_GLOBAL_ROUTE_TCL        = $(COMMON)/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(BLOCK_DIR)/global_route.tcl
+export COMMON_DIR                   = $(COMMON)
+export BLOCK_DIR_PATH               = $(BLOCK_DIR)
 
 # STAGE INPUTS
 # The stock rules do not depend on the hook scripts. These lines make an
@@ -94,5 +96,5 @@ $(RESULTS)/2_1_floorplan.odb: $(COMMON)/outline.tcl $(COMMON)/pins.tcl $(COMMON)
 $(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl
 $(RESULTS)/3_4_place_resized.odb: $(COMMON)/place_repair.tcl $(COMMON)/layer_rc.tcl
 $(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/macro_clock.tcl $(COMMON)/clock_fanout.tcl
-$(RESULTS)/5_1_grt.odb: $(COMMON)/grt_repair.tcl
+$(RESULTS)/5_1_grt.odb: $(COMMON)/grt_repair.tcl $(BLOCK_DIR)/global_route.tcl $(BLOCK_DIR)/input_antennas.tcl
 $(RESULTS)/5_2_route.odb: $(COMMON)/fill.tcl
