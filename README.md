@@ -105,7 +105,8 @@ KLayout, Rumur (`make model` only) and Python 3 with pytest.
     make finish-head_channel     # partition to GDS (variant base)
     make eco-head_channel        # ECO round on the routed partition (variant eco1, the final one)
     make partition-views         # LEF and Liberty (slow, typ, fast) of the final partition
-    make finish-warbler_rru      # top to GDS on those views (variant base, the final one)
+    make finish-warbler_rru      # top to GDS on those views (variant base)
+    make hold-eco-warbler_rru TOP_SPEF=...  # clock balance and hold ECO on the routed top (variant heco, the final one)
     make handoff                 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff
     make hierarchy-checks        # flat timing, clock insertion and skew, SRAM to capture skew, utilization
     make antenna-strict          # the stricter antenna deck on both levels' GDS
@@ -122,9 +123,14 @@ run --early` on it, the floorplan check, and the top's synthesis with
 failed`. `make signoff` (`scripts/signoff.sh`) runs each step in turn, with
 the partition's sign-off beside the top's flow, and ends the same way. The
 partition's ECO round reads the parasitics of a sign-off timing run on the
-routed database, which that script makes first. `make clock-eco-warbler_rru`
-remains for a routed top whose clock gates arrive early, but the top's clock
-hook now places those delay cells, so `make signoff` does not run it.
+routed database, which that script makes first. The top's flow is followed
+the same way by a sign-off timing run on its routed database and one ECO
+round without repair (`make hold-eco-warbler_rru`, variant `heco`): on
+sign-off's parasitics it delays any clock gate whose registers arrive 0.4 ns
+or more before the spine's mean, re-chooses the delay cell ahead of each
+partition's clock pin for the least skew, and puts a delay cell ahead of each
+pin within 10 ps of a hold miss. `make clock-eco-warbler_rru` (the early
+gates alone) remains, but `make signoff` does not run it.
 
 The checks across the hierarchy (`scripts/checks.mk`) read both levels'
 final netlists and sign-off's extracted parasitics, one SPEF for each
