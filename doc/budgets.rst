@@ -562,11 +562,24 @@ Boundary slack
 
 The budgets are checked by flat timing across both levels. The table holds
 the worst slack of the flat paths that cross the boundary of each copy, in
-ns, from ``make flat-timing`` in run h6 (partition p23e in each copy of the
-top t10, each copy with its own SPEF). A path crosses a copy's boundary when
-it starts or ends outside the copy and passes one of its pins. Every copy
-meets the budgets in both modes at both corners; the one flat miss of h6 is
-a hold path of the top's own, outside every copy.
+ns, from ``make flat-timing`` in run h7 (partition p24e in each copy of the
+top t11h, each copy with its own SPEF, clean run ms3). A path crosses a
+copy's boundary when it starts or ends outside the copy and passes one of
+its pins. Every copy meets the budgets in both modes at both corners, and
+flat timing has no miss. The rows are printed by
+``python3 scripts/budget_table.py build/checks`` from the four flat timing
+logs. The worst boundary path of each copy in ``func`` at slow (setup) and
+fast (hold), from the same logs:
+
+- ``u_channel0``: setup +0.892 ns, ``head2_valid`` to
+  ``u_head_lanes.u_outer2_station.spare_valid``; hold +0.353 ns.
+- ``u_channel1``: setup +3.112 ns, ``u_channel0``'s
+  ``u_outer3_station.out_valid`` to ``u_outer2_station.spare_valid``; hold
+  +0.083 ns.
+- ``u_channel2``: setup +1.005 ns, ``u_command_station.out_valid`` to the
+  gate of ``g_request[2].u_station``; hold +0.104 ns.
+- ``u_channel3``: setup +0.348 ns, ``out_ready`` to
+  ``u_output_station.in_ready``; hold +0.381 ns.
 
 .. list-table::
    :header-rows: 1
@@ -580,50 +593,50 @@ a hold path of the top's own, outside every copy.
      - hold, fast
    * - ``u_channel0`` (P0, R0)
      - ``func``
-     - +0.743
-     - +0.918
-     - +3.180
-     - +0.352
+     - +0.892
+     - +1.110
+     - +3.251
+     - +0.353
    * - ``u_channel0`` (P0, R0)
      - ``shift``
-     - +22.566
-     - +0.918
-     - +27.081
-     - +0.352
+     - +22.816
+     - +1.110
+     - +27.179
+     - +0.353
    * - ``u_channel1`` (P1, R0)
      - ``func``
-     - +3.069
-     - +0.378
-     - +4.974
-     - +0.077
+     - +3.112
+     - +0.372
+     - +4.965
+     - +0.083
    * - ``u_channel1`` (P1, R0)
      - ``shift``
-     - +22.181
-     - +0.378
-     - +26.953
-     - +0.077
+     - +22.222
+     - +0.372
+     - +26.949
+     - +0.083
    * - ``u_channel2`` (P2, MY)
      - ``func``
-     - +1.159
-     - +0.332
-     - +4.977
-     - +0.058
+     - +1.005
+     - +0.445
+     - +4.967
+     - +0.104
    * - ``u_channel2`` (P2, MY)
      - ``shift``
-     - +22.133
-     - +0.332
-     - +26.944
-     - +0.058
+     - +22.153
+     - +0.445
+     - +26.960
+     - +0.104
    * - ``u_channel3`` (P3, MY)
      - ``func``
-     - +0.304
-     - +1.088
-     - +2.503
-     - +0.385
+     - +0.348
+     - +1.015
+     - +2.501
+     - +0.381
    * - ``u_channel3`` (P3, MY)
      - ``shift``
-     - +22.463
-     - +1.088
-     - +27.036
-     - +0.385
+     - +22.388
+     - +1.015
+     - +26.993
+     - +0.381
 

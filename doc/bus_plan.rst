@@ -76,7 +76,7 @@ it on Metal4.
 Crossing buses
 --------------
 
-The table gives each crossing bus as routed in run t10, read from the top's
+The table gives each crossing bus as routed in run t11h (clean run ms3), read from the top's
 final database by ``make bus-routes`` (``scripts/bus_routes.py``), which
 follows each bus through the top's buffers and sums its wire by layer. A hop
 is the top's wire between two blocks; inside a partition a bus runs in the
@@ -96,64 +96,66 @@ wire length.
      - west pin to P0
      - P0 lane register
      - 35
-     - pin to P0: Metal3 85%
+     - pin to P0: Metal3 86%
    * - head 1
      - west pin, across P0, to P1
      - P0, P1 lane registers
      - 35
-     - pin to P0: Metal3 86%; P0 to P1: Metal3 47%, Metal5 46%
+     - pin to P0: Metal3 81%; P0 to P1: Metal3 60%, Metal5 32%
    * - head 2
      - across P0, P1 and the spine, to P2
      - P0, P1, spine, P2 lane registers
      - 35
-     - pin to P0: Metal3 85%; P0 to P1: Metal3 58%, Metal5 35%; P1 to the
-       spine: Metal5 69%, Metal3 24%; spine to P2: Metal3 45%, Metal5 36%
+     - pin to P0: Metal3 84%; P0 to P1: Metal3 52%, Metal5 41%; P1 to the
+       spine: Metal5 73%, Metal3 18%; spine to P2: Metal5 41%, Metal3 39%
    * - head 3
      - across P0, P1, the spine and P2, to P3
      - P0, P1, spine, P2, P3 lane registers
      - 35
      - pin to P0: Metal3 79%; P0 to P1: Metal3 89%; P1 to the
-       spine: Metal3 48%, Metal5 27%; spine to P2: Metal5 89%; P2 to P3:
+       spine: Metal3 51%, Metal5 25%; spine to P2: Metal5 89%; P2 to P3:
        Metal5 93%
    * - columns of P0
      - across P1 to the spine
      - P0 column queue, P1 column station, spine landing
      - 67
-     - P0 to P1: Metal3 90%; P1 to the spine: Metal4 57%, Metal5 14%,
-       TopMetal1 12%, Metal3 11%
+     - P0 to P1: Metal3 90%; P1 to the spine: Metal4 63%, Metal5 13%,
+       Metal3 12%, TopMetal1 6%
    * - columns of P3
      - across P2 to the spine
      - P3 column queue, P2 column station, spine landing
      - 67
-     - P3 to P2: Metal3 81%; P2 to the spine: Metal4 66%, Metal5 22%
+     - P3 to P2: Metal3 81%; P2 to the spine: Metal4 66%, Metal5 23%
    * - requests to P0
      - spine across P1
      - spine request station, P1 request station, P0 request register
      - 14
-     - spine to P1: Metal4 60%, Metal3 15%; P1 to P0: Metal3 80%
+     - spine to P1: Metal4 57%, Metal5 18%, Metal3 12%; P1 to P0: Metal3 70%
    * - requests to P3
      - spine across P2
      - as P0's
      - 14
-     - spine to P2: Metal5 62%, Metal4 30%; P2 to P3: Metal3 84%
+     - spine to P2: Metal5 62%, Metal4 30%; P2 to P3: Metal3 82%
    * - output stream
      - spine across P2 and P3 to the east pins
      - spine output station, P2 and P3 stations
      - 212
-     - spine to P2: Metal4 39%, Metal3 35%, Metal2 18%; P2 to P3: Metal3
-       88%; P3 to the pins: Metal3 90%
+     - spine to P2: Metal4 39%, Metal3 37%, Metal2 18%; P2 to P3: Metal3
+       88%; P3 to the pins: Metal3 92%
    * - command stream
      - east pins across P3 and P2 to the spine
      - P3 and P2 stations, spine parser
      - 34
-     - pins to P3: Metal3 44%, Metal5 44%; P3 to P2: Metal5 80%; P2 to the
+     - pins to P3: Metal5 50%, Metal3 39%; P3 to P2: Metal5 80%; P2 to the
        spine: Metal4 87% (12 of 32 data bits; the spine reads no more)
 
 Where the plan and the routed top differ:
 
 - The hops between neighbouring partitions and to the die pins stay on the
   pins' layer, as planned, except heads 1 and 2 between P0 and P1, whose
-  Metal3 pins the router joined about half on Metal5.
+  Metal3 pins the router joined a third to two fifths on Metal5, and the
+  command stream's die pins, which are on Metal5 and are joined half on
+  Metal3.
 - Every hop into or out of the spine leaves its pin layer. The spine's
   landing and station registers sit up to 380 um below the pins (the
   columns of P0 span 1080 to 1471 um in height), so the router takes the

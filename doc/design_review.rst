@@ -111,9 +111,11 @@ First review
        where the skew between each macro and its capture registers stays
        within 0.2 ns at slow and at fast in every build.
      - ``make macro-skew`` (slow and fast) on the routed partition of every
-       clean run. Run h6 (p23e, with capture balancing): 0.103 to 0.192 ns
-       at slow and 0.061 to 0.074 ns at fast. Run h5b (p22f, centring
-       only): 0.125 to 0.171 ns at slow and 0.094 to 0.105 ns at fast
+       clean run. Run h7 (p24e, the final partition of clean run ms3):
+       0.094 to 0.179 ns at slow and 0.056 to 0.075 ns at fast. Run h6
+       (p23e): 0.103 to 0.192 ns at slow and 0.061 to 0.074 ns at fast. Run
+       h5b (p22f, centring only): 0.125 to 0.171 ns at slow and 0.094 to
+       0.105 ns at fast
 
 Second review
 -------------

@@ -9,10 +9,10 @@ to ``u_channel3``, 16 SRAMs in all) beside the spine logic, and brings its suppl
 up on TopMetal2. Nothing of the chip may be placed or routed inside its
 outline.
 
-Every figure below names the run that made it: the clean run ms1 (partition
-p22e, top t9), the partition's ECO on the fixed stage (p22f) and the checks
-across the hierarchy on p22f and t9 (h5b). Figures that follow from the
-committed floorplan scripts are marked as derived.
+Every figure below names the run that made it: the clean run ms3, with the
+partition p24e, the top t11h and the checks across the hierarchy on both
+(h7). Figures that follow from the committed floorplan scripts are marked as
+derived.
 
 Outline and pins
 ----------------
@@ -26,19 +26,19 @@ Outline and pins
      - source
    * - outline
      - 3894.72 x 1595.16 um (2.44:1)
-     - run t9
+     - run t11h
    * - margin between outline and rows, east and west / north and south
      - 3.84 / 3.78 um
      - derived
    * - edge bands, east and west / north and south
      - 40.32 / 41.58 um
-     - run ms1 / derived
+     - run ms3 / derived
    * - partition outline
      - 805.44 x 1512.00 um
-     - run p22e
+     - run p24e
 
 The partitions stand in one row at 41.58 um from the south edge, with
-channels of 39.84 um between them (run ms1):
+channels of 39.84 um between them (run ms3, ``make utilization``):
 
 .. list-table::
    :header-rows: 1
@@ -70,10 +70,10 @@ channels of 39.84 um between them (run ms1):
      - head 3, tracks 24 to 31
 
 The x positions are derived from the floorplan script and the outline of run
-t9. Each die pin of a stream sits at the height and on the layer of the
+t11h. Each die pin of a stream sits at the height and on the layer of the
 partition pin on its net, so that a straight wire crosses the edge band.
-The heights below are those of the routed top (run t9, ``make bus-routes``),
-0.84 um apart within a stream.
+The heights below are the pin centres in the routed top's database (run
+t11h), 0.84 um apart within a stream.
 
 .. list-table::
    :header-rows: 1
@@ -86,15 +86,15 @@ The heights below are those of the routed top (run t9, ``make bus-routes``),
    * - west
      - ``head0_*`` to ``head3_*`` (35 each: data, valid, last, ready)
      - Metal3
-     - y from 1546.9 down to 1410.8 um, head 0 highest
+     - y from 1541.4 down to 1412.0 um, head 0 highest
    * - east
      - ``out_*`` (212: data, valid, last, fail, ready)
      - Metal3
-     - y from 1407.8 down to 1227.7 um
+     - y from 1407.0 down to 1229.8 um
    * - east
      - ``cmd_*`` (34: data, valid, ready)
      - Metal5
-     - y from 1229.3 down to 1195.3 um
+     - y from 1224.7 down to 1197.0 um
    * - north
      - ``clk``
      - Metal4
@@ -124,8 +124,9 @@ block. The constraints drive it with a ``sg13g2_buf_4``. The top's tree
 runs from the pin to the spine's registers and to the four partition clock
 pins, which sit at the centre of each partition's north edge. A
 ``sg13g2_buf_8`` beside each partition pin sharpens the edge, and the tree
-hook adds a delay cell ahead of it where that evens out the arrivals. No
-useful skew is used.
+hook adds a delay cell ahead of it where that evens out the arrivals. On the
+routed top, the last ECO round chooses that delay cell again with sign-off's
+extracted wires. No useful skew is used.
 
 The chip's root sees the following insertion, nominal delays from the die
 pin to every flop and SRAM clock pin:
@@ -139,26 +140,26 @@ pin to every flop and SRAM clock pin:
      - fast
      - run
    * - earliest sink
-     - 3.249 ns
-     - 1.421 ns
-     - h5b
+     - 3.576 ns
+     - 1.568 ns
+     - h7
    * - latest sink (limit 5.1 ns)
-     - 3.930 ns
-     - 1.736 ns
-     - h5b
+     - 4.185 ns
+     - 1.877 ns
+     - h7
    * - skew over all flops and SRAMs (limit 0.8 ns)
-     - 0.681 ns
-     - 0.315 ns
-     - h5b
+     - 0.608 ns
+     - 0.310 ns
+     - h7
    * - inside a partition, its pin to its latest sink (limit 3.0 ns)
-     - 2.120 to 2.143 ns
-     - 0.986 to 1.005 ns
-     - h5b
+     - 2.261 to 2.286 ns
+     - 1.023 to 1.044 ns
+     - h7
 
 The earliest sink is the latest less the skew. The buffer manager and the
 servo hang on the same root and are planned for up to 5.1 ns. If the root is
-balanced for 5.1 ns at those blocks, this branch needs about 1.17 ns more
-ahead of its pin at slow (5.1 less 3.930). The pin has no other clock, and
+balanced for 5.1 ns at those blocks, this branch needs about 0.92 ns more
+ahead of its pin at slow (5.1 less 4.185). The pin has no other clock, and
 shift runs on the same pin at 25 MHz.
 
 Power
@@ -186,22 +187,22 @@ all and leave nothing to the chip's own grid. The measured drops leave more:
    * - partition, with ideal supplies on its TopMetal1 pins
      - 1.5%
      - 0.14%
-     - p22e
+     - p24e
    * - top, with ideal supplies on its TopMetal2 pins
      - 1.5%
-     - 0.12%
-     - t9
+     - 0.14%
+     - t11h
    * - left to the chip
      - none by budget
-     - 2.74% as measured
-     - p22e, t9
+     - 2.72% as measured
+     - p24e, t11h
 
-The measured 2.74% is what the two levels leave of the 3% today. By budget
+The measured 2.72% is what the two levels leave of the 3% today. By budget
 each level may use its whole 1.5%, so the chip can count on the difference
 only if the levels' limits are lowered to what they use. Sign-off's power on
-the bench workload is 23.14 mW for the partition (run p22e) and 105.68 mW
-for the whole block (run t9), which counts the four partition copies at
-92.57 mW through their views.
+the bench workload is 23.25 mW for the partition (run p24e) and 106.28 mW
+for the whole block (run t11h), which counts the four partition copies at
+93.00 mW through their views.
 
 Halos and keep-outs
 -------------------
@@ -279,29 +280,31 @@ and the constraints give every port a quarter of the period in shift.
      - run
    * - 0 to 3
      - ``u_channel0``, its ``scan_in[3:0]``
-     - 944, 944, 944, 945
-     - ms1
+     - 944, 945, 944, 945
+     - ms3
    * - 4 to 7
      - ``u_channel1``
-     - 944, 944, 944, 945
-     - ms1
+     - 944, 945, 944, 945
+     - ms3
    * - 8 to 11
      - ``u_channel2``
-     - 944, 944, 944, 945
-     - ms1
+     - 944, 945, 944, 945
+     - ms3
    * - 12 to 15
      - ``u_channel3``
-     - 944, 944, 944, 945
-     - ms1
+     - 944, 945, 944, 945
+     - ms3
    * - 16 to 19
      - spine
      - 609 each
-     - ms1
+     - ms3
 
-Each partition has 3,777 flops in its chains, and the stitching gives the
-odd one to its fourth chain. The partition's reset retiming register is flop
-4 of chains 1, 5, 9 and 13 (run h1). ``make scan-shift`` flushed all 20
-chains through the routed netlists of both levels (run ms1).
+Each partition has 3,778 flops in its chains, and the stitching gives the
+two odd ones to its second and fourth chains. The partition's reset retiming
+register is flop 3 of chains 1, 5, 9 and 13, and the top's reset
+synchronizer output is flop 600 of chain 17 (run ms3, ``make scan-shift``).
+``make scan-shift`` flushed all 20 chains through the routed netlists of both
+levels, 2,844 bits a chain with none wrong (run ms3).
 
 SRAM test pins
 --------------
@@ -393,26 +396,26 @@ port budgets are numbers counted from one named register's clock pin.
 Known limits and open items
 ---------------------------
 
-The block is not signed off. In the clean run ms1 the top passed every check
-of its own, and the partition every check but its slew limit (3 pins at
-2.628 ns against 2.507) and the record of its figures. The ECO stage now
-buffers such drivers, and on the same routed partition it leaves no
-electrical miss (run p22f). With p22f in the top, flat timing, the clock
-limits and review R9 pass (run h5b). No clean run has yet passed at both
-levels, and the pending list gives what stays open.
+The block is signed off: in the clean run ms3 both levels gave SIGNOFF PASS
+(partition p24e, top t11h), and so did ``signoff run --release`` on each.
+Flat timing, the clock limits, review R9, the scan flush and the four-state
+run passed (h7), and the stricter antenna deck found no marker on either
+level's GDS.
 
 Other limits and open items:
 
-- The stricter antenna deck has not run on the final GDS of either level.
-  On the GDS of run t5 it flagged one net inside ``u_channel2`` at a ratio
-  of 201.1 against 200 (up to 220 may stand with that deck, record a1).
-- The kit's extra DRC rules last ran on the tops of t6 and t7 (no
-  violation). They take nearly three hours on one core and are left out of
-  the full run.
+- The kit's extra DRC rules are left out of the top's full and release runs
+  (a design of over 10,000 cells) and take hours on one core. They last ran
+  on the tops of t6 and t7 (no violation); ``runs/README.rst`` gives the
+  state of the latest run. The partition's full run includes them.
+- The top's hold slack is +0.013 ns at fast after its ECO round, and the
+  partition's setup slack +0.125 ns at slow: small margins that a change of
+  either level must be checked against.
 - The partition's budget on ``outer_out_*`` is 4.6 ns, and with the top's
   port buffer the die pins of the output stream need 4.76 ns. The top met
-  setup on these paths in run t9. The budget note gives the figures.
+  setup on these paths in run t11h. The budget note gives the figures.
 - The block has no status port. Dropped blocks show only as erased tracks.
 - The SRAMs have no test access from the die pins.
 - The top's ECO round with repair does not run on its routed database
-  (RSZ-0074, GRT-0703), so the top's timing is met in its flow.
+  (RSZ-0074, GRT-0703), so the top's timing is met in its flow, and its last
+  round only balances the clock and adds hold delay cells.

@@ -8,31 +8,29 @@ corrects one 32-track codeword per cycle. The partition `head_channel` (four
 512x32 SRAMs) is hardened once and placed four times beside the spine of the
 top `warbler_rru`.
 
-![The routed die, run t10](doc/images/warbler_rru_die.png)
+![The routed die, run t11h](doc/images/warbler_rru_die.png)
 
-The routed die of run t10 (3894.72 x 1595.16 um, routing layers only): the
+The routed die of run t11h (3894.72 x 1595.16 um, routing layers only): the
 four copies of `head_channel` in one row, each with its four SRAMs on the
 side away from the spine and its register band along the north edge, and the
 spine's logic in the middle. `make die-picture` draws it from the top's
 merged GDS. The routed partition alone is in
 `doc/images/head_channel_6_final.png` (run p21e).
 
-**Status: not signed off.** The second clean `make signoff` from a fresh
-clone (run ms2, commit e15c602, started 23:38 UTC) built both levels to
-GDS. The partition `head_channel` is signed off: its full run gave SIGNOFF
-PASS (run p23e, 29 checks), and so did `signoff run --release` on it. The
-top `warbler_rru` passed 29 of its 30 checks (run t10) and failed on hold
-by 2.5 ps at one scan input at the fast corner, so the block as a whole is
-not signed off. `make hold-eco-warbler_rru` places a delay cell there
-(variant `heco`, see the open items), but it is not yet a step of the clean
-run. The first clean run (ms1, commit fce8ed4) and the runs between the two
-are in `runs/README.rst`.
+**Status: signed off.** The third clean `make signoff` from a fresh clone
+(run ms3, commit 08bac9a, started 03:16 UTC, 3 h 20 min) built both levels
+to GDS and ended `13 passed, 0 failed`. The partition `head_channel` gave
+SIGNOFF PASS (run p24e, 29 checks), and so did the top `warbler_rru` (run
+t11h, 30 checks). `signoff run --release` gave SIGNOFF PASS on both
+databases. Every project script passed in that run: flat timing across both
+levels, the clock report, the SRAM skew of review R9, utilization, the
+20-chain scan flush and the four-state run (run h7). The stricter antenna
+deck passed on both GDS files. The clone was made at commit af57a85 and
+brought forward to 08bac9a before any step had read the files that changed
+(the top's ECO edits and the pending list); `runs/README.rst` gives the
+details. The earlier clean runs (ms1, ms2) are there too.
 
-**Release 1.0 is not marked.** It waits for a clean run that gives SIGNOFF
-PASS at both levels. What stands today: the partition is signed off at
-commit e15c602 (full and release runs); the top misses only the hold path
-above; the top's release run and the kit's extra DRC rules on the top were
-not run on this build.
+**Release 1.0** is the tag `v1.0` on the commit that records ms3.
 
 **RTL freeze.** The RTL is frozen as of commit 492d6f9. Since then one
 change had a reason from the reports of runs p9, p13 and p14: commit
@@ -48,46 +46,47 @@ test. The outlines that the 54% and 52% utilizations give are:
 
 | target | goal | measured | run |
 | --- | --- | --- | --- |
-| slice time, one pass | at most 600 cycles | 571 | bench `workload`, ms2 |
-| latency, group request to codeword | at most 20 cycles | 17 | bench `workload`, ms2 |
-| close time | at most 24 cycles | 13 | bench `close_race`, ms2 |
-| slice time, two passes | none | 1,091 | bench `two_pass`, ms2 |
+| slice time, one pass | at most 600 cycles | 571 | bench `workload`, ms3 |
+| latency, group request to codeword | at most 20 cycles | 17 | bench `workload`, ms3 |
+| close time | at most 24 cycles | 13 | bench `close_race`, ms3 |
+| slice time, two passes | none | 1,091 | bench `two_pass`, ms3 |
 | rate with `out_ready` high | 1 codeword per cycle | 511 cycles per one-pass slice | bench, every timed run |
-| coverage, mutants (partition run) | 90% lines and branches; 85% caught | 100%, 100%; 27 of 30 (90%), 20 of 20 in control logic | sign-off p23e |
-| coverage, mutants (top run) | 90% lines and branches; 85% caught | 99.65%, 99.64%; 26 of 30 (86.7%), 17 of 20 (85%) in control logic | sign-off t10 |
-| partition setup, slow | 8.333 ns | +0.248 ns after one ECO round (-0.262 ns, 1 endpoint, out of the flow) | sign-off p23e (p23) |
-| partition hold, fast | met | +0.050 ns, both modes | sign-off p23e |
-| partition slew, capacitance | within the kit's limits | no pin over (2 slew pins out of the flow, buffered by the ECO) | sign-off p23e (p23) |
-| partition equivalence, outline | proved; 805.44 x 1512.00 um | proved; 805.44 x 1512.00 um | sign-off p23e |
-| top setup, slow | 8.333 ns | +0.221 ns | sign-off t10 |
-| top hold, fast | met | -0.0025 ns at one scan input, both modes (open); +0.031 ns after the hold ECO (t10h, timing only) | sign-off t10 |
-| flat setup / hold across both levels | met | setup +0.221 ns at slow; hold -0.003 ns at fast at the top's own scan path (open, see t10); every copy's boundary paths met | `make flat-timing`, h6 |
-| clock insertion, die pin to any flop or SRAM | at most 5.1 ns | 4.141 ns at slow, 1.821 ns at fast | `make clock-report`, h6 |
-| clock insertion inside a partition | at most 3.0 ns | 2.260 to 2.286 ns at slow, 1.023 to 1.044 ns at fast | `make clock-report`, h6 |
-| skew over all flops and SRAMs | at most 0.8 ns | 0.796 ns at slow (4 ps margin), 0.350 ns at fast | `make clock-report`, h6 |
-| SRAM to capture skew (review R9) | at most 0.2 ns at slow and fast | 0.103 to 0.192 ns at slow, 0.061 to 0.074 ns at fast | `make macro-skew`, h6 |
-| static IR drop | 1.5% per level | partition 0.14%, top 0.13% | sign-off p23e, t10 |
-| DRC, LVS, antennas | clean | both levels clean; the partition with the kit's main and extra rules, the top with its main rules (extra rules last ran on t7, 0 violations) | sign-off p23e, t10 |
-| stricter antenna deck | ratio at most 220 may stand | partition 203.2 (32 markers), top not finished when this state was recorded | `make antenna-strict`, p23e, t10 |
-| gate simulation | every test from every start | partition 24 of 24, top 24 of 24 | sign-off p23e, t10 |
-| scan shift, 20 chains | every chain flushes | not finished in ms2 when this state was recorded; all 20 chains passed in ms1 | `make scan-shift`, ms2 |
-| four-state, control outputs after reset | never unknown | not finished in ms2 when this state was recorded; 729 cycles, none unknown, in ms1 | `make four-state`, ms2 |
-| partition cells | about 14,000 | 10,539 synthesized | sign-off p23e |
-| top cells (`LANES` = 3) | about 16,000 | 19,076 synthesized | sign-off t10 |
-| utilization | 54% partition, 52% spine at the floorplan | routed 63.9% partition, 63.7% spine (ms1; not finished in ms2) | `make utilization`, ms1 |
-| channels between partitions and bands | at most 40 um | 39.84 um channels, 40.32 um bands | `make utilization`, ms1 |
+| coverage, mutants (partition run) | 90% lines and branches; 85% caught | 100%, 100%; 27 of 30 (90%), 20 of 20 in control logic | sign-off p24e |
+| coverage, mutants (top run) | 90% lines and branches; 85% caught | 99.65%, 99.64%; 26 of 30 (86.7%), 17 of 20 (85%) in control logic | sign-off t11h |
+| partition setup, slow | 8.333 ns | +0.125 ns after one ECO round (-0.116 ns, 1 endpoint, out of the flow) | sign-off p24e (p24) |
+| partition hold, fast | met | +0.051 ns, both modes | sign-off p24e |
+| partition slew, capacitance | within the kit's limits | no pin over (3 slew pins out of the flow, buffered by the ECO) | sign-off p24e (p24) |
+| partition equivalence, outline | proved; 805.44 x 1512.00 um | proved; 805.44 x 1512.00 um | sign-off p24e |
+| top setup, slow | 8.333 ns | +0.215 ns | sign-off t11h |
+| top hold, fast | met | +0.013 ns, both modes (-0.014 ns before the hold ECO, t11) | sign-off t11h |
+| flat setup / hold across both levels | met | setup +0.215 ns at slow, hold +0.013 ns at fast, both modes; every copy's boundary paths met | `make flat-timing`, h7 |
+| clock insertion, die pin to any flop or SRAM | at most 5.1 ns | 4.185 ns at slow, 1.877 ns at fast | `make clock-report`, h7 |
+| clock insertion inside a partition | at most 3.0 ns | 2.261 to 2.286 ns at slow, 1.023 to 1.044 ns at fast | `make clock-report`, h7 |
+| skew over all flops and SRAMs | at most 0.8 ns | 0.608 ns at slow, 0.310 ns at fast | `make clock-report`, h7 |
+| SRAM to capture skew (review R9) | at most 0.2 ns at slow and fast | 0.094 to 0.179 ns at slow, 0.056 to 0.075 ns at fast | `make macro-skew`, h7 |
+| static IR drop | 1.5% per level | partition 0.14%, top 0.14% | sign-off p24e, t11h |
+| DRC, LVS, antennas | clean | both levels clean; the partition with the kit's main and extra rules, the top with its main rules (extra rules: see the open items) | sign-off p24e, t11h |
+| stricter antenna deck | ratio at most 220 may stand | no marker on either level (t10 had 247.7 before the partition's input diodes) | `scripts/antenna_strict.sh` (what `make antenna-strict` runs), p24e, t11h |
+| gate simulation | every test from every start | every test from seed1, seed2, seed3 and ones, both levels | sign-off p24e, t11h |
+| scan shift, 20 chains | every chain flushes | 20 of 20, 2,844 bits each, none wrong | `make scan-shift`, ms3 |
+| four-state, control outputs after reset | never unknown | 729 cycles, none unknown | `make four-state`, ms3 |
+| partition cells | about 14,000 | 10,539 synthesized | sign-off p24e |
+| top cells (`LANES` = 3) | about 16,000 | 19,076 synthesized | sign-off t11h |
+| utilization | 54% partition, 52% spine at the floorplan | routed 64.0% partition, 63.8% spine | `make utilization`, ms3 |
+| channels between partitions and bands | at most 40 um | 39.84 um channels, 40.32 um bands | `make utilization`, ms3 |
+| power, bench workload at typical | none | partition 23.25 mW, whole block 106.28 mW | sign-off p24e, t11h |
 
 ## Hand-off views
 
 `make handoff` writes the views of both levels into `build/handoff`, each
 from the final database of its level. The partition's LEF and Liberty are
 copied from the views that the top was built and signed off with. None of
-them is committed. They were last built from the databases of run ms2
-(partition p23e, top t10).
+them is committed. They were last built from the databases of run ms3
+(partition p24e, top t11h).
 
 | view | partition `head_channel` | top `warbler_rru` |
 | --- | --- | --- |
-| GDS | `make handoff-head_channel`, from `eco1/6_final.gds` | `make handoff-warbler_rru`, from `base/6_final.gds` (partitions merged) |
+| GDS | `make handoff-head_channel`, from `eco1/6_final.gds` | `make handoff-warbler_rru`, from `heco/6_final.gds` (partitions merged) |
 | LEF | the top's input view (`make partition-views`) | written from the final database |
 | Liberty, slow, typ and fast | the top's input views, one session a corner | written from the final database and its SPEF, one session a corner |
 | netlist | written from the final database, with antenna diodes | the same |
@@ -155,20 +154,22 @@ alone and does not measure them. Each is seen to fail on a bad input in
 
 ## Open items
 
-Every sign-off miss is listed in `signoff/pending`. In short:
+`signoff/pending` is empty: no sign-off miss is open. What stays open:
 
-- The top misses hold by 2.5 ps at one scan input at fast (t10). The hold
-  ECO (`make hold-eco-warbler_rru`, t10h) fixes it in sign-off's timing,
-  but is not yet a step of `make signoff`, and its full sign-off has not run.
-- The skew over all flops and SRAMs is 0.796 ns at slow against 0.8 (h6):
-  the capture-clock buffers lengthened the partitions' insertion, and the
-  top's tree has 4 ps to spare.
-- The top's release run, the stricter antenna deck on the top's GDS, the
-  scan flush, the four-state run and the utilization check of ms2 had not
-  finished when this state was recorded. `doc/integration.rst` still gives
-  the figures of ms1 and h5b.
-- The kit's extra DRC rules last ran on the tops of t6 and t7 (0 violations).
-- The top's ECO round with repair still stops (RSZ-0074, GRT-0703).
+- The kit's extra DRC rules are left out of the top's full and release runs
+  (a design of over 10,000 cells), and take hours on one core. They last
+  ran to completion on the tops of t6 and t7 (0 violations); a run on the
+  top of t10h2, which differs from the final top only by the partition's
+  input diodes and the ECO's cells, is recorded in `runs/README.rst`. The
+  partition's full run includes them.
+- Small margins: the top's hold slack is +0.013 ns at fast after its ECO
+  round (t11h), and the partition's setup slack +0.125 ns at slow (p24e).
+- The top's ECO round with repair still stops (RSZ-0074, GRT-0703), so the
+  top's timing is met in its flow and its last round only balances the
+  clock and adds hold delay cells.
+- The clean run ms3 was cloned at commit af57a85 and brought forward to
+  08bac9a 32 minutes in, during the partition's detailed routing; the two
+  commits touch only files that no step had read by then (record ms3).
 - The partition comes out smaller (10,539 cells) and the top larger (19,076
   cells with three lanes) than the plan's estimates. The locked limits of
   28,000 and 32,000 cells are twice the requirements' estimates.
