@@ -3,32 +3,32 @@ head_channel,bench_close_cycles,13
 head_channel,bench_latency_cycles,17
 head_channel,bench_slice_cycles,571
 head_channel,bench_two_pass_cycles,1091
-head_channel,cell_area_um2,455206
-head_channel,core_area_um2,1.20163e+06
-head_channel,die_area_um2,1.21928e+06
+head_channel,cell_area_um2,453629
+head_channel,core_area_um2,1.20018e+06
+head_channel,die_area_um2,1.21783e+06
 head_channel,excepted_endpoints,0
 head_channel,exceptions,2
-head_channel,hold_slack_ns,0.054182
+head_channel,hold_slack_ns,0.051288
 head_channel,period_ns,8.333
-head_channel,power_mw,23.4107
-head_channel,setup_slack_ns,0.277459
-head_channel,synth_cells,10475
+head_channel,power_mw,23.2506
+head_channel,setup_slack_ns,0.125159
+head_channel,synth_cells,10539
 head_channel,timed_endpoints,17530
-head_channel,wire_length_um,1.41343e+06
+head_channel,wire_length_um,1.41241e+06
 warbler_rru,bench_close_cycles,13
 warbler_rru,bench_latency_cycles,17
 warbler_rru,bench_slice_cycles,571
 warbler_rru,bench_two_pass_cycles,1091
-warbler_rru,cell_area_um2,432508
+warbler_rru,cell_area_um2,435265
 warbler_rru,core_area_um2,6.17106e+06
 warbler_rru,die_area_um2,6.2127e+06
 warbler_rru,excepted_endpoints,6
 warbler_rru,exceptions,4
-warbler_rru,hold_slack_ns,0.006685
+warbler_rru,hold_slack_ns,0.013393
 warbler_rru,max_delays_ns,8.333
 warbler_rru,period_ns,8.333
-warbler_rru,power_mw,105.812
-warbler_rru,setup_slack_ns,0.259316
+warbler_rru,power_mw,106.276
+warbler_rru,setup_slack_ns,0.215433
 warbler_rru,synth_cells,19076
 warbler_rru,timed_endpoints,12649
-warbler_rru,wire_length_um,1.32991e+06
+warbler_rru,wire_length_um,1.33515e+06
