@@ -18,8 +18,8 @@ merged GDS. The routed partition alone is in
 `doc/images/head_channel_6_final.png` (run p21e).
 
 **Status: signed off.** The third clean `make signoff` from a fresh clone
-(run ms3, commit 08bac9a, started 03:16 UTC, 3 h 20 min) built both levels
-to GDS and ended `13 passed, 0 failed`. The partition `head_channel` gave
+(run ms3, commit 08bac9a, started 2026-12-23 03:16 UTC, 2 h 50 min) built both levels
+to GDS and ended `15 passed, 0 failed`. The partition `head_channel` gave
 SIGNOFF PASS (run p24e, 29 checks), and so did the top `warbler_rru` (run
 t11h, 30 checks). `signoff run --release` gave SIGNOFF PASS on both
 databases. Every project script passed in that run: flat timing across both
