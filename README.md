@@ -15,7 +15,7 @@ four copies of `head_channel` in one row, each with its four SRAMs on the
 side away from the spine and its register band along the north edge, and the
 spine's logic in the middle. `make die-picture` draws it from the top's
 merged GDS. The routed partition alone is in
-`doc/images/head_channel_6_final.png` (run p21e).
+`doc/images/head_channel_6_final.png` (run p24e, cells and SRAMs).
 
 **Status: signed off.** The third clean `make signoff` from a fresh clone
 (run ms3, commit 08bac9a, started 2026-12-23 03:16 UTC, 2 h 50 min) built both levels
