@@ -406,8 +406,9 @@ Other limits and open items:
 
 - The kit's extra DRC rules are left out of the top's full and release runs
   (a design of over 10,000 cells) and take hours on one core. They last ran
-  on the tops of t6 and t7 (no violation); ``runs/README.rst`` gives the
-  state of the latest run. The partition's full run includes them.
+  on the tops of t6 and t7 (no violation). A run on the top of t10h2 timed
+  out after three hours, so they are unmeasured on the final top. The
+  partition's full run includes them.
 - The top's hold slack is +0.013 ns at fast after its ECO round, and the
   partition's setup slack +0.125 ns at slow: small margins that a change of
   either level must be checked against.

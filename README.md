@@ -158,10 +158,11 @@ alone and does not measure them. Each is seen to fail on a bad input in
 
 - The kit's extra DRC rules are left out of the top's full and release runs
   (a design of over 10,000 cells), and take hours on one core. They last
-  ran to completion on the tops of t6 and t7 (0 violations); a run on the
-  top of t10h2, which differs from the final top only by the partition's
-  input diodes and the ECO's cells, is recorded in `runs/README.rst`. The
-  partition's full run includes them.
+  ran to completion on the tops of t6 and t7 (0 violations). A run on the
+  top of t10h2 timed out after 180 minutes (record x1), so they are
+  unmeasured on the final top t11h. `make drc-extra` now runs them with
+  `patience = 6`, which has not run yet. The partition's full run includes
+  them.
 - Small margins: the top's hold slack is +0.013 ns at fast after its ECO
   round (t11h), and the partition's setup slack +0.125 ns at slow (p24e).
 - The top's ECO round with repair still stops (RSZ-0074, GRT-0703), so the
