@@ -67,6 +67,7 @@ picture:
 
 -include flow/*/rules.mk
 -include scripts/checks.mk
+-include eco/*.mk
 
 # PROJECT CHECKS
 .PHONY: ci model check-floorplan four-state
