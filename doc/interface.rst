@@ -227,18 +227,30 @@ a payload of ``length`` beats follows it.
    * - DECODE
      - 0x2
      - ``3:0`` slice id. Other operand bits are ignored.
+   * - MASK
+     - 0x4
+     - ``9:8`` head ``h``, ``7:0`` forced tracks of head ``h``. Bit ``i`` forces
+       track ``8h+i``. Other operand bits are ignored.
 
-Both commands have length 0. Packets are taken in order:
+All three commands have length 0, so no legal command has a payload. MASK is
+new in release 1.1. Release 1.0 took opcode 0x4 as unknown and ignored it.
+Packets are taken in order:
 
 - A packet with any other opcode is unknown. Its header and payload are
   consumed and ignored.
-- A CONFIG or DECODE with a nonzero length is malformed, and is consumed and
-  ignored with its payload.
+- A CONFIG, DECODE or MASK with a nonzero length is malformed, and is
+  consumed and ignored with its payload.
 - A CONFIG whose lanes in use lie outside 3 to ``LANES`` is ignored.
 - A DECODE whose slice id is not the expected one is ignored. The expected id
   is 0 after reset and advances by one with each DECODE that is taken.
 - A DECODE that is taken uses the lanes in use set by the last CONFIG taken
   before it (``LANES`` after reset).
+- A MASK replaces head ``h``'s byte of the 32-bit mask and leaves the other
+  three bytes as they are. The mask is zero after reset, so a full mask takes
+  four MASKs.
+- A DECODE that is taken uses the mask as it stands after the last MASK taken
+  before it. A MASK never changes the slice in decode or a DECODE in the
+  place.
 
 The block holds one taken DECODE ahead of the slice in decode. While that
 place is full, the next command header waits, and ``cmd_ready`` drops once the
@@ -271,7 +283,10 @@ For each DECODE taken, the block sends exactly 512 codewords on the output
 stream, columns 0 to 511 in order, with ``out_last`` high on column 511.
 Slices come out in the order of their DECODEs.
 
-Let ``e`` be the number of erased tracks of the slice over all 32 tracks.
+The erasure map of a slice is the OR of the tracks that its heads report
+erased and the mask that its DECODE took. A forced track is handled as an
+erased one everywhere below, and a track that is both erased and forced
+counts once. Let ``e`` be the number of tracks set in the map.
 
 - For ``e`` at most 6, the block computes the syndromes ``S_j`` for ``j`` = 0
   to ``e-1`` of each column as it is stored, solves the ``e`` erased values, and
@@ -287,6 +302,13 @@ lanes in use only sets the rate. With ``d`` erased data tracks and ``d`` above
 the lanes in use, each codeword takes two cycles in the lanes, so the slice
 runs at half rate. A slice with more than six erased tracks is not corrected
 and runs at full rate.
+
+Forcing a track lets the firmware drop a track whose blocks passed C2 and the
+CRC but carry the wrong data, for example one read off-track. When the kept
+copies of the tracks that are not erased belong to a codeword, a forced track
+whose kept bytes are correct gets a solved value of zero and comes out
+unchanged, and one whose kept bytes are wrong is rebuilt. With a mask of zero
+the block behaves as release 1.0.
 
 Timing of a slice
 -----------------
@@ -328,6 +350,37 @@ on any head, the first codeword of the slice then appears ``4 +
 latency_cycles`` cycles after DECODE is accepted. ``close_cycles`` is
 measured as the cycles from DECODE acceptance to the first codeword, less
 ``latency_cycles`` of the idle case.
+
+Forced tracks count as erased tracks in these figures. The same timing holds
+with one erased or forced track, while with two or more the first codeword
+also waits for the solve. The ``track_mask`` run therefore measures
+``latency_cycles`` on a slice with one forced track, and ``slice_cycles`` on
+one-pass slices with three forced data tracks, alone and with three forced
+parity tracks.
+
+The last slice of the ``track_mask`` case (slice id 7) has no erased tracks
+other than the forced data tracks 3, 12 and 25. Its DECODE is accepted with
+the decoder idle and the heads and the command stream quiet, as for
+``latency_cycles``. For this slice the ``track_mask`` run prints
+``forced_latency_cycles``, measured as ``latency_cycles``, and
+``forced_slice_cycles``, measured as ``slice_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - bound
+     - ``track_mask``
+   * - ``forced_latency_cycles``
+     - 20
+     - 25
+   * - ``forced_slice_cycles``
+     - 600
+     - 540
+
+``forced_latency_cycles`` exceeds the bound of 20 by 5 cycles, because the
+first codeword waits for the solve of the three erased tracks.
 
 Requests that meet
 ------------------
@@ -378,12 +431,59 @@ place, the outcome is as follows. Each case has a testbench run, named by its
        completes)
    * - A command beat while the DECODE place is full
      - Waits in the command stations. ``cmd_ready`` drops once they are full.
-     - ``commands``, ``reset``
+     - ``commands``, ``reset``, ``track_mask``
    * - CONFIG while a slice decodes, or behind a full DECODE place
      - Taken in command order when it reaches the parser. It applies to the
        DECODEs taken after it, and never to the slice in decode or the DECODE
        in the place.
      - ``lanes_config`` (slices 0, 1, 3 and 4)
+   * - MASK in the cycle before a DECODE
+     - Taken first, so the DECODE uses the new mask.
+     - ``track_mask`` (slice 2 after the reset: MASKs for heads 0 and 2 in
+       the two cycles before DECODE 2)
+   * - MASK and DECODE in the same cycle
+     - Cannot occur. The command stream carries one beat per cycle, and the
+       parser takes packets in their order on it.
+     - none
+   * - MASK in the cycle after a DECODE, or while a slice decodes
+     - Applies from the next DECODE taken. The slice in decode and a DECODE in
+       the place keep the mask they took.
+     - ``track_mask`` (slices 3 and 4 after the reset: a MASK in the cycle
+       after DECODE 3 and one about 200 cycles later, while slice 3 is sent.
+       Slice 3 sends its wrong track 22 as kept, slice 4 rebuilds it.)
+   * - MASK behind a full DECODE place
+     - Waits in the command stations with the other headers. It is taken once
+       the DECODE in the place has left it, and applies from the next DECODE
+       taken.
+     - ``track_mask`` (slices 5 to 7 after the reset: 30 headers, 24 of them
+       MASKs, behind DECODE 6)
+   * - MASK while the next slice has started early
+     - The slice that has started keeps the mask of its own DECODE.
+     - ``track_mask`` (slice 6 after the reset: the MASKs behind DECODE 6 are
+       taken from the start of slice 6, before slice 5 has left, until the
+       first codeword of slice 6)
+   * - MASK for a head whose tracks are already erased
+     - Each track counts once, so forcing an erased track changes nothing.
+     - ``track_mask`` (slice 12 after the reset: tracks 9, 12 and 14 erased
+       and forced, six tracks in all and two passes. Slice 13: head 2 lost
+       and all its tracks forced.)
+   * - MASK with length 1, 2 or 15
+     - Malformed. Its header and payload are consumed and ignored, and the
+       mask keeps its value.
+     - ``track_mask`` (slice 14 after the reset: the payloads carry MASK and
+       DECODE 14 headers)
+   * - Reset while a MASK header waits behind a full DECODE place
+     - The held header, the headers in the stations and the DECODE in the
+       place are lost. After the release the mask is zero, no DECODE is taken
+       that the host has not sent since, and the host's DECODE 0 is taken as
+       usual.
+     - ``track_mask`` (before its reset: DECODE 1 in the place, MASK headers
+       in the stations and at ``cmd_*``, and a nonzero byte for every head)
+   * - MASK in the first cycle after the release
+     - Taken as the first command, like any header.
+     - ``track_mask`` (slice 0 after the reset: the MASK is offered from before
+       the release and sets head 1's byte only, so the bytes of heads 0, 2
+       and 3 must read zero)
    * - The close of a slice that a head has never opened
      - The head opens the slice and closes it with all 8 tracks erased.
      - ``lost_slice``, ``close_race`` (slice 15 on head 3)
@@ -394,8 +494,8 @@ place, the outcome is as follows. Each case has a testbench run, named by its
    * - A beat offered on any input stream during reset, or in the cycle in
        which ``rst_n`` rises
      - Not taken until the port's ready rises, then taken as the first beat.
-     - ``reset`` (every head and ``cmd_*`` offer a beat from 1 cycle before
-       the release)
+     - ``reset``, ``track_mask`` (every head and ``cmd_*`` offer a beat from
+       1 cycle before the release)
 
 With ``LANES`` at 3, a CONFIG can only set the lanes in use to 3, so whether a
 CONFIG reaches a DECODE before or after it cannot be seen at the ports of this
@@ -407,9 +507,9 @@ Reset
 
 There is one clock domain, so a reset always resets the whole block.
 ``rst_n`` low resets every slice, buffer state, the expected DECODE id, the
-lanes in use and every stream station at once. ``rst_n`` must stay low for at
-least two rising edges of ``clk``, with the clock running, because some
-registers take their reset value from reset logic at a clock edge. The
+lanes in use, the mask and every stream station at once. ``rst_n`` must stay
+low for at least two rising edges of ``clk``, with the clock running, because
+some registers take their reset value from reset logic at a clock edge. The
 release is synchronized, so ready rises within 8 cycles of ``rst_n`` rising
 (4 cycles in functional operation, 1 in ``test_mode``).
 
@@ -447,13 +547,19 @@ shows, since a track is read only where a copy was stored or is erased. After
 a reset a sender starts a new packet with its header beat. The rest of a
 packet begun before the reset would be taken as a new packet. On a head it is
 dropped by the length rule. On the command stream a payload beat would be taken
-as a header.
+as a header. A beat that a sender of legal commands holds at ``cmd_*`` during a
+reset is always a header.
 
 The ``reset`` run resets in mid-traffic, in a cycle in which every head is in
 mid-packet, a command beat waits with ``cmd_ready`` low behind a full DECODE
 place and a codeword waits with ``out_ready`` low. After the release every
 head and the command stream take their first beat in the first cycle in which
-their ready is high, and ``out_ready`` is high from the first cycle.
+their ready is high, and ``out_ready`` is high from the first cycle. The
+``track_mask`` run resets in the same way with MASK headers waiting, and its
+first command after the release is a MASK. It ends with all 32 tracks forced,
+and its testbench entry (``+test=track_mask +then=many_erasures``) then resets
+the block and runs the ``many_erasures`` case of release 1.0 unchanged, so a
+byte of the mask that outlived the reset would fail that case.
 
 Test
 ----
