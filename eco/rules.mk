@@ -1,0 +1,56 @@
+# RELEASE 1.1: TRACK MASK
+# The 1.0 sources stay as they are. The patches in eco/ apply, in name order, to a copy of rtl/, tb/, model/,
+# tests/ and designs/ under build/eco/src, where the patched model writes the new cases. The copy is built in a scratch folder
+# and synchronized by content, so that an unchanged file keeps its date and synthesis does not run again.
+ECO_SOURCE  = build/eco/src
+ECO_SCRATCH = build/eco/scratch
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_CASES  ?= track_mask
+
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ECO_SCRATCH)
+	mkdir -p $(ECO_SCRATCH) $(ECO_SOURCE)
+	cp -r rtl tb model tests designs $(ECO_SCRATCH)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SCRATCH) < $$patch || exit 1; done
+	$(if $(ECO_CASES),cd $(ECO_SCRATCH) && python3 model/make_cases.py $(ECO_CASES))
+	rsync -rc --delete $(ECO_SCRATCH)/ $(ECO_SOURCE)/
+	rm -rf $(ECO_SCRATCH)
+
+# PATCHED SYNTHESIS
+# The top's 1.0 settings (flow/warbler_rru/config.mk) on the copy's sources, as variant mask. The partition stays a
+# black box read from its 1.0 views.
+ECO_VARIANT   = mask
+ECO_JSON      = import json, sys; print(" ".join(json.load(open(f"designs/{sys.argv[1]}.json"))["files"]))
+ECO_PARTITION = $(filter-out rtl/clock_gate.sv rtl/skid_buffer.sv,$(shell python3 -c '$(ECO_JSON)' head_channel))
+ECO_VERILOG   = $(addprefix $(ECO_SOURCE)/,$(filter-out $(ECO_PARTITION),$(shell python3 -c '$(ECO_JSON)' warbler_rru)))
+
+.PHONY: eco-synth
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth BLOCK=warbler_rru FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_VERILOG)"
+	test -s build/warbler_rru/results/$(PLATFORM)/warbler_rru/$(ECO_VARIANT)/1_2_yosys.v
+
+# CELLS OF THE PATCH
+# The new registers, clock gates and their cones, and the 1.0 registers that change, from both synthesized
+# netlists; the ECO stage adds them to the routed top.
+ECO_BASE_NETLIST    = build/warbler_rru/results/$(PLATFORM)/warbler_rru/base/1_2_yosys.v
+ECO_PATCHED_NETLIST = build/warbler_rru/results/$(PLATFORM)/warbler_rru/$(ECO_VARIANT)/1_2_yosys.v
+ECO_CONES           = build/eco/mask_cones.tcl
+export MASK_CONES   = $(ECO_CONES)
+
+$(ECO_CONES): $(ECO_BASE_NETLIST) $(ECO_PATCHED_NETLIST) scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(ECO_BASE_NETLIST) $(ECO_PATCHED_NETLIST) $(PARTITION_VIEWS)/head_channel.lef $@
+
+.PHONY: eco-cones
+eco-cones: $(ECO_CONES)
+
+# RELEASE 1.1
+# The ECO round from 1.0's final top with the edits of the patch, then its sign-off and the checks across the
+# hierarchy. make signoff must have built release 1.0 in the same folder first.
+.PHONY: eco-mask release-1.1
+eco-mask: $(ECO_CONES)
+	$(MAKE) --no-print-directory eco-round ROUND_FROM=heco ROUND_TO=$(ECO_VARIANT) \
+	  ECO_EDITS=flow/warbler_rru/mask_edits.tcl
+
+release-1.1:
+	scripts/release_mask.sh
