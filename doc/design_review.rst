@@ -283,3 +283,50 @@ Further findings
        register of its own (``pair_select``, kept as a module in synthesis).
        No latency changes.
      - partition runs p15 to p21 (records p15 to p21), every bench run
+   * - E1
+     - Release 1.1's first plan carried the mask in a payload beat. A reset
+       while that payload waits behind a full DECODE place leaves the beat
+       to be taken as the first header after the release (0x20000000 reads
+       as DECODE 0), and the host's own DECODE 0 is then ignored.
+     - high
+     - MASK carries one head's byte in its header (operands 9:8 head, 7:0
+       tracks) with length 0, so no legal command has a payload.
+     - ``track_mask`` resets with a MASK header held behind a full place and
+       sends a MASK in the first cycle after the release; the chained
+       ``many_erasures`` behind a second reset catches a mask byte that
+       survives it (record b1)
+   * - E2
+     - The first plan repaired setup, hold, slew and capacitance on the
+       signed-off top with the flow's margins, which edits 1.0 nets first
+       and releases resized cells to legalization.
+     - high
+     - Repair works on new cells and new or changed nets (1.0 cells and
+       nets held), a 1.0 driver keeps a new size only in place, and hold is
+       fixed with delay cells at new pins.
+     - rcheck, rtest and mtest (records); the ECO's ``frozen`` check has not
+       run yet
+   * - E3
+     - The first plan hung the new flops on one spine clock gate with no
+       tree, about 0.45 ns later than a gate with eight, against 0.19 ns of
+       skew margin.
+     - high
+     - Twelve new gates of eight registers each, one new clock buffer per
+       unit at a free-running branch net near the spine's mean arrival, no
+       new sink on a 1.0 leaf.
+     - ``make clock-report`` and flat hold at fast on the ECO top, not yet
+       run; mtest showed that the gates' registers must also be placed
+       together (record mtest)
+   * - E4
+     - Opcode 0x3, which the 1.0 ``commands`` run sends with a payload,
+       would have forced tracks on 1.0 traffic.
+     - medium
+     - MASK uses 0x4, which no 1.0 run sends; the interface states that 0x4
+       is no longer ignored.
+     - every 1.0 bench run on the patched RTL (record b1); on the ECO
+       netlists, not yet run
+   * - E5
+     - A register added at layout breaks equivalence with the patched RTL.
+     - medium
+     - Every register is in the RTL patch (96), and the ECO stage adds only
+       those and combinational cells.
+     - the ECO's ``equiv`` check against the patched synthesis, not yet run

@@ -393,10 +393,24 @@ the GDS, netlist, LEF, Liberty and SPEF at each corner and a resolved SDC
 for each mode of both levels. The SDCs need no project or tool file: the
 port budgets are numbers counted from one named register's clock pin.
 
+Release 1.1
+-----------
+
+Every view in this note belongs to release 1.0. Release 1.1 adds the MASK
+command (opcode 0x4, length 0, operands 9:8 head and 7:0 forced tracks) on
+the command stream; in release 1.0 the opcode was ignored. Its pins,
+outline, partitions and partition views are those of 1.0. The ECO adds 96
+scan registers to the top's four spine chains of 609 bits, each unit's 32
+into the chain that passes nearest to them, so the spine chains grow by 96
+bits in all. Their lengths are not final until the ECO top is signed off
+and flushed by ``make release-1.1``; its hand-off views
+(``make handoff`` with ``HANDOFF_TOP_ODB`` set to the variant ``mask``)
+have not been built.
+
 Known limits and open items
 ---------------------------
 
-The block is signed off: in the clean run ms3 both levels gave SIGNOFF PASS
+Release 1.0 is signed off: in the clean run ms3 both levels gave SIGNOFF PASS
 (partition p24e, top t11h), and so did ``signoff run --release`` on each.
 Flat timing, the clock limits, review R9, the scan flush and the four-state
 run passed (h7), and the stricter antenna deck found no marker on either
@@ -405,9 +419,8 @@ level's GDS.
 Other limits and open items:
 
 - The kit's extra DRC rules are left out of the top's full and release runs
-  (a design of over 10,000 cells) and take hours on one core. They last ran
-  on the tops of t6 and t7 (no violation). A run on the top of t10h2 timed
-  out after three hours, so they are unmeasured on the final top. The
+  (a design of over 10,000 cells) and take hours on one core. They passed
+  on release 1.0's final top (run x2, 0 violations, 4 h 10 min). The
   partition's full run includes them.
 - The top's hold slack is +0.013 ns at fast after its ECO round, and the
   partition's setup slack +0.125 ns at slow: small margins that a change of
@@ -417,6 +430,7 @@ Other limits and open items:
   setup on these paths in run t11h. The budget note gives the figures.
 - The block has no status port. Dropped blocks show only as erased tracks.
 - The SRAMs have no test access from the die pins.
-- The top's ECO round with repair does not run on its routed database
-  (RSZ-0074, GRT-0703), so the top's timing is met in its flow, and its last
-  round only balances the clock and adds hold delay cells.
+- In release 1.0 the top's ECO round with repair did not run on its routed
+  database (RSZ-0074, GRT-0703), so the top's timing is met in its flow, and
+  its last round only balances the clock and adds hold delay cells. The
+  round of release 1.1 runs with repair (run rcheck).

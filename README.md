@@ -30,7 +30,36 @@ brought forward to 08bac9a before any step had read the files that changed
 (the top's ECO edits and the pending list); `runs/README.rst` gives the
 details. The earlier clean runs (ms1, ms2) are there too.
 
-**Release 1.0** is the tag `v1.0` on the commit that records ms3.
+## Releases
+
+| release | design built from | recorded in | clean run | partition | top |
+| --- | --- | --- | --- | --- | --- |
+| 1.0 | 08bac9a (run ms3, cloned at af57a85) and 2075b09 (run ms4) | 2075b09 | ms3, ms4: `make signoff`, 15 passed, 0 failed | SIGNOFF PASS (p24e) | SIGNOFF PASS (t11h) |
+| 1.1, track mask | not yet built by a clean run | none yet | `make release-1.1` has not run to its end | 1.0's partition, unchanged | not signed off |
+
+Release 1.0 is closed. A fresh clone of 2075b09 rebuilt it with ms3's
+figures (run ms4, 2 h 24 min), and the kit's extra DRC rules passed on its
+final top (run x2, 0 violations). Still open: the latency bound of 20
+cycles is met by the first codeword of a slice with up to two forced
+tracks, and a slice with three forced data tracks gives 25 (run b1),
+because that codeword waits for the solve. The solver is 1.0's, so a slice
+with three erased tracks from the heads waits alike, which no 1.0 run
+measures. The small margins and mutant survivors listed under open items
+also stand.
+
+Release 1.1 adds the MASK command (opcode 0x4, `doc/interface.rst`) as an
+ECO on 1.0's final top, with 1.0's partitions. The RTL, bench, model and case
+changes are the patches in `eco/`, which `make eco-source` applies to a copy
+under `build/eco/src`; the 1.0 files are unchanged, and `make signoff` still
+builds 1.0. Done: the patched RTL passes every bench run of 1.0 and the new
+run `track_mask`, with coverage and mutants (run b1); its synthesis adds 96
+flops and 139 cells (19,219 against 19,080, the plan estimated about 100
+flops and 300 to 500 cells); the top's ECO round with repair now runs, and
+leaves 1.0's top equal when nothing changes (run rcheck); the ECO stage
+adds the patch to the routed top (runs mtest, mtest2). Open: the ECO top's
+sign-off, its `--release` run, its extra DRC rules, the checks across the
+hierarchy on it, gate-level simulation of the patched netlists, and the
+clean run of `make release-1.1`. Release 1.1 is not signed off.
 
 **RTL freeze.** The RTL is frozen as of commit 492d6f9. Since then one
 change had a reason from the reports of runs p9, p13 and p14: commit
@@ -65,7 +94,7 @@ test. The outlines that the 54% and 52% utilizations give are:
 | skew over all flops and SRAMs | at most 0.8 ns | 0.608 ns at slow, 0.310 ns at fast | `make clock-report`, h7 |
 | SRAM to capture skew (review R9) | at most 0.2 ns at slow and fast | 0.094 to 0.179 ns at slow, 0.056 to 0.075 ns at fast | `make macro-skew`, h7 |
 | static IR drop | 1.5% per level | partition 0.14%, top 0.14% | sign-off p24e, t11h |
-| DRC, LVS, antennas | clean | both levels clean; the partition with the kit's main and extra rules, the top with its main rules (extra rules: see the open items) | sign-off p24e, t11h |
+| DRC, LVS, antennas | clean | both levels clean with the kit's main rules; extra rules clean on both (the top's run alone) | sign-off p24e, t11h; `make drc-extra`, x2 |
 | stricter antenna deck | ratio at most 220 may stand | no marker on either level (t10 had 247.7 before the partition's input diodes) | `scripts/antenna_strict.sh` (what `make antenna-strict` runs), p24e, t11h |
 | gate simulation | every test from every start | every test from seed1, seed2, seed3 and ones, both levels | sign-off p24e, t11h |
 | scan shift, 20 chains | every chain flushes | 20 of 20, 2,844 bits each, none wrong | `make scan-shift`, ms3 |
@@ -157,17 +186,15 @@ alone and does not measure them. Each is seen to fail on a bad input in
 `signoff/pending` is empty: no sign-off miss is open. What stays open:
 
 - The kit's extra DRC rules are left out of the top's full and release runs
-  (a design of over 10,000 cells), and take hours on one core. They last
-  ran to completion on the tops of t6 and t7 (0 violations). A run on the
-  top of t10h2 timed out after 180 minutes (record x1), so they are
-  unmeasured on the final top t11h. `make drc-extra` now runs them with
-  `patience = 6`, which has not run yet. The partition's full run includes
-  them.
+  (a design of over 10,000 cells) and run alone with `make drc-extra`. On
+  1.0's final top t11h they passed with 0 violations in 4 h 10 min on one
+  core (record x2). The partition's full run includes them.
 - Small margins: the top's hold slack is +0.013 ns at fast after its ECO
   round (t11h), and the partition's setup slack +0.125 ns at slow (p24e).
-- The top's ECO round with repair still stops (RSZ-0074, GRT-0703), so the
-  top's timing is met in its flow and its last round only balances the
-  clock and adds hold delay cells.
+- In release 1.0 the top's ECO round with repair stops (RSZ-0074,
+  GRT-0703), so its timing is met in its flow and its last round only
+  balances the clock and adds hold delay cells. The cause is found and the
+  round of release 1.1 repairs (record rcheck).
 - The clean run ms3 was cloned at commit af57a85 and brought forward to
   08bac9a 32 minutes in, during the partition's detailed routing; the two
   commits touch only files that no step had read by then (record ms3).
