@@ -56,9 +56,14 @@ run `track_mask`, with coverage and mutants (run b1); its synthesis adds 96
 flops and 139 cells (19,219 against 19,080, the plan estimated about 100
 flops and 300 to 500 cells); the top's ECO round with repair now runs, and
 leaves 1.0's top equal when nothing changes (run rcheck); the ECO stage
-adds the patch to the routed top (runs mtest, mtest2). Open: the ECO top's
-sign-off, its `--release` run, its extra DRC rules, the checks across the
-hierarchy on it, gate-level simulation of the patched netlists, and the
+adds the patch to the routed top with no 1.0 cell moved (run mtest2, 253
+cells added). The sign-off of mtest2 passed equivalence with the patched
+synthesis, gate simulation of every bench run on both netlists, and the
+frozen check, and failed hold (-0.098 ns on one scan link) and clock slew
+(460 ps on the 96 new registers), because each new clock gate drives its
+eight registers without a buffer stage (record mtest). Open: that fix and
+a new round, the ECO top's full and `--release` runs, its extra DRC rules,
+the checks across the hierarchy on it, the picture of its region, and the
 clean run of `make release-1.1`. Release 1.1 is not signed off.
 
 **RTL freeze.** The RTL is frozen as of commit 492d6f9. Since then one
