@@ -109,13 +109,28 @@ signoff:
 drc-extra:
 	signoff run signoff/warbler_rru_extra_drc.toml --only drc -j 2 --out build/signoff/warbler_rru_extra_drc
 
+# The same on release 1.1's top (make release-1.1 first).
+.PHONY: drc-extra-mask
+drc-extra-mask:
+	signoff run signoff/warbler_rru_mask_extra_drc.toml --only drc -j 2 --out build/signoff/warbler_rru_mask_extra_drc
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and SDC of each mode for both levels, from the final
 # database of each. The partition's database is PARTITION_DB, and its LEF and Liberty are the views in PARTITION_VIEWS
 # that the top was built and signed off with (partition-views), copied as they are. The top's are written here, each
 # corner in a session of its own. Every session writes its log under $(HANDOFF)/logs.
+# RELEASE=1.1 takes the top from release 1.1's ECO (variant mask, make release-1.1) into build/handoff_1.1; the
+# partition's views are release 1.0's in both, since release 1.1 leaves the partition as it is.
+RELEASE               ?= 1.0
+ifeq ($(RELEASE),1.0)
 HANDOFF               ?= build/handoff
 HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/heco/6_final.odb
+else ifeq ($(RELEASE),1.1)
+HANDOFF               ?= build/handoff_1.1
+HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/mask/6_final.odb
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
 HANDOFF_PARTITION_GDS ?= $(PARTITION_DB:.odb=.gds)
 HANDOFF_TOP_GDS       ?= $(HANDOFF_TOP_ODB:.odb=.gds)
 HANDOFF_RCX_RULES     ?= $(VIEW_PLATFORM)/rcx_patterns.rules

@@ -475,9 +475,26 @@ foreach entry $mask_registers {
   lassign $entry name master pins gate
   dict lappend groups $gate [$block findInst [mask_escape $name]]
 }
+# Each gate drives its eight through a leaf buffer of their own, placed amid them: run mtest2 showed that a gate of
+# the smallest size driving its eight and their wire directly gave 0.63 ns of slew at their clock pins and clocked
+# them 0.8 ns late, which broke hold on a scan link into them.
+set leaf_index 0
 dict for {gate registers} $groups {
   set gate_inst [$block findInst [mask_escape $gate]]
-  set cells [concat [list $gate_inst] $registers]
+  set gate_net [[$gate_inst findITerm GCLK] getNet]
+  set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "mask_clock_leaf_$leaf_index"]
+  set leaf_net [odb::dbNet_create $block "mask_leaf_clock_$leaf_index"]
+  $leaf_net setSigType CLOCK
+  mask_connect $leaf A $gate_net
+  mask_connect $leaf X $leaf_net
+  foreach inst $registers {
+    [$inst findITerm CLK] disconnect
+    mask_connect $inst CLK $leaf_net
+  }
+  dict set ::mask_new [$leaf getName] 1
+  lappend new_cells $leaf
+  incr leaf_index
+  set cells [concat [list $gate_inst] [lrange $registers 0 3] [list $leaf] [lrange $registers 4 end]]
   set want_x [mask_mean [lmap inst $registers {lindex [mask_center $inst] 0}]]
   set want_y [mask_mean [lmap inst $registers {lindex [mask_center $inst] 1}]]
 
@@ -523,8 +540,8 @@ mask_legalize
 # The new registers sit behind twelve new gates, eight behind each. Each unit's four gates get one new clock buffer,
 # hung at a branch net of the 1.0 tree (one that drives only tree buffers, never a register or gate, and reaches the
 # clock pin through buffers alone, so its clock is free-running) near them, whose
-# arrival plus the new buffer and gate stages lies nearest the mean arrival of the spine's registers at slow. No 1.0
-# leaf gains a sink.
+# arrival plus the new buffer, gate and leaf buffer stages (each the median of the 1.0 tree's stages of that kind)
+# lies nearest the mean arrival of the spine's registers at slow. No 1.0 leaf gains a sink.
 set spine_arrivals {}
 foreach inst $old_registers {
   lappend spine_arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
@@ -541,6 +558,7 @@ foreach gate $old_gates {
   }
 }
 set buffer_delays {}
+set leaf_delays {}
 set branch_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -567,14 +585,33 @@ foreach net [$block getNets] {
       lappend buffer_delays [expr {$output_arrival - $input_arrival}]
     }
   }
+  # Leaf buffers of the 1.0 tree: buffers whose loads include registers.
+  if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]
+      && ![dict exists $::mask_new [$driver getName]]} {
+    set registers_driven 0
+    foreach iterm [$net getITerms] {
+      if {[string match sg13g2_sdfrbpq_* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers_driven
+      }
+    }
+    if {$registers_driven} {
+      set name [$driver getName]
+      set output_arrival [get_property [get_pins $name/X] arrival_max_rise]
+      set input_arrival [get_property [get_pins $name/A] arrival_max_rise]
+      if {$output_arrival ne "" && $input_arrival ne ""} {
+        lappend leaf_delays [expr {$output_arrival - $input_arrival}]
+      }
+    }
+  }
   if {$branch && $loads && $driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]
       && [lindex [mask_source $net] 0] eq ""} {
     lappend branch_nets $net
   }
 }
-set subtree_delay [expr {[mask_median $gate_delays] + [mask_median $buffer_delays]}]
-puts [format "Mask clock: spine mean %.3f ns at slow, gate stage %.3f ns, buffer stage %.3f ns, %d branch nets" \
-  $spine_mean [mask_median $gate_delays] [mask_median $buffer_delays] [llength $branch_nets]]
+set subtree_delay [expr {[mask_median $gate_delays] + [mask_median $buffer_delays] + [mask_median $leaf_delays]}]
+puts [format "Mask clock: spine mean %.3f ns at slow, gate stage %.3f ns, buffer stage %.3f ns, leaf stage %.3f ns,\
+  %d branch nets" $spine_mean [mask_median $gate_delays] [mask_median $buffer_delays] [mask_median $leaf_delays] \
+  [llength $branch_nets]]
 
 set unit_gates [dict create]
 foreach entry $mask_gates {
