@@ -47,10 +47,22 @@ eco-cones: $(ECO_CONES)
 # RELEASE 1.1
 # The ECO round from 1.0's final top with the edits of the patch, then its sign-off and the checks across the
 # hierarchy. make signoff must have built release 1.0 in the same folder first.
+# The ECO stage has two rounds. The first adds the patch's cells to 1.0's final top (variant heco) and repairs what
+# they change, as variant mask_edit. Sign-off extracts that top, and a second round on its own parasitics puts delay
+# cells ahead of every endpoint left under 10 ps of hold, as variant mask: a rerouted net or a clock branch that
+# gained a tap moves 1.0 scan links by a few picoseconds, which only extraction shows (run mask1: two links at
+# -0.019 and -0.006 ns at fast, where the first round's estimate had them met).
+ECO_EDIT_VARIANT = mask_edit
+ECO_EDIT_SIGNOFF = build/signoff/warbler_rru_$(ECO_EDIT_VARIANT)
+
 .PHONY: eco-mask release-1.1
 eco-mask: $(ECO_CONES)
-	$(MAKE) --no-print-directory eco-round ROUND_FROM=heco ROUND_TO=$(ECO_VARIANT) \
+	$(MAKE) --no-print-directory eco-round ROUND_FROM=heco ROUND_TO=$(ECO_EDIT_VARIANT) \
 	  ECO_EDITS=flow/warbler_rru/mask_edits.tcl
+	signoff run signoff/warbler_rru_mask.toml --only parasitics -D routed=$(ECO_EDIT_VARIANT) -j 3 \
+	  --out $(ECO_EDIT_SIGNOFF)
+	$(MAKE) --no-print-directory eco-round ROUND_FROM=$(ECO_EDIT_VARIANT) ROUND_TO=$(ECO_VARIANT) \
+	  ROUND_SPEF=$(ECO_EDIT_SIGNOFF)/parasitics ROUND_HOLD_ALL=1 ROUND_HOLD_MARGIN=0.01 ECO_EDITS=
 
 release-1.1:
 	scripts/release_mask.sh

@@ -192,13 +192,17 @@ puts "ECO: $resized cells of release 1.0 resized in place, $restored given back 
 # ahead of the 1.0 endpoint where the path has no new pin, as the 1.0 hold ECO does. A pin with less than 0.5 ns of
 # setup slack is only reported, since the delay cell would take that slack. The pins are all found before the first
 # insertion, which leaves the timer's paths invalid.
+# With ECO_HOLD_ALL=1 (the hold round after the edits, on the edited top's own sign-off parasitics) every endpoint
+# under the margin is taken, whatever its slack was before: a scan link of 1.0 whose capture clock the new taps made
+# later, or whose source net was rerouted, misses hold only once extracted (run mask1).
+set hold_all [expr {[info exists ::env(ECO_HOLD_ALL)] && $::env(ECO_HOLD_ALL)}]
 set hold_pins [dict create]
 if {$repair} {
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 \
     -endpoint_path_count 1] {
     set endpoint [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
-    if {[dict exists $hold_before $endpoint] && $slack >= [dict get $hold_before $endpoint] - 0.001} {
+    if {!$hold_all && [dict exists $hold_before $endpoint] && $slack >= [dict get $hold_before $endpoint] - 0.001} {
       continue
     }
     set pin $endpoint
@@ -224,7 +228,11 @@ dict for {pin_name entry} $hold_pins {
       $pin_name $slack $setup]
     continue
   }
+  # Names already taken by an earlier round are skipped.
   set name mask_hold_delay_[incr hold_count]
+  while {[$block findInst $name] ne "NULL"} {
+    set name mask_hold_delay_[incr hold_count]
+  }
   set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -buffer_name $name \
     -net_name ${name}_net]
   set inst [$block findInst [get_full_name $cell]]
@@ -233,7 +241,7 @@ dict for {pin_name entry} $hold_pins {
   $inst setPlacementStatus PLACED
   puts [format "ECO hold: %s ahead of %s (%.3f ns at %s)" $name $pin_name $slack $endpoint]
 }
-puts "ECO hold: $hold_count delay cells"
+puts "ECO hold: [dict size $hold_pins] endpoints, delay cells up to mask_hold_delay_$hold_count"
 
 # LEGALIZATION
 set locked {}
