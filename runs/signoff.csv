@@ -32,3 +32,22 @@ warbler_rru,setup_slack_ns,0.215433
 warbler_rru,synth_cells,19076
 warbler_rru,timed_endpoints,12649
 warbler_rru,wire_length_um,1.33515e+06
+warbler_rru_mask,bench_close_cycles,13
+warbler_rru_mask,bench_forced_latency_cycles,25
+warbler_rru_mask,bench_forced_slice_cycles,540
+warbler_rru_mask,bench_latency_cycles,17
+warbler_rru_mask,bench_slice_cycles,571
+warbler_rru_mask,bench_two_pass_cycles,1091
+warbler_rru_mask,cell_area_um2,443427
+warbler_rru_mask,core_area_um2,6.17106e+06
+warbler_rru_mask,die_area_um2,6.2127e+06
+warbler_rru_mask,excepted_endpoints,6
+warbler_rru_mask,exceptions,4
+warbler_rru_mask,hold_slack_ns,0.012216
+warbler_rru_mask,max_delays_ns,8.333
+warbler_rru_mask,period_ns,8.333
+warbler_rru_mask,power_mw,106.43
+warbler_rru_mask,setup_slack_ns,0.157762
+warbler_rru_mask,synth_cells,19215
+warbler_rru_mask,timed_endpoints,13249
+warbler_rru_mask,wire_length_um,1.38256e+06
