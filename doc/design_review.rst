@@ -303,8 +303,10 @@ Further findings
      - Repair works on new cells and new or changed nets (1.0 cells and
        nets held), a 1.0 driver keeps a new size only in place, and hold is
        fixed with delay cells at new pins.
-     - rcheck, rtest and mtest (records); the ECO's ``frozen`` check has not
-       run yet
+     - rcheck, rtest, mask1 and mask2 (records): no 1.0 cell resized,
+       moved or removed; the ECO top's ``frozen`` check passes (mask2, and
+       the clean run mr1). Three hold delay cells stand on 1.0 scan links
+       that the ECO's taps and reroutes moved under zero (mask2).
    * - E3
      - The first plan hung the new flops on one spine clock gate with no
        tree, about 0.45 ns later than a gate with eight, against 0.19 ns of
@@ -313,20 +315,24 @@ Further findings
      - Twelve new gates of eight registers each, one new clock buffer per
        unit at a free-running branch net near the spine's mean arrival, no
        new sink on a 1.0 leaf.
-     - ``make clock-report`` and flat hold at fast on the ECO top, not yet
-       run; mtest showed that the gates' registers must also be placed
-       together (record mtest)
+     - sign-off's ``clocks`` check on the ECO top (mask2), and
+       ``make clock-report`` and flat hold at fast across the hierarchy in
+       the clean run mr1; mtest showed that the gates' registers must be
+       placed together and mtest2 that each gate needs a leaf buffer
+       (records mtest, mask1)
    * - E4
      - Opcode 0x3, which the 1.0 ``commands`` run sends with a payload,
        would have forced tracks on 1.0 traffic.
      - medium
      - MASK uses 0x4, which no 1.0 run sends; the interface states that 0x4
        is no longer ignored.
-     - every 1.0 bench run on the patched RTL (record b1); on the ECO
-       netlists, not yet run
+     - every 1.0 bench run on the patched RTL (record b1), and gate
+       simulation of every 1.0 run and ``track_mask`` on the ECO top's
+       synthesized and final netlists, 24 of 24 (mask2)
    * - E5
      - A register added at layout breaks equivalence with the patched RTL.
      - medium
      - Every register is in the RTL patch (96), and the ECO stage adds only
        those and combinational cells.
-     - the ECO's ``equiv`` check against the patched synthesis, not yet run
+     - the ECO top's ``equiv`` and ``rtl`` checks against the patched
+       synthesis and RTL pass (mask2)
