@@ -1,12 +1,12 @@
 """Before-and-after table of an ECO on the top, for its run record.
 
-    python3 scripts/eco_table.py BEFORE_BUILD AFTER_BUILD [ECO_NAME]
+    python3 scripts/eco_table.py [--markdown] BEFORE_BUILD AFTER_BUILD
 
 Each BUILD is a build folder (or a clone's build link). BEFORE_BUILD holds release 1.0's sign-off of the top
 (signoff/warbler_rru/report.json), checks across the hierarchy (checks/) and scan flush (scan_shift/chains.txt);
 AFTER_BUILD holds the ECO's (signoff/warbler_rru_mask/report.json, checks_mask/, scan_shift_mask/chains.txt).
 The same folder may serve as both. Prints an reStructuredText table; every figure that cannot be read stops the
-script with an error rather than printing a blank.
+script with an error rather than printing a blank. --markdown prints a Markdown table instead (for the README).
 """
 import json
 import os
@@ -68,16 +68,25 @@ def side(build, signoff, checks, scan):
 
 
 def main():
-    if len(sys.argv) < 3:
+    arguments = sys.argv[1:]
+    markdown = "--markdown" in arguments
+    arguments = [argument for argument in arguments if argument != "--markdown"]
+    if len(arguments) != 2:
         raise SystemExit(__doc__)
-    before = side(sys.argv[1], "warbler_rru", "checks", "scan_shift")
-    after = side(sys.argv[2], "warbler_rru_mask", "checks_mask", "scan_shift_mask")
+    before = side(arguments[0], "warbler_rru", "checks", "scan_shift")
+    after = side(arguments[1], "warbler_rru_mask", "checks_mask", "scan_shift_mask")
     rows = [(name, before[name], after[name]) for name in before if not name.startswith("_")]
     changed = [f"{index}: {before['_chains'][index]} to {after['_chains'][index]}"
                for index in sorted(before["_chains"]) if before["_chains"][index] != after["_chains"][index]]
     rows.append(("scan chains changed (flops)", "", "; ".join(changed) or "none"))
     for figure in ("cells_added", "cells_moved", "cells_removed", "cells_resized", "nets_rerouted"):
         rows.append((figure.replace("_", " ") + " (sign-off)", "", str(after["_figures"][figure])))
+    if markdown:
+        print("| figure | 1.0 | 1.1 |")
+        print("| --- | --- | --- |")
+        for row in rows:
+            print("| " + " | ".join(cell or "" for cell in row) + " |")
+        return
     widths = [max(len(row[column]) for row in rows + [("figure", "1.0", "1.1")]) for column in range(3)]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
