@@ -396,16 +396,48 @@ port budgets are numbers counted from one named register's clock pin.
 Release 1.1
 -----------
 
-Every view in this note belongs to release 1.0. Release 1.1 adds the MASK
+Every view named above this section belongs to release 1.0
+(``make handoff``, into ``build/handoff``). Release 1.1 adds the MASK
 command (opcode 0x4, length 0, operands 9:8 head and 7:0 forced tracks) on
-the command stream; in release 1.0 the opcode was ignored. Its pins,
-outline, partitions and partition views are those of 1.0. The ECO adds 96
-scan registers to the top's four spine chains of 609 bits, each unit's 32
-into the chain that passes nearest to them, so the spine chains grow by 96
-bits in all. Their lengths are not final until the ECO top is signed off
-and flushed by ``make release-1.1``; its hand-off views
-(``make handoff`` with ``HANDOFF_TOP_ODB`` set to the variant ``mask``)
-have not been built.
+the command stream; in release 1.0 the opcode was ignored. ``doc/interface.rst``
+gives the command and the outcome of each collision. Its pins, pin order,
+outline, partitions and partition views are those of 1.0, and its SDC is
+resolved from the same constraint file.
+
+``make handoff RELEASE=1.1`` writes release 1.1's views into
+``build/handoff_1.1`` (built once, from the databases of run mask2, 11
+files for each level):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release of the partition ``head_channel``
+     - release of the top ``warbler_rru``
+   * - GDS
+     - 1.0 (``eco1/6_final.gds``)
+     - 1.1 (``mask/6_final.gds``, partitions merged)
+   * - LEF
+     - 1.0 (the top's input view)
+     - 1.1, written from ``mask/6_final.odb``; the pins and outline equal
+       1.0's (sign-off's ``frozen`` check, run mask2)
+   * - Liberty, slow, typ and fast
+     - 1.0
+     - 1.1, from the ECO top and its SPEF
+   * - netlist, SPEF
+     - 1.0
+     - 1.1
+   * - SDC, ``func`` and ``shift``
+     - 1.0
+     - 1.1, resolved from the same ``constraints/warbler_rru.sdc``
+
+The ECO adds 96 scan registers to the spine's chains. In the scan flush
+of the ECO top (run mr1) chain 18 has 641 flops (609 in 1.0) and chain 19
+673 (609 in 1.0); chains 0 to 17 are unchanged (944 or 945 flops in the
+partitions' chains, 609 in chains 16 and 17). A tester's pattern set for
+1.0 must be regenerated for chains 18 and 19. The ECO top's worst setup
+and hold slack (+0.158 ns at slow, +0.012 ns at fast, run mr1) are in the
+README's table of release 1.1.
 
 Known limits and open items
 ---------------------------
@@ -420,7 +452,8 @@ Other limits and open items:
 
 - The kit's extra DRC rules are left out of the top's full and release runs
   (a design of over 10,000 cells) and take hours on one core. They passed
-  on release 1.0's final top (run x2, 0 violations, 4 h 10 min). The
+  on release 1.0's final top (run x2, 0 violations, 4 h 10 min). On
+  release 1.1's top they are run x3 (``make drc-extra-mask``). The
   partition's full run includes them.
 - The top's hold slack is +0.013 ns at fast after its ECO round, and the
   partition's setup slack +0.125 ns at slow: small margins that a change of

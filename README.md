@@ -35,7 +35,7 @@ details. The earlier clean runs (ms1, ms2) are there too.
 | release | design built from | recorded in | clean run | partition | top |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 08bac9a (run ms3, cloned at af57a85) and 2075b09 (run ms4) | 2075b09 | ms3, ms4: `make signoff`, 15 passed, 0 failed | SIGNOFF PASS (p24e) | SIGNOFF PASS (t11h) |
-| 1.1, track mask | not yet built by a clean run | none yet | `make release-1.1` has not run to its end | 1.0's partition, unchanged | not signed off |
+| 1.1, track mask | d77f9d3 (run mr1, in ms4's clone of 2075b09 after 1.0 was built) | the commit that lands run mr1's record | mr1: `make release-1.1`, 11 passed, 0 failed in 1 h 25 min | 1.0's (p24e), unchanged | SIGNOFF PASS (mask2; mr1 on the same DEF), `--release` SIGNOFF PASS |
 
 Release 1.0 is closed. A fresh clone of 2075b09 rebuilt it with ms3's
 figures (run ms4, 2 h 24 min), and the kit's extra DRC rules passed on its
@@ -51,20 +51,59 @@ Release 1.1 adds the MASK command (opcode 0x4, `doc/interface.rst`) as an
 ECO on 1.0's final top, with 1.0's partitions. The RTL, bench, model and case
 changes are the patches in `eco/`, which `make eco-source` applies to a copy
 under `build/eco/src`; the 1.0 files are unchanged, and `make signoff` still
-builds 1.0. Done: the patched RTL passes every bench run of 1.0 and the new
-run `track_mask`, with coverage and mutants (run b1); its synthesis adds 96
-flops and 139 cells (19,219 against 19,080, the plan estimated about 100
-flops and 300 to 500 cells); the top's ECO round with repair now runs, and
-leaves 1.0's top equal when nothing changes (run rcheck); the ECO stage
-adds the patch to the routed top with no 1.0 cell moved (run mtest2, 253
-cells added). The sign-off of mtest2 passed equivalence with the patched
-synthesis, gate simulation of every bench run on both netlists, and the
-frozen check, and failed hold (-0.098 ns on one scan link) and clock slew
-(460 ps on the 96 new registers), because each new clock gate drives its
-eight registers without a buffer stage (record mtest). Open: that fix and
-a new round, the ECO top's full and `--release` runs, its extra DRC rules,
-the checks across the hierarchy on it, the picture of its region, and the
-clean run of `make release-1.1`. Release 1.1 is not signed off.
+builds 1.0. `make release-1.1` builds it from 1.0's databases: the patched
+synthesis, the ECO stage (`make eco-mask`: an edit round that adds the
+patch's 96 registers, 12 clock gates with a leaf buffer each, 3 clock
+buffers at taps of the 1.0 tree, the cones and the 32 map gates, and a hold
+round on the edited top's own parasitics), the ECO top's sign-off and the
+checks across the hierarchy. In the clean run mr1 (commit d77f9d3, 1 h 25
+min) it ended `11 passed, 0 failed`: SIGNOFF PASS of the ECO top (31
+checks, among them equivalence and rtl against the patched RTL, gate
+simulation of `track_mask` and every 1.0 bench run on both netlists, frozen
+with no 1.0 cell moved, removed or resized, DRC, LVS and goals), flat
+timing at slow and fast in `func` and `shift`, the clock report, the SRAM
+skew, utilization, the 20-chain scan flush and the four-state run.
+`signoff run --release` also gave SIGNOFF PASS (record mask2). Figures of
+1.0 (run ms4) and 1.1 (run mr1), from `scripts/eco_table.py`:
+
+| figure | 1.0 | 1.1 |
+| --- | --- | --- |
+| placed cells (top) | 28,448 | 28,742 |
+| registers (top netlist) | 2,436 | 2,532 |
+| setup slack, sign-off, func slow (ns) | +0.215 | +0.158 |
+| hold slack, sign-off, worst corner and mode (ns) | +0.013 | +0.012 |
+| flat setup WNS, func slow (ns) | +0.215 | +0.158 |
+| flat setup WNS, shift slow (ns) | +22.153 | +22.211 |
+| flat hold WNS, func fast (ns) | +0.013 | +0.012 |
+| flat hold WNS, shift fast (ns) | +0.013 | +0.012 |
+| clock skew, all flops and SRAMs, slow (ns) | 0.608 | 0.621 |
+| clock insertion, slow (ns) | 4.185 | 4.197 |
+| clock skew, sign-off (ns) | 0.461 | 0.525 |
+| worst clock slew, sign-off (ps) | 67 | 71 |
+| power (mW) | 106.28 | 106.43 |
+| wire length (um) | 1,335,152 | 1,382,559 |
+| scan chains changed (flops) |  | 18: 609 to 641; 19: 609 to 673 |
+| cells added (sign-off) |  | 240 |
+| cells moved (sign-off) |  | 0 |
+| cells removed (sign-off) |  | 0 |
+| cells resized (sign-off) |  | 0 |
+| nets rerouted (sign-off) |  | 596 |
+
+The ECO's region before and after (new cells highlighted; `make
+eco-picture`, run mask2): `doc/images/mask_region_before.png`,
+`doc/images/mask_region_after.png`.
+
+Open in release 1.1: with three or more forced data tracks the first
+codeword of a slice waits for the solve and the latency is 25 cycles
+against the bound of 20 (run b1; 17 with one, 20 with two), a miss that
+1.0's solver shares for slices with as many erased tracks. Hold has +0.012
+ns at fast, and three of the hold round's delay cells stand on 1.0 scan
+links (record mask2). The kit's extra DRC rules on the ECO top's GDS are
+run x3, not ended when this was written (Open items). The mutant survivors of record b1 stand.
+`make signoff` has not been rerun since 2075b09 (run ms4); the commits
+since add files and targets, and change no file that it reads except the
+Makefile's include line and hand-off variables, whose 1.0 defaults are
+as before.
 
 **RTL freeze.** The RTL is frozen as of commit 492d6f9. Since then one
 change had a reason from the reports of runs p9, p13 and p14: commit
@@ -113,7 +152,10 @@ test. The outlines that the 54% and 52% utilizations give are:
 ## Hand-off views
 
 `make handoff` writes the views of both levels into `build/handoff`, each
-from the final database of its level. The partition's LEF and Liberty are
+from the final database of its level; `make handoff RELEASE=1.1` writes
+release 1.1's into `build/handoff_1.1` (the top from variant `mask`, the
+partition's views those of 1.0, which release 1.1 leaves unchanged; built
+after run mask2). The partition's LEF and Liberty are
 copied from the views that the top was built and signed off with. None of
 them is committed. They were last built from the databases of run ms3
 (partition p24e, top t11h).
@@ -141,6 +183,10 @@ KLayout, Rumur (`make model` only) and Python 3 with pytest.
     make finish-warbler_rru      # top to GDS on those views (variant base)
     make hold-eco-warbler_rru TOP_SPEF=...  # clock balance and hold ECO on the routed top (variant heco, the final one)
     make handoff                 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff
+    make release-1.1             # release 1.1 from 1.0's databases (after make signoff): ECO stage, sign-off, checks
+    make handoff RELEASE=1.1     # release 1.1's views into build/handoff_1.1
+    make drc-extra-mask          # the kit's extra DRC rules on release 1.1's top (hours, one core)
+    make eco-picture             # picture of the ECO's region before and after
     make hierarchy-checks        # flat timing, clock insertion and skew, SRAM to capture skew, utilization
     make antenna-strict          # the stricter antenna deck on both levels' GDS
     make die-picture bus-routes  # the README's die picture, the routed layers of each crossing bus
@@ -193,7 +239,10 @@ alone and does not measure them. Each is seen to fail on a bad input in
 - The kit's extra DRC rules are left out of the top's full and release runs
   (a design of over 10,000 cells) and run alone with `make drc-extra`. On
   1.0's final top t11h they passed with 0 violations in 4 h 10 min on one
-  core (record x2). The partition's full run includes them.
+  core (record x2). The partition's full run includes them. On release
+  1.1's top (`make drc-extra-mask`, run x3) they started at 17:43 UTC on
+  2026-12-23 and had not ended when this was written; x3 in
+  `runs/README.rst` gives its state.
 - Small margins: the top's hold slack is +0.013 ns at fast after its ECO
   round (t11h), and the partition's setup slack +0.125 ns at slow (p24e).
 - In release 1.0 the top's ECO round with repair stops (RSZ-0074,
