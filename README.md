@@ -35,7 +35,7 @@ details. The earlier clean runs (ms1, ms2) are there too.
 | release | design built from | recorded in | clean run | partition | top |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 08bac9a (run ms3, cloned at af57a85) and 2075b09 (run ms4) | 2075b09 | ms3, ms4: `make signoff`, 15 passed, 0 failed | SIGNOFF PASS (p24e) | SIGNOFF PASS (t11h) |
-| 1.1, track mask | d77f9d3 (run mr1, in ms4's clone of 2075b09 after 1.0 was built) | the commit that lands run mr1's record | mr1: `make release-1.1`, 11 passed, 0 failed in 1 h 25 min | 1.0's (p24e), unchanged | SIGNOFF PASS (mask2; mr1 on the same DEF), `--release` SIGNOFF PASS |
+| 1.1, track mask | d77f9d3 (run mr1, in ms4's clone of 2075b09 after 1.0 was built) | e93b14e | mr1: `make release-1.1`, 11 passed, 0 failed in 1 h 25 min | 1.0's (p24e), unchanged | SIGNOFF PASS (mask2; mr1 on the same DEF), `--release` SIGNOFF PASS |
 
 Release 1.0 is closed. A fresh clone of 2075b09 rebuilt it with ms3's
 figures (run ms4, 2 h 24 min), and the kit's extra DRC rules passed on its
@@ -95,10 +95,11 @@ eco-picture`, run mask2): `doc/images/mask_region_before.png`,
 
 Open in release 1.1: with three or more forced data tracks the first
 codeword of a slice waits for the solve and the latency is 25 cycles
-against the bound of 20 (run b1; 17 with one, 20 with two), a miss that
-1.0's solver shares for slices with as many erased tracks. Hold has +0.012
-ns at fast, and three of the hold round's delay cells stand on 1.0 scan
-links (record mask2). The kit's extra DRC rules on the ECO top's GDS are
+against the bound of 20 (run b1; 17 with one, 20 with two; the slice takes
+540 cycles, within 600). By reasoning from the RTL, 1.0's solver makes a
+slice with as many erased tracks from the heads wait alike; no 1.0 run
+measures that. Hold has +0.012 ns at fast, and the hold round's three
+delay cells stand on 1.0 scan links (record mask2). The kit's extra DRC rules on the ECO top's GDS are
 run x3, not ended when this was written (Open items). The mutant survivors of record b1 stand.
 `make signoff` has not been rerun since 2075b09 (run ms4); the commits
 since add files and targets, and change no file that it reads except the
