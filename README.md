@@ -104,7 +104,8 @@ run x3, not ended when this was written (Open items). The mutant survivors of re
 `make signoff` has not been rerun since 2075b09 (run ms4); the commits
 since add files and targets, and change no file that it reads except the
 Makefile's include line and hand-off variables, whose 1.0 defaults are
-as before.
+as before. On commit e93b14e both levels' sign-off configurations gave
+SIGNOFF PASS on 1.0's databases with ms3's figures (run r10).
 
 **RTL freeze.** The RTL is frozen as of commit 492d6f9. Since then one
 change had a reason from the reports of runs p9, p13 and p14: commit
