@@ -100,7 +100,7 @@ against the bound of 20 (run b1; 17 with one, 20 with two; the slice takes
 slice with as many erased tracks from the heads wait alike; no 1.0 run
 measures that. Hold has +0.012 ns at fast, and the hold round's three
 delay cells stand on 1.0 scan links (record mask2). The kit's extra DRC rules on the ECO top's GDS are
-run x3, not ended when this was written (Open items). The mutant survivors of record b1 stand.
+run x3, stopped unfinished after 4 h 18 min: unmeasured (Open items). The mutant survivors of record b1 stand.
 `make signoff` has not been rerun since 2075b09 (run ms4); the commits
 since add files and targets, and change no file that it reads except the
 Makefile's include line and hand-off variables, whose 1.0 defaults are
@@ -242,9 +242,8 @@ alone and does not measure them. Each is seen to fail on a bad input in
   (a design of over 10,000 cells) and run alone with `make drc-extra`. On
   1.0's final top t11h they passed with 0 violations in 4 h 10 min on one
   core (record x2). The partition's full run includes them. On release
-  1.1's top (`make drc-extra-mask`, run x3) they started at 17:43 UTC on
-  2026-12-23 and had not ended when this was written; x3 in
-  `runs/README.rst` gives its state.
+  1.1's top (`make drc-extra-mask`, run x3) they had not ended after
+  4 h 18 min and were stopped with the session: unmeasured on release 1.1.
 - Small margins: the top's hold slack is +0.013 ns at fast after its ECO
   round (t11h), and the partition's setup slack +0.125 ns at slow (p24e).
 - In release 1.0 the top's ECO round with repair stops (RSZ-0074,
