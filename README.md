@@ -34,12 +34,13 @@ details. The earlier clean runs (ms1, ms2) are there too.
 
 | release | design built from | recorded in | clean run | partition | top |
 | --- | --- | --- | --- | --- | --- |
-| 1.0 | 08bac9a (run ms3, cloned at af57a85) and 2075b09 (run ms4) | 2075b09 | ms3, ms4: `make signoff`, 15 passed, 0 failed | SIGNOFF PASS (p24e) | SIGNOFF PASS (t11h) |
-| 1.1, track mask | d77f9d3 (run mr1, in ms4's clone of 2075b09 after 1.0 was built) | e93b14e | mr1: `make release-1.1`, 11 passed, 0 failed in 1 h 25 min | 1.0's (p24e), unchanged | SIGNOFF PASS (mask2; mr1 on the same DEF), `--release` SIGNOFF PASS |
+| 1.0 | 08bac9a (run ms3, cloned at af57a85), 2075b09 (run ms4) and 9936b21 (run ms5) | 2075b09 | ms3, ms4, ms5: `make signoff`, 15 passed, 0 failed | SIGNOFF PASS (p24e) | SIGNOFF PASS (t11h) |
+| 1.1, track mask | d77f9d3 (run mr1, in ms4's clone of 2075b09 after 1.0 was built) | e93b14e | mr1: `make release-1.1`, 11 passed, 0 failed in 1 h 25 min | 1.0's (p24e), unchanged | SIGNOFF PASS (mask2; mr1 on the same DEF; mask3 on ms5's rebuilt 1.0 top), `--release` SIGNOFF PASS |
 
 Release 1.0 is closed. A fresh clone of 2075b09 rebuilt it with ms3's
-figures (run ms4, 2 h 24 min), and the kit's extra DRC rules passed on its
-final top (run x2, 0 violations). Still open: the latency bound of 20
+figures (run ms4, 2 h 24 min), and so did commit 9936b21, with the release
+1.1 files in the tree, from an empty build folder (run ms5, 2 h 45 min).
+The kit's extra DRC rules passed on its final top (run x2, 0 violations). Still open: the latency bound of 20
 cycles is met by the first codeword of a slice with up to two forced
 tracks, and a slice with three forced data tracks gives 25 (run b1),
 because that codeword waits for the solve. The solver is 1.0's, so a slice
@@ -101,11 +102,9 @@ slice with as many erased tracks from the heads wait alike; no 1.0 run
 measures that. Hold has +0.012 ns at fast, and the hold round's three
 delay cells stand on 1.0 scan links (record mask2). The kit's extra DRC rules on the ECO top's GDS are
 run x3, stopped unfinished after 4 h 18 min: unmeasured (Open items). The mutant survivors of record b1 stand.
-`make signoff` has not been rerun since 2075b09 (run ms4); the commits
-since add files and targets, and change no file that it reads except the
-Makefile's include line and hand-off variables, whose 1.0 defaults are
-as before. On commit e93b14e both levels' sign-off configurations gave
-SIGNOFF PASS on 1.0's databases with ms3's figures (run r10).
+`make signoff` on commit 9936b21 rebuilt release 1.0 with ms3's figures
+(run ms5), and `make eco-mask` on those databases gave an ECO top whose
+sign-off passed with mask2's recorded figures (run mask3).
 
 **RTL freeze.** The RTL is frozen as of commit 492d6f9. Since then one
 change had a reason from the reports of runs p9, p13 and p14: commit
