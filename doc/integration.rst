@@ -453,7 +453,7 @@ Other limits and open items:
 - The kit's extra DRC rules are left out of the top's full and release runs
   (a design of over 10,000 cells) and take hours on one core. They passed
   on release 1.0's final top (run x2, 0 violations, 4 h 10 min). On
-  release 1.1's top they are run x3 (``make drc-extra-mask``). The
+  release 1.1's top they pass as well (run x4, ``make drc-extra-mask``). The
   partition's full run includes them.
 - The top's hold slack is +0.013 ns at fast after its ECO round, and the
   partition's setup slack +0.125 ns at slow: small margins that a change of

@@ -35,7 +35,7 @@ details. The earlier clean runs (ms1, ms2) are there too.
 | release | design built from | recorded in | clean run | partition | top |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 08bac9a (run ms3, cloned at af57a85), 2075b09 (run ms4) and 9936b21 (run ms5) | 2075b09 | ms3, ms4, ms5: `make signoff`, 15 passed, 0 failed | SIGNOFF PASS (p24e) | SIGNOFF PASS (t11h) |
-| 1.1, track mask | d77f9d3 (run mr1, in ms4's clone of 2075b09 after 1.0 was built) | e93b14e | mr1: `make release-1.1`, 11 passed, 0 failed in 1 h 25 min | 1.0's (p24e), unchanged | SIGNOFF PASS (mask2; mr1 on the same DEF; mask3 on ms5's rebuilt 1.0 top), `--release` SIGNOFF PASS |
+| 1.1, track mask | d77f9d3 (run mr1, in ms4's clone of 2075b09 after 1.0 was built) | e93b14e | mr1: `make release-1.1`, 11 passed, 0 failed in 1 h 25 min | 1.0's (p24e), unchanged | SIGNOFF PASS (mask2; mr1 on the same DEF; mask3 on ms5's rebuilt 1.0 top), `--release` SIGNOFF PASS; extra DRC rules pass (x4) |
 
 Release 1.0 is closed. A fresh clone of 2075b09 rebuilt it with ms3's
 figures (run ms4, 2 h 24 min), and so did commit 9936b21, with the release
@@ -100,8 +100,8 @@ against the bound of 20 (run b1; 17 with one, 20 with two; the slice takes
 540 cycles, within 600). By reasoning from the RTL, 1.0's solver makes a
 slice with as many erased tracks from the heads wait alike; no 1.0 run
 measures that. Hold has +0.012 ns at fast, and the hold round's three
-delay cells stand on 1.0 scan links (record mask2). The kit's extra DRC rules on the ECO top's GDS are
-run x3, stopped unfinished after 4 h 18 min: unmeasured (Open items). The mutant survivors of record b1 stand.
+delay cells stand on 1.0 scan links (record mask2). The kit's extra DRC rules pass on the ECO top's GDS with
+0 violations (run x4, on mask3's GDS; 14,970 s on one core). The mutant survivors of record b1 stand.
 `make signoff` on commit 9936b21 rebuilt release 1.0 with ms3's figures
 (run ms5), and `make eco-mask` on those databases gave an ECO top whose
 sign-off passed with mask2's recorded figures (run mask3).
@@ -238,11 +238,10 @@ alone and does not measure them. Each is seen to fail on a bad input in
 `signoff/pending` is empty: no sign-off miss is open. What stays open:
 
 - The kit's extra DRC rules are left out of the top's full and release runs
-  (a design of over 10,000 cells) and run alone with `make drc-extra`. On
-  1.0's final top t11h they passed with 0 violations in 4 h 10 min on one
-  core (record x2). The partition's full run includes them. On release
-  1.1's top (`make drc-extra-mask`, run x3) they had not ended after
-  4 h 18 min and were stopped with the session: unmeasured on release 1.1.
+  (a design of over 10,000 cells) and run alone with `make drc-extra` and
+  `make drc-extra-mask`, for hours on one core. They passed with 0
+  violations on 1.0's final top t11h (record x2) and on release 1.1's top
+  (record x4). The partition's full run includes them.
 - Small margins: the top's hold slack is +0.013 ns at fast after its ECO
   round (t11h), and the partition's setup slack +0.125 ns at slow (p24e).
 - In release 1.0 the top's ECO round with repair stops (RSZ-0074,
