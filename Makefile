@@ -119,8 +119,9 @@ drc-extra-mask:
 # database of each. The partition's database is PARTITION_DB, and its LEF and Liberty are the views in PARTITION_VIEWS
 # that the top was built and signed off with (partition-views), copied as they are. The top's are written here, each
 # corner in a session of its own. Every session writes its log under $(HANDOFF)/logs.
-# RELEASE=1.1 takes the top from release 1.1's ECO (variant mask, make release-1.1) into build/handoff_1.1; the
-# partition's views are release 1.0's in both, since release 1.1 leaves the partition as it is.
+# RELEASE=1.1 takes the top from release 1.1's ECO (variant mask, make release-1.1) into build/handoff_1.1, and
+# RELEASE=1.2 from release 1.2's (variant first, make release-1.2) into build/handoff_1.2. The partition's views are
+# release 1.0's in all three, since neither ECO changes the partition.
 RELEASE               ?= 1.0
 ifeq ($(RELEASE),1.0)
 HANDOFF               ?= build/handoff
@@ -128,8 +129,11 @@ HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/heco/
 else ifeq ($(RELEASE),1.1)
 HANDOFF               ?= build/handoff_1.1
 HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/mask/6_final.odb
+else ifeq ($(RELEASE),1.2)
+HANDOFF               ?= build/handoff_1.2
+HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/first/6_final.odb
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 HANDOFF_PARTITION_GDS ?= $(PARTITION_DB:.odb=.gds)
 HANDOFF_TOP_GDS       ?= $(HANDOFF_TOP_ODB:.odb=.gds)

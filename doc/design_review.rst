@@ -336,3 +336,41 @@ Further findings
        those and combinational cells.
      - the ECO top's ``equiv`` and ``rtl`` checks against the patched
        synthesis and RTL pass (mask2)
+   * - L1
+     - Release 1.2's first plan loaded the solver's counter at the end of
+       extraction but raised the flag at the map's landing, so during the
+       six extraction cycles the counter still held 0 from the slice before
+       and group 0 left too early (48 cycles from request to codeword with
+       six erased tracks).
+     - high
+     - ``solve_near`` stays low during extraction unless the map is used up
+       with at most three tracks taken. From the end of extraction a counter
+       loaded per track count gives it, and the solver's assertions check
+       that the counter reaches zero in the cycle that ``solved`` rises.
+     - ``erased_latency`` with ``e`` from 0 to 8 and the workload's slice 3
+       as a latency probe, 16 cycles for every one-pass slice on the 1.2 RTL
+       (record b2); the assertion seen to fail on a wrong counter table
+       (record a1)
+   * - L2
+     - The top's 1.0 assertion requires group 0 at the request stations
+       four cycles after an idle DECODE, which 1.2 no longer does.
+     - medium
+     - The patch replaces it with an assertion on the cycle that the
+       interface states for 1.2, and the interface's timing section gives
+       that cycle and measures ``close_cycles`` from it.
+     - every 1.0 and 1.1 bench run on the 1.2 RTL (record b2), and
+       ``close_race`` with ``close_cycles`` 20 (bound 24); the new assertion
+       seen to fail on a request one cycle early (record a1)
+   * - L3
+     - The locked latency goal read ``latency_cycles`` from the workload,
+       whose only latency probe had no erased track.
+     - medium
+     - Slice 3 of the workload (six erased tracks) is a latency probe with
+       the heads paused before its DECODE, and the workload prints the
+       worst probe. An assertion checks that the first column of every
+       slice waits at most one cycle in the syndrome register for
+       ``solved`` while the pipeline advances, and another that the first
+       codeword follows the first group request within 20 cycles.
+     - the workload's ``latency_cycles`` 16 against the locked goal (record
+       b2); both assertions seen to fail with the request released on the
+       map's landing (record a1)

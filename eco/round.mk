@@ -7,6 +7,8 @@ ROUND_REPAIR ?= 1
 ROUND_HOLD_MARGIN ?= 0.03
 ROUND_HOLD_ALL    ?= 0
 ECO_EDITS    ?=
+# Prefix of the round's delay cells.
+ROUND_NAME   ?= mask
 
 ROUND_ROUTED = build/warbler_rru/results/ihp-sg13g2/warbler_rru/$(ROUND_FROM)
 ROUND_DIR    = build/warbler_rru/results/ihp-sg13g2/warbler_rru/$(ROUND_TO)
@@ -20,7 +22,7 @@ eco-round: $(ROUND_ROUTED)/6_final.odb
 	ECO_LIBS_FAST="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/head_channel_fast.lib" \
 	ECO_SPEF_SLOW=$(ROUND_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ROUND_SPEF)/fast_1p32V_m40C.spef \
 	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=$(ROUND_HOLD_MARGIN) ECO_HOLD_ALL=$(ROUND_HOLD_ALL) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	ECO_REPAIR=$(ROUND_REPAIR) ECO_EDITS=$(ECO_EDITS) \
+	ECO_REPAIR=$(ROUND_REPAIR) ECO_EDITS=$(ECO_EDITS) ECO_NAME=$(ROUND_NAME) \
 	DONT_USE_CELLS="$$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/warbler_rru/config.mk print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	openroad -no_init -exit -threads $(NUM_CORES) flow/warbler_rru/mask_eco.tcl > $(ROUND_LOGS)/$(ROUND_TO).log 2>&1 \

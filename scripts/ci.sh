@@ -8,11 +8,11 @@ mkdir -p "$out"
 
 # The model and the benches run beside the partition's flow, which the top's synthesis follows. Their threads fit
 # 15 cores: 8 for the top's bench and mutants, 2 for the partition's bench, 1 for the model and 4 for the flow, and
-# later 4 for each early run and 3 for the partition's views. The patched bench of release 1.1 takes one more core
-# for its two minutes, while the model's tests, which end sooner, have left theirs. The flow keeps the Makefile's thread count, so that CI
-# places exactly as a developer's run does.
-steps=(model lock bench_top bench_mask bench_partition place_partition early_partition floorplan_partition views_partition
-  synth_top early_top)
+# later 4 for each early run and 3 for the partition's views. The patched benches of releases 1.1 and 1.2 take one
+# more core each for their few minutes, while the model's tests, which end sooner, have left theirs. The flow keeps
+# the Makefile's thread count, so that CI places exactly as a developer's run does.
+steps=(model lock bench_top bench_mask bench_first bench_partition place_partition early_partition floorplan_partition
+  views_partition synth_top early_top)
 
 # A step that runs past 45 minutes is stopped with all its processes and fails.
 step() {
@@ -73,9 +73,11 @@ step model python3 -m pytest -q model &
 step lock signoff lock &
 step bench_top --partial signoff run signoff/warbler_rru.toml \
   --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_warbler_rru &
-# Release 1.1: the patched RTL with its own bench, in a copy that make writes.
+# Releases 1.1 and 1.2: the patched RTL with its own bench, each in a copy that make writes.
 step bench_mask --partial bash -c 'make eco-source && signoff run signoff/warbler_rru_mask.toml \
   --only design,bench -j 1 --out build/signoff/ci_warbler_rru_mask' &
+step bench_first --partial bash -c 'make first-source && signoff run signoff/warbler_rru_first.toml \
+  --only design,bench -j 1 --out build/signoff/ci_warbler_rru_first' &
 step bench_partition --partial signoff run signoff/head_channel.toml \
   --only lock,design,bench -j 2 --out build/signoff/ci_head_channel &
 wait

@@ -219,6 +219,7 @@ if {$repair} {
 }
 
 set hold_count 0
+set hold_prefix [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "mask"}]
 dict for {pin_name entry} $hold_pins {
   lassign $entry slack endpoint
   set pin [get_pins $pin_name]
@@ -229,9 +230,9 @@ dict for {pin_name entry} $hold_pins {
     continue
   }
   # Names already taken by an earlier round are skipped.
-  set name mask_hold_delay_[incr hold_count]
+  set name ${hold_prefix}_hold_delay_[incr hold_count]
   while {[$block findInst $name] ne "NULL"} {
-    set name mask_hold_delay_[incr hold_count]
+    set name ${hold_prefix}_hold_delay_[incr hold_count]
   }
   set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -buffer_name $name \
     -net_name ${name}_net]
@@ -241,7 +242,7 @@ dict for {pin_name entry} $hold_pins {
   $inst setPlacementStatus PLACED
   puts [format "ECO hold: %s ahead of %s (%.3f ns at %s)" $name $pin_name $slack $endpoint]
 }
-puts "ECO hold: [dict size $hold_pins] endpoints, delay cells up to mask_hold_delay_$hold_count"
+puts "ECO hold: [dict size $hold_pins] endpoints, delay cells up to ${hold_prefix}_hold_delay_$hold_count"
 
 # LEGALIZATION
 set locked {}

@@ -40,13 +40,17 @@ details. The earlier clean runs (ms1, ms2) are there too.
 Release 1.0 is closed. A fresh clone of 2075b09 rebuilt it with ms3's
 figures (run ms4, 2 h 24 min), and so did commit 9936b21, with the release
 1.1 files in the tree, from an empty build folder (run ms5, 2 h 45 min).
-The kit's extra DRC rules passed on its final top (run x2, 0 violations). Still open: the latency bound of 20
-cycles is met by the first codeword of a slice with up to two forced
-tracks, and a slice with three forced data tracks gives 25 (run b1),
-because that codeword waits for the solve. The solver is 1.0's, so a slice
-with three erased tracks from the heads waits alike, which no 1.0 run
-measures. The small margins and mutant survivors listed under open items
-also stand.
+The kit's extra DRC rules passed on its final top (run x2, 0 violations).
+Still open: the latency bound of 20 cycles holds only for slices with at
+most two erased tracks. Release 1.0 sends a slice's first group request in
+the cycle after its close, and the first column then waits in the syndrome
+register for the solve. Measured from that request, the first codeword
+leaves after 17 cycles with no or one erased track, 20 with two, 25 with
+three, 34 with four, 43 with five and 55 with six, and after 17 when the
+slice fails with seven or more (run el1, `erased_heads` on 1.0's RTL). The
+1.0 bench timed latency only on a slice with no erased track, so its
+sign-off passed the latency goal with 17. Release 1.2 fixes this. The small
+margins and mutant survivors listed under open items also stand.
 
 Release 1.1 adds the MASK command (opcode 0x4, `doc/interface.rst`) as an
 ECO on 1.0's final top, with 1.0's partitions. The RTL, bench, model and case
@@ -94,12 +98,14 @@ The ECO's region before and after (new cells highlighted; `make
 eco-picture`, run mask2): `doc/images/mask_region_before.png`,
 `doc/images/mask_region_after.png`.
 
-Open in release 1.1: with three or more forced data tracks the first
-codeword of a slice waits for the solve and the latency is 25 cycles
-against the bound of 20 (run b1; 17 with one, 20 with two; the slice takes
-540 cycles, within 600). By reasoning from the RTL, 1.0's solver makes a
-slice with as many erased tracks from the heads wait alike; no 1.0 run
-measures that. Hold has +0.012 ns at fast, and the hold round's three
+Open in release 1.1: as in 1.0, the latency bound holds only for slices
+with at most two erased tracks, counting forced tracks. Run el1 measures
+the same figures as on 1.0 (25, 34, 43 and 55 cycles with three to six
+erased tracks from the heads, and 25 with three forced data tracks, as run
+b1 had printed as `forced_latency_cycles`). Release 1.1's sign-off passed
+the locked latency goal only because that forced-track figure was printed
+under its own name and the goal reads `latency_cycles`, which was timed on
+a slice without erased tracks. Release 1.2 fixes this. Hold has +0.012 ns at fast, and the hold round's three
 delay cells stand on 1.0 scan links (record mask2). The kit's extra DRC rules pass on the ECO top's GDS with
 0 violations (run x4, on mask3's GDS; 14,970 s on one core). The mutant survivors of record b1 stand.
 `make signoff` on commit 9936b21 rebuilt release 1.0 with ms3's figures
@@ -121,7 +127,7 @@ test. The outlines that the 54% and 52% utilizations give are:
 | target | goal | measured | run |
 | --- | --- | --- | --- |
 | slice time, one pass | at most 600 cycles | 571 | bench `workload`, ms3 |
-| latency, group request to codeword | at most 20 cycles | 17 | bench `workload`, ms3 |
+| latency, group request to codeword | at most 20 cycles, every slice | not met in 1.0 and 1.1: 17 with no erased track (bench `workload`, ms3), 17, 17 and 20 with one or two, 25, 34, 43 and 55 with three to six, 17 with seven or eight (`erased_heads` from 1.0's request cycle) | el1 |
 | close time | at most 24 cycles | 13 | bench `close_race`, ms3 |
 | slice time, two passes | none | 1,091 | bench `two_pass`, ms3 |
 | rate with `out_ready` high | 1 codeword per cycle | 511 cycles per one-pass slice | bench, every timed run |
