@@ -439,6 +439,34 @@ partitions' chains, 609 in chains 16 and 17). A tester's pattern set for
 and hold slack (+0.158 ns at slow, +0.012 ns at fast, run mr1) are in the
 README's table of release 1.1.
 
+Release 1.2
+-----------
+
+Release 1.2 changes when a slice's first group request leaves the
+sequencer. In 1.0 and 1.1 it left in the cycle after the close, four cycles
+after DECODE was accepted, and the first codeword then waited for the
+solve, so the latency bound of 20 cycles held only for slices with at most
+two erased tracks. In 1.2 the request waits until the solve is near, and
+the first codeword follows it after 16 cycles for every slice (17 with two
+passes). With the decoder idle and the heads quiet, the request leaves
+``11+e`` cycles after DECODE is accepted for ``e`` of 0 to 3 erased tracks,
+``e*e+e+1`` for 4 to 6, and 17 for a failed slice, and the first codeword
+follows 16 cycles later. ``doc/interface.rst`` (Timing of a slice) gives the
+rule. A slice with two or fewer erased tracks takes about 538 cycles from
+DECODE to its last codeword (532 to 535 in 1.0), and the slowest one-pass
+slice of the workload, with six, 570. A buffer manager that times its
+retry from the acceptance of DECODE must allow for the later first
+codeword. Commands, pins, pin order, outline, partitions and partition
+views are those of 1.0 and 1.1.
+
+``make handoff RELEASE=1.2`` writes release 1.2's views into
+``build/handoff_1.2`` (the top from variant ``first``, ``make
+release-1.2``). The partition's views are 1.0's, and the top's GDS, LEF,
+Liberty, netlist, SPEF and SDC are 1.2's, written as for 1.1.
+
+The ECO adds 7 scan registers to the spine's chains. @@CHAINS@@ A
+tester's pattern set for 1.1 must be regenerated for that chain.
+
 Known limits and open items
 ---------------------------
 

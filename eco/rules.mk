@@ -68,9 +68,13 @@ release-1.1:
 	scripts/release_mask.sh
 
 # PICTURE OF THE ECO'S REGION
-# The 300 um square of the top that holds most of the ECO's new cells, in 1.0's final top (before) and in the ECO's
-# (after, new cells highlighted), for the run record: doc/images/mask_region_before.png and mask_region_after.png.
-ECO_PICTURE_DIR = build/eco/picture
+# The 300 um square of the top that holds most of the ECO's new cells, in the start top (before) and in the ECO's
+# (after, new cells highlighted), for the run record: doc/images/$(PICTURE_NAME)_region_before.png and _after.png.
+# Release 1.1 by default; PICTURE_FROM=mask PICTURE_TO=first PICTURE_NAME=first draws release 1.2.
+PICTURE_FROM ?= heco
+PICTURE_TO   ?= $(ECO_VARIANT)
+PICTURE_NAME ?= mask
+ECO_PICTURE_DIR = build/eco/picture_$(PICTURE_NAME)
 ECO_PICTURE_RUN = ECO_PICTURE_NAMES=$(ECO_PICTURE_DIR)/start_cells.txt ECO_PICTURE_AREA=$(ECO_PICTURE_DIR)/area.txt \
   ECO_PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen
 ECO_RESULTS = build/warbler_rru/results/$(PLATFORM)/warbler_rru
@@ -78,13 +82,13 @@ ECO_RESULTS = build/warbler_rru/results/$(PLATFORM)/warbler_rru
 .PHONY: eco-picture
 eco-picture:
 	mkdir -p $(ECO_PICTURE_DIR) doc/images
-	$(ECO_PICTURE_RUN) ECO_PICTURE_STEP=names ECO_PICTURE_ODB=$(ECO_RESULTS)/heco/6_final.odb \
+	$(ECO_PICTURE_RUN) ECO_PICTURE_STEP=names ECO_PICTURE_ODB=$(ECO_RESULTS)/$(PICTURE_FROM)/6_final.odb \
 	  openroad -no_init -exit flow/warbler_rru/eco_picture.tcl > $(ECO_PICTURE_DIR)/names.log 2>&1
-	$(ECO_PICTURE_RUN) ECO_PICTURE_STEP=after ECO_PICTURE_ODB=$(ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb \
-	  ECO_PICTURE_FILE=doc/images/mask_region_after.png \
+	$(ECO_PICTURE_RUN) ECO_PICTURE_STEP=after ECO_PICTURE_ODB=$(ECO_RESULTS)/$(PICTURE_TO)/6_final.odb \
+	  ECO_PICTURE_FILE=doc/images/$(PICTURE_NAME)_region_after.png \
 	  openroad -no_init -gui -exit flow/warbler_rru/eco_picture.tcl > $(ECO_PICTURE_DIR)/after.log 2>&1
-	$(ECO_PICTURE_RUN) ECO_PICTURE_STEP=before ECO_PICTURE_ODB=$(ECO_RESULTS)/heco/6_final.odb \
-	  ECO_PICTURE_FILE=doc/images/mask_region_before.png \
+	$(ECO_PICTURE_RUN) ECO_PICTURE_STEP=before ECO_PICTURE_ODB=$(ECO_RESULTS)/$(PICTURE_FROM)/6_final.odb \
+	  ECO_PICTURE_FILE=doc/images/$(PICTURE_NAME)_region_before.png \
 	  openroad -no_init -gui -exit flow/warbler_rru/eco_picture.tcl > $(ECO_PICTURE_DIR)/before.log 2>&1
 	grep "ECO picture" $(ECO_PICTURE_DIR)/after.log
-	test -s doc/images/mask_region_after.png -a -s doc/images/mask_region_before.png
+	test -s doc/images/$(PICTURE_NAME)_region_after.png -a -s doc/images/$(PICTURE_NAME)_region_before.png

@@ -32,6 +32,34 @@ warbler_rru,setup_slack_ns,0.215433
 warbler_rru,synth_cells,19076
 warbler_rru,timed_endpoints,12649
 warbler_rru,wire_length_um,1.33515e+06
+warbler_rru_first,bench_close_cycles,20
+warbler_rru_first,bench_forced_latency_cycles,16
+warbler_rru_first,bench_forced_slice_cycles,541
+warbler_rru_first,bench_latency_cycles,16
+warbler_rru_first,bench_latency_cycles_e0,16
+warbler_rru_first,bench_latency_cycles_e1,16
+warbler_rru_first,bench_latency_cycles_e2,16
+warbler_rru_first,bench_latency_cycles_e3,16
+warbler_rru_first,bench_latency_cycles_e4,17
+warbler_rru_first,bench_latency_cycles_e5,17
+warbler_rru_first,bench_latency_cycles_e6,17
+warbler_rru_first,bench_latency_cycles_e7,16
+warbler_rru_first,bench_latency_cycles_e8,16
+warbler_rru_first,bench_slice_cycles,570
+warbler_rru_first,bench_two_pass_cycles,1091
+warbler_rru_first,cell_area_um2,445217
+warbler_rru_first,core_area_um2,6.17106e+06
+warbler_rru_first,die_area_um2,6.2127e+06
+warbler_rru_first,excepted_endpoints,6
+warbler_rru_first,exceptions,4
+warbler_rru_first,hold_slack_ns,0.012397
+warbler_rru_first,max_delays_ns,8.333
+warbler_rru_first,period_ns,8.333
+warbler_rru_first,power_mw,106.456
+warbler_rru_first,setup_slack_ns,0.133965
+warbler_rru_first,synth_cells,19557
+warbler_rru_first,timed_endpoints,13291
+warbler_rru_first,wire_length_um,1.39345e+06
 warbler_rru_mask,bench_close_cycles,13
 warbler_rru_mask,bench_forced_latency_cycles,25
 warbler_rru_mask,bench_forced_slice_cycles,540

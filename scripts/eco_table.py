@@ -1,12 +1,15 @@
 """Before-and-after table of an ECO on the top, for its run record.
 
-    python3 scripts/eco_table.py [--markdown] BEFORE_BUILD AFTER_BUILD
+    python3 scripts/eco_table.py [--markdown] [--releases BEFORE AFTER] BEFORE_BUILD AFTER_BUILD
 
-Each BUILD is a build folder (or a clone's build link). BEFORE_BUILD holds release 1.0's sign-off of the top
-(signoff/warbler_rru/report.json), checks across the hierarchy (checks/) and scan flush (scan_shift/chains.txt);
-AFTER_BUILD holds the ECO's (signoff/warbler_rru_mask/report.json, checks_mask/, scan_shift_mask/chains.txt).
-The same folder may serve as both. Prints an reStructuredText table; every figure that cannot be read stops the
-script with an error rather than printing a blank. --markdown prints a Markdown table instead (for the README).
+Each BUILD is a build folder (or a clone's build link). BEFORE_BUILD holds the earlier release's sign-off of the
+top, checks across the hierarchy and scan flush, AFTER_BUILD the later release's; the same folder may serve as
+both. The releases are 1.0 and 1.1 unless --releases names others: 1.0 reads signoff/warbler_rru, checks/ and
+scan_shift/, 1.1 signoff/warbler_rru_mask, checks_mask/ and scan_shift_mask/, 1.2 signoff/warbler_rru_first,
+checks_first/ and scan_shift_first/. With 1.2 the table adds the bench's latency for each count of erased tracks
+in the erased_latency run, for 1.1 from make erased-latency (signoff/erased_latency_1.1). Prints an
+reStructuredText table; every figure that cannot be read stops the script with an error rather than printing a
+blank. --markdown prints a Markdown table instead (for the README).
 """
 import json
 import os
@@ -40,6 +43,33 @@ def chains(path):
     return lengths
 
 
+RELEASES = {
+    "1.0": ("warbler_rru", "checks", "scan_shift"),
+    "1.1": ("warbler_rru_mask", "checks_mask", "scan_shift_mask"),
+    "1.2": ("warbler_rru_first", "checks_first", "scan_shift_first"),
+}
+ERASED = range(9)
+
+
+def bench(build, release, figures):
+    """Slice, close and latency figures of the bench, with latency for each count of erased tracks."""
+    rows = {}
+    for name in ("slice_cycles", "latency_cycles", "close_cycles"):
+        if f"bench_{name}" not in figures:
+            raise SystemExit(f"{release}: no figure bench_{name}")
+        rows[f"bench {name} (cycles)"] = str(figures[f"bench_{name}"])
+    if release == "1.2":
+        values = [figures.get(f"bench_latency_cycles_e{erased}") for erased in ERASED]
+    else:
+        path = os.path.join(build, "signoff", f"erased_latency_{release}", "bench",
+                            "run.test=erased_latency,request=fixed.log")
+        values = [log_figure(path, rf"FIGURE latency_cycles_e{erased} (\d+)") for erased in ERASED]
+    if None in values:
+        raise SystemExit(f"{release}: the latency of some count of erased tracks is missing")
+    rows["bench latency_cycles by erased tracks, e 0 to 8 (cycles)"] = " ".join(str(int(value)) for value in values)
+    return rows
+
+
 def side(build, signoff, checks, scan):
     figures = report(os.path.join(build, "signoff", signoff, "report.json"))
     checks = os.path.join(build, checks)
@@ -71,26 +101,35 @@ def main():
     arguments = sys.argv[1:]
     markdown = "--markdown" in arguments
     arguments = [argument for argument in arguments if argument != "--markdown"]
-    if len(arguments) != 2:
+    releases = ("1.0", "1.1")
+    if arguments[:1] == ["--releases"]:
+        releases = tuple(arguments[1:3])
+        arguments = arguments[3:]
+    if len(arguments) != 2 or any(release not in RELEASES for release in releases):
         raise SystemExit(__doc__)
-    before = side(arguments[0], "warbler_rru", "checks", "scan_shift")
-    after = side(arguments[1], "warbler_rru_mask", "checks_mask", "scan_shift_mask")
+    before = side(arguments[0], *RELEASES[releases[0]])
+    after = side(arguments[1], *RELEASES[releases[1]])
     rows = [(name, before[name], after[name]) for name in before if not name.startswith("_")]
+    if "1.2" in releases:
+        before_bench = bench(arguments[0], releases[0], before["_figures"])
+        after_bench = bench(arguments[1], releases[1], after["_figures"])
+        rows += [(name, before_bench[name], after_bench[name]) for name in before_bench]
     changed = [f"{index}: {before['_chains'][index]} to {after['_chains'][index]}"
                for index in sorted(before["_chains"]) if before["_chains"][index] != after["_chains"][index]]
     rows.append(("scan chains changed (flops)", "", "; ".join(changed) or "none"))
     for figure in ("cells_added", "cells_moved", "cells_removed", "cells_resized", "nets_rerouted"):
         rows.append((figure.replace("_", " ") + " (sign-off)", "", str(after["_figures"][figure])))
+    titles = ("figure",) + releases
     if markdown:
-        print("| figure | 1.0 | 1.1 |")
+        print("| " + " | ".join(titles) + " |")
         print("| --- | --- | --- |")
         for row in rows:
             print("| " + " | ".join(cell or "" for cell in row) + " |")
         return
-    widths = [max(len(row[column]) for row in rows + [("figure", "1.0", "1.1")]) for column in range(3)]
+    widths = [max(len(row[column]) for row in rows + [titles]) for column in range(3)]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
-    print("  ".join(title.ljust(width) for title, width in zip(("figure", "1.0", "1.1"), widths)))
+    print("  ".join(title.ljust(width) for title, width in zip(titles, widths)))
     print(rule)
     for row in rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())

@@ -13,9 +13,11 @@ set db [ord::get_db]
 
 # ROOM OF THE SEQUENCER
 # In 1.2 the sequencer's room, the AND of the four request stations' ready registers, also needs group_wait low.
-# group_wait is high only in READ, so the substitution leaves IDLE and the later groups as they were. The gate goes
-# behind the cell that forms room from the four ready registers, so every load of room, the request valid, the
-# station pushes and the group counter among them, sees the new term at the cost of one stage.
+# group_wait is high only in READ, so the substitution leaves IDLE and the later groups as they were. A gate goes
+# behind each cell that forms room from the four ready registers, so every load of room, the request valid, the
+# station pushes and the group counter among them, sees the new term at the cost of one stage. Release 1.1 copied
+# room into the cone of its mask registers' clock gates, whose enable is the DECODE take. That copy is gated too:
+# equivalence compares next states from every state, and with an unreachable state code the take could differ.
 set wait_net [eco_kept_net u_slice_sequencer.group_wait]
 set ready_nets {}
 for {set station 0} {$station < 4} {incr station} {
@@ -23,14 +25,12 @@ for {set station 0} {$station < 4} {incr station} {
   lappend ready_nets [[$register findITerm Q] getNet]
 }
 
-# Cells that read all four ready registers. Release 1.1 copied room into the cone of its mask registers' clock
-# gates, whose enable is the DECODE take, and this patch into the cone of map_current. The take happens in IDLE
-# only, so these copies need no gate.
+# Cells that read all four ready registers. This patch's own copy, in the cone of map_current, is new and needs no
+# gate.
 set room_cells {}
 foreach iterm [[lindex $ready_nets 0] getITerms] {
   set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || [eco_is_register $inst] || [string match mask_* [$inst getName]]
-      || $inst in $eco_new_cells} {
+  if {[$iterm isOutputSignal] || [eco_is_register $inst] || $inst in $eco_new_cells} {
     continue
   }
   set reads 0
@@ -46,36 +46,40 @@ foreach iterm [[lindex $ready_nets 0] getITerms] {
     lappend room_cells $inst
   }
 }
-if {[llength $room_cells] != 1} {
-  error "[llength $room_cells] cells form room from the four ready registers, where one was expected:\
-    [join [lmap cell $room_cells {list [$cell getName] [[$cell getMaster] getName]}]]"
+if {![llength $room_cells]} {
+  error "no cell forms room from the four ready registers"
 }
-set room_cell [lindex $room_cells 0]
-set room_output [eco_output_iterm $room_cell]
-set room_net [$room_output getNet]
-set room_master [[$room_cell getMaster] getName]
 
-set inner_net [odb::dbNet_create $block first_room_inner]
-$inner_net setSigType SIGNAL
-$room_output disconnect
-$room_output connect $inner_net
-if {[string match sg13g2_nand4_* $room_master]} {
-  set gate [odb::dbInst_create $block [$db findMaster sg13g2_or2_1] first_room_gate]
-  eco_connect $gate A $inner_net
-  eco_connect $gate B $wait_net
-  eco_connect $gate X $room_net
-} elseif {[string match sg13g2_and4_* $room_master]} {
-  set gate [odb::dbInst_create $block [$db findMaster sg13g2_nor2b_1] first_room_gate]
-  eco_connect $gate A $wait_net
-  eco_connect $gate B_N $inner_net
-  eco_connect $gate Y $room_net
-} else {
-  error "no rule for the room cell [$room_cell getName] ($room_master)"
+set room_nets {}
+set gate_index 0
+foreach room_cell $room_cells {
+  set room_output [eco_output_iterm $room_cell]
+  set room_net [$room_output getNet]
+  set room_master [[$room_cell getMaster] getName]
+  set inner_net [odb::dbNet_create $block first_room_inner_$gate_index]
+  $inner_net setSigType SIGNAL
+  $room_output disconnect
+  $room_output connect $inner_net
+  if {[string match sg13g2_nand4_* $room_master]} {
+    set gate [odb::dbInst_create $block [$db findMaster sg13g2_or2_1] first_room_gate_$gate_index]
+    eco_connect $gate A $inner_net
+    eco_connect $gate B $wait_net
+    eco_connect $gate X $room_net
+  } elseif {[string match sg13g2_and4_* $room_master]} {
+    set gate [odb::dbInst_create $block [$db findMaster sg13g2_nor2b_1] first_room_gate_$gate_index]
+    eco_connect $gate A $wait_net
+    eco_connect $gate B_N $inner_net
+    eco_connect $gate Y $room_net
+  } else {
+    error "no rule for the room cell [$room_cell getName] ($room_master)"
+  }
+  lappend eco_new_cells $gate
+  lappend room_nets $room_net
+  incr gate_index
+  puts "First: room gate [$gate getName] behind [$room_cell getName] ($room_master) on [$room_net getName]"
 }
-lappend eco_new_cells $gate
-puts "First: room gate behind [$room_cell getName] ($room_master) on [$room_net getName]"
 
-# Every changed register of the cones must read room, through this gate or through 1.1's copy.
+# Every changed register of the cones must read room through one of these gates.
 proc first_fanout_registers {net} {
   set found [dict create]
   set seen [dict create]
@@ -106,12 +110,9 @@ proc first_fanout_registers {net} {
   return $found
 }
 
-set reached [first_fanout_registers $room_net]
-foreach iterm [[lindex $ready_nets 0] getITerms] {
-  set inst [$iterm getInst]
-  if {[string match mask_* [$inst getName]] && ![$iterm isOutputSignal]} {
-    set reached [dict merge $reached [first_fanout_registers [[eco_output_iterm $inst] getNet]]]
-  }
+set reached [dict create]
+foreach room_net $room_nets {
+  set reached [dict merge $reached [first_fanout_registers $room_net]]
 }
 foreach entry $eco_changed {
   set register [lindex $entry 0]
@@ -120,7 +121,7 @@ foreach entry $eco_changed {
   }
 }
 puts "First: [llength $eco_registers] registers, [llength $eco_cells] cone cells, [llength $eco_changed] changed\
-  registers behind the room gate"
+  registers behind [llength $room_cells] room gates"
 
 eco_place_cells
 eco_clock_subtree

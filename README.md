@@ -36,6 +36,7 @@ details. The earlier clean runs (ms1, ms2) are there too.
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 08bac9a (run ms3, cloned at af57a85), 2075b09 (run ms4) and 9936b21 (run ms5) | 2075b09 | ms3, ms4, ms5: `make signoff`, 15 passed, 0 failed | SIGNOFF PASS (p24e) | SIGNOFF PASS (t11h) |
 | 1.1, track mask | d77f9d3 (run mr1, in ms4's clone of 2075b09 after 1.0 was built) | e93b14e | mr1: `make release-1.1`, 11 passed, 0 failed in 1 h 25 min | 1.0's (p24e), unchanged | SIGNOFF PASS (mask2; mr1 on the same DEF; mask3 on ms5's rebuilt 1.0 top), `--release` SIGNOFF PASS; extra DRC rules pass (x4) |
+| 1.2, first group request after the solve | @@COMMIT@@ (run first2, in the working tree on mask3's databases) | @@COMMIT@@ | not yet run from a fresh clone | 1.0's (p24e), unchanged | SIGNOFF OPEN (first2): 30 checks pass, `mutants` open at 25 of 30 (pending); extra DRC rules @@X5@@ |
 
 Release 1.0 is closed. A fresh clone of 2075b09 rebuilt it with ms3's
 figures (run ms4, 2 h 24 min), and so did commit 9936b21, with the release
@@ -105,12 +106,54 @@ erased tracks from the heads, and 25 with three forced data tracks, as run
 b1 had printed as `forced_latency_cycles`). Release 1.1's sign-off passed
 the locked latency goal only because that forced-track figure was printed
 under its own name and the goal reads `latency_cycles`, which was timed on
-a slice without erased tracks. Release 1.2 fixes this. Hold has +0.012 ns at fast, and the hold round's three
-delay cells stand on 1.0 scan links (record mask2). The kit's extra DRC rules pass on the ECO top's GDS with
-0 violations (run x4, on mask3's GDS; 14,970 s on one core). The mutant survivors of record b1 stand.
+a slice without erased tracks. Release 1.2 fixes this. Hold has +0.012
+ns at fast, and the hold round's three delay cells stand on 1.0 scan links
+(record mask2). The kit's extra DRC rules pass on the ECO top's GDS with 0
+violations (run x4, on mask3's GDS; 14,970 s on one core). The mutant
+survivors of record b1 stand.
 `make signoff` on commit 9936b21 rebuilt release 1.0 with ms3's figures
 (run ms5), and `make eco-mask` on those databases gave an ECO top whose
-sign-off passed with mask2's recorded figures (run mask3).
+sign-off passed with mask2's recorded figures (run mask3), and the checks
+across the hierarchy of `make release-1.1` passed again on that top with
+mr1's figures (run mc1). The ECO stage's edit procedures are now a library
+(`flow/warbler_rru/eco_library.tcl`) that the edit scripts of 1.1 and 1.2
+source; 1.1's two rounds rerun on it wrote DEFs and databases byte for byte
+equal to those of mask3 (record lib1).
+
+Release 1.2 corrects the latency miss of 1.0 and 1.1 as an ECO on 1.1's
+final top (variant `mask`), with 1.0's partitions. The patches in `eco/1.2`
+apply after 1.1's (`make first-source`, into `build/eco/first/src`). The
+solver gains `solve_near`, high once its results will be final within the
+13 cycles that a group request takes to bring its first column to the
+syndrome register: a 6-bit counter loaded at the end of extraction from the
+track count, and a flag that the DECODE take clears and the map's landing
+sets (review L1). The sequencer holds the first group request until then.
+The request cycle that the interface states for 1.2 depends on the erased
+track count, and the bench measures from it: the latency is 16 cycles for
+every slice, 17 with two passes, and `close_cycles` is 20 (run b2). The
+workload's six-track slice is a latency probe, so the locked goal judges
+the slowest solve (review L3). `make release-1.2` builds the release from
+1.1's databases: the patched synthesis (7 new registers), the ECO stage
+(`make eco-first`: 145 cone cells, the 7 registers with a leaf buffer and
+a clock buffer at a branch of the tree, and two gates behind the cells
+that form the sequencer's room, then a hold round that added nothing), the
+sign-off and the checks across the hierarchy. The plan estimated about ten
+registers and fewer than 150 cells; the stage adds 7 registers and 164
+cells in all (first2). In run first2 the ECO top's full sign-off passed 30
+checks, among them equivalence and rtl against the 1.2 RTL, gate
+simulation of every run on both netlists, frozen (no 1.0 or 1.1 cell
+moved, removed or resized), DRC, LVS and goals. `mutants` stays open at 25
+of 30 against 26: the fifth survivor is the term `group == 0` of
+`group_wait`, which no port shows, and the RTL is not changed to remove a
+mutant (record b2). The 1.2 release is therefore not signed off.
+Figures of 1.1 (mask3 and run mc1) and 1.2 (first2 and run fc1), from
+`scripts/eco_table.py --releases 1.1 1.2`:
+
+@@TABLE@@
+
+The ECO's region before and after (`make eco-picture PICTURE_FROM=mask
+PICTURE_TO=first PICTURE_NAME=first`): `doc/images/first_region_before.png`,
+`doc/images/first_region_after.png`.
 
 **RTL freeze.** The RTL is frozen as of commit 492d6f9. Since then one
 change had a reason from the reports of runs p9, p13 and p14: commit
@@ -127,7 +170,7 @@ test. The outlines that the 54% and 52% utilizations give are:
 | target | goal | measured | run |
 | --- | --- | --- | --- |
 | slice time, one pass | at most 600 cycles | 571 | bench `workload`, ms3 |
-| latency, group request to codeword | at most 20 cycles, every slice | not met in 1.0 and 1.1: 17 with no erased track (bench `workload`, ms3), 17, 17 and 20 with one or two, 25, 34, 43 and 55 with three to six, 17 with seven or eight (`erased_heads` from 1.0's request cycle) | el1 |
+| latency, group request to codeword | at most 20 cycles, every slice | not met in 1.0 and 1.1: 17 with no erased track (bench `workload`, ms3), 17, 17 and 20 with one or two, 25, 34, 43 and 55 with three to six (56 with two passes), 17 with seven or eight (`erased_heads` from 1.0's request cycle, el1). Met in 1.2: 16 for every count from 0 to 8, 17 with two passes (`erased_latency` and `workload`) | el1, b2, first2 |
 | close time | at most 24 cycles | 13 | bench `close_race`, ms3 |
 | slice time, two passes | none | 1,091 | bench `two_pass`, ms3 |
 | rate with `out_ready` high | 1 codeword per cycle | 511 cycles per one-pass slice | bench, every timed run |
@@ -193,7 +236,11 @@ KLayout, Rumur (`make model` only) and Python 3 with pytest.
     make release-1.1             # release 1.1 from 1.0's databases (after make signoff): ECO stage, sign-off, checks
     make handoff RELEASE=1.1     # release 1.1's views into build/handoff_1.1
     make drc-extra-mask          # the kit's extra DRC rules on release 1.1's top (hours, one core)
-    make eco-picture             # picture of the ECO's region before and after
+    make release-1.2             # release 1.2 from 1.1's databases (after make release-1.1)
+    make handoff RELEASE=1.2     # release 1.2's views into build/handoff_1.2
+    make drc-extra-first         # the kit's extra DRC rules on release 1.2's top (hours, one core)
+    make erased-latency          # the 1.2 bench's latency runs on 1.0's and 1.1's RTL (fails: the miss of those releases)
+    make eco-picture             # picture of the ECO's region before and after (1.1; PICTURE_* for 1.2)
     make hierarchy-checks        # flat timing, clock insertion and skew, SRAM to capture skew, utilization
     make antenna-strict          # the stricter antenna deck on both levels' GDS
     make die-picture bus-routes  # the README's die picture, the routed layers of each crossing bus
@@ -241,7 +288,14 @@ alone and does not measure them. Each is seen to fail on a bad input in
 
 ## Open items
 
-`signoff/pending` is empty: no sign-off miss is open. What stays open:
+`signoff/pending` holds one row: release 1.2's `mutants` at 25 of 30,
+with the survivor that no port shows (record b2). Releases 1.0 and 1.1 have
+no open sign-off item. What stays open:
+
+- Release 1.2 is not signed off while its mutants row stands, and `make
+  release-1.2` has not yet run from a fresh clone. Its figures come from
+  the ECO stage and sign-off in the working tree on mask3's databases
+  (records first2, fc1).
 
 - The kit's extra DRC rules are left out of the top's full and release runs
   (a design of over 10,000 cells) and run alone with `make drc-extra` and
