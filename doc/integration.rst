@@ -464,8 +464,13 @@ views are those of 1.0 and 1.1.
 release-1.2``). The partition's views are 1.0's, and the top's GDS, LEF,
 Liberty, netlist, SPEF and SDC are 1.2's, written as for 1.1.
 
-The ECO adds 7 scan registers to the spine's chains. @@CHAINS@@ A
-tester's pattern set for 1.1 must be regenerated for that chain.
+The ECO adds 7 scan registers to the spine's chain 17, which has 616
+flops in the scan flush of the 1.2 top (run fc1; 609 in 1.0 and 1.1).
+Chains 18 and 19 keep 1.1's 641 and 673 flops, and chains 0 to 16 are
+unchanged. The reset synchronizer's output is flop 607 of chain 17 in
+1.2. A tester's pattern set for 1.1 must be regenerated for chain 17.
+The ECO top's worst setup and hold slack (+0.134 ns at slow, +0.012 ns at
+fast, run first2) are in the README's table of release 1.2.
 
 Known limits and open items
 ---------------------------
@@ -481,8 +486,12 @@ Other limits and open items:
 - The kit's extra DRC rules are left out of the top's full and release runs
   (a design of over 10,000 cells) and take hours on one core. They passed
   on release 1.0's final top (run x2, 0 violations, 4 h 10 min). On
-  release 1.1's top they pass as well (run x4, ``make drc-extra-mask``). The
-  partition's full run includes them.
+  release 1.1's top they pass as well (run x4, ``make drc-extra-mask``), and
+  on release 1.2's @@X5@@ (``make drc-extra-first``). The partition's full
+  run includes them.
+- Release 1.2 is not signed off: its sign-off passes every check but
+  ``mutants``, 25 of 30 against 26, whose fifth survivor no port shows
+  (README, open items).
 - The top's hold slack is +0.013 ns at fast after its ECO round, and the
   partition's setup slack +0.125 ns at slow: small margins that a change of
   either level must be checked against.

@@ -57,7 +57,7 @@ def bench(build, release, figures):
     for name in ("slice_cycles", "latency_cycles", "close_cycles"):
         if f"bench_{name}" not in figures:
             raise SystemExit(f"{release}: no figure bench_{name}")
-        rows[f"bench {name} (cycles)"] = str(figures[f"bench_{name}"])
+        rows[f"bench {name} (cycles)"] = str(int(figures[f"bench_{name}"]))
     if release == "1.2":
         values = [figures.get(f"bench_latency_cycles_e{erased}") for erased in ERASED]
     else:

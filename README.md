@@ -36,7 +36,7 @@ details. The earlier clean runs (ms1, ms2) are there too.
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 08bac9a (run ms3, cloned at af57a85), 2075b09 (run ms4) and 9936b21 (run ms5) | 2075b09 | ms3, ms4, ms5: `make signoff`, 15 passed, 0 failed | SIGNOFF PASS (p24e) | SIGNOFF PASS (t11h) |
 | 1.1, track mask | d77f9d3 (run mr1, in ms4's clone of 2075b09 after 1.0 was built) | e93b14e | mr1: `make release-1.1`, 11 passed, 0 failed in 1 h 25 min | 1.0's (p24e), unchanged | SIGNOFF PASS (mask2; mr1 on the same DEF; mask3 on ms5's rebuilt 1.0 top), `--release` SIGNOFF PASS; extra DRC rules pass (x4) |
-| 1.2, first group request after the solve | @@COMMIT@@ (run first2, in the working tree on mask3's databases) | @@COMMIT@@ | not yet run from a fresh clone | 1.0's (p24e), unchanged | SIGNOFF OPEN (first2): 30 checks pass, `mutants` open at 25 of 30 (pending); extra DRC rules @@X5@@ |
+| 1.2, first group request after the solve | 13d95c1 (run first2, in the working tree on mask3's databases) | @@COMMIT@@ | not yet run from a fresh clone | 1.0's (p24e), unchanged | SIGNOFF OPEN (first2): 30 checks pass, `mutants` open at 25 of 30 (pending); `--release` SIGNOFF FAIL on `mutants` alone (first2r); extra DRC rules @@X5@@ |
 
 Release 1.0 is closed. A fresh clone of 2075b09 rebuilt it with ms3's
 figures (run ms4, 2 h 24 min), and so did commit 9936b21, with the release
@@ -145,11 +145,43 @@ simulation of every run on both netlists, frozen (no 1.0 or 1.1 cell
 moved, removed or resized), DRC, LVS and goals. `mutants` stays open at 25
 of 30 against 26: the fifth survivor is the term `group == 0` of
 `group_wait`, which no port shows, and the RTL is not changed to remove a
-mutant (record b2). The 1.2 release is therefore not signed off.
+mutant (record b2). `signoff run --release` fails on that check alone
+(first2r). The 1.2 release is therefore not signed off.
 Figures of 1.1 (mask3 and run mc1) and 1.2 (first2 and run fc1), from
 `scripts/eco_table.py --releases 1.1 1.2`:
 
-@@TABLE@@
+| figure | 1.1 | 1.2 |
+| --- | --- | --- |
+| placed cells (top) | 28,742 | 28,906 |
+| registers (top netlist) | 2,532 | 2,539 |
+| setup slack, sign-off, func slow (ns) | +0.158 | +0.134 |
+| hold slack, sign-off, worst corner and mode (ns) | +0.012 | +0.012 |
+| flat setup WNS, func slow (ns) | +0.158 | +0.134 |
+| flat setup WNS, shift slow (ns) | +22.211 | +22.211 |
+| flat hold WNS, func fast (ns) | +0.012 | +0.012 |
+| flat hold WNS, shift fast (ns) | +0.012 | +0.012 |
+| clock skew, all flops and SRAMs, slow (ns) | 0.621 | 0.622 |
+| clock insertion, slow (ns) | 4.197 | 4.198 |
+| clock skew, sign-off (ns) | 0.525 | 0.525 |
+| worst clock slew, sign-off (ps) | 71 | 73 |
+| power (mW) | 106.43 | 106.46 |
+| wire length (um) | 1,382,559 | 1,393,454 |
+| bench slice_cycles (cycles) | 571 | 570 |
+| bench latency_cycles (cycles) | 17 | 16 |
+| bench close_cycles (cycles) | 13 | 20 |
+| bench latency_cycles by erased tracks, e 0 to 8 (cycles) | 17 17 20 25 34 44 56 17 17 | 16 16 16 16 17 17 17 16 16 |
+| scan chains changed (flops) |  | 17: 609 to 616 |
+| cells added (sign-off) |  | 164 |
+| cells moved (sign-off) |  | 0 |
+| cells removed (sign-off) |  | 0 |
+| cells resized (sign-off) |  | 0 |
+| nets rerouted (sign-off) |  | 377 |
+
+The bench figures of 1.1 are timed from 1.1's request cycle (four cycles
+after DECODE) and those of 1.2 from 1.2's, so `close_cycles` rises by the
+seven cycles that the first group request now waits for the map, within
+the bound of 24. The per-count row is the worst of `erased_latency` (1.1:
+run el1), two-pass slices included.
 
 The ECO's region before and after (`make eco-picture PICTURE_FROM=mask
 PICTURE_TO=first PICTURE_NAME=first`): `doc/images/first_region_before.png`,
