@@ -349,8 +349,9 @@ Further findings
        that the counter reaches zero in the cycle that ``solved`` rises.
      - ``erased_latency`` with ``e`` from 0 to 8 and the workload's slice 3
        as a latency probe, 16 cycles for every one-pass slice on the 1.2 RTL
-       (record b2); the assertion seen to fail on a wrong counter table
-       (record a1)
+       (record b2) and on its synthesized and final netlists (gate
+       simulation, first2); the assertion seen to fail on a wrong counter
+       table (record a1)
    * - L2
      - The top's 1.0 assertion requires group 0 at the request stations
        four cycles after an idle DECODE, which 1.2 no longer does.
@@ -358,7 +359,8 @@ Further findings
      - The patch replaces it with an assertion on the cycle that the
        interface states for 1.2, and the interface's timing section gives
        that cycle and measures ``close_cycles`` from it.
-     - every 1.0 and 1.1 bench run on the 1.2 RTL (record b2), and
+     - every 1.0 and 1.1 bench run on the 1.2 RTL (record b2) and on both
+       1.2 netlists (gate simulation, 24 of 24, first2), and
        ``close_race`` with ``close_cycles`` 20 (bound 24); the new assertion
        seen to fail on a request one cycle early (record a1)
    * - L3

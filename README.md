@@ -32,6 +32,11 @@ details. The earlier clean runs (ms1, ms2) are there too.
 
 ## Releases
 
+Releases 1.0 and 1.1 are signed off, and both miss the latency bound on
+slices with three or more erased tracks (run el1). Release 1.2 corrects
+that and is built and checked, but is not signed off: its `mutants` check
+stands open by one mutant that no port shows.
+
 | release | design built from | recorded in | clean run | partition | top |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 08bac9a (run ms3, cloned at af57a85), 2075b09 (run ms4) and 9936b21 (run ms5) | 2075b09 | ms3, ms4, ms5: `make signoff`, 15 passed, 0 failed | SIGNOFF PASS (p24e) | SIGNOFF PASS (t11h) |
