@@ -487,7 +487,7 @@ Other limits and open items:
   (a design of over 10,000 cells) and take hours on one core. They passed
   on release 1.0's final top (run x2, 0 violations, 4 h 10 min). On
   release 1.1's top they pass as well (run x4, ``make drc-extra-mask``), and
-  on release 1.2's @@X5@@ (``make drc-extra-first``). The partition's full
+  on release 1.2's (run x5, ``make drc-extra-first``). The partition's full
   run includes them.
 - Release 1.2 is not signed off: its sign-off passes every check but
   ``mutants``, 25 of 30 against 26, whose fifth survivor no port shows

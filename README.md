@@ -41,7 +41,7 @@ stands open by one mutant that no port shows.
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 08bac9a (run ms3, cloned at af57a85), 2075b09 (run ms4) and 9936b21 (run ms5) | 2075b09 | ms3, ms4, ms5: `make signoff`, 15 passed, 0 failed | SIGNOFF PASS (p24e) | SIGNOFF PASS (t11h) |
 | 1.1, track mask | d77f9d3 (run mr1, in ms4's clone of 2075b09 after 1.0 was built) | e93b14e | mr1: `make release-1.1`, 11 passed, 0 failed in 1 h 25 min | 1.0's (p24e), unchanged | SIGNOFF PASS (mask2; mr1 on the same DEF; mask3 on ms5's rebuilt 1.0 top), `--release` SIGNOFF PASS; extra DRC rules pass (x4) |
-| 1.2, first group request after the solve | 13d95c1 (run first2, in the working tree on mask3's databases) | @@COMMIT@@ | not yet run from a fresh clone | 1.0's (p24e), unchanged | SIGNOFF OPEN (first2): 30 checks pass, `mutants` open at 25 of 30 (pending); `--release` SIGNOFF FAIL on `mutants` alone (first2r); extra DRC rules @@X5@@ |
+| 1.2, first group request after the solve | 13d95c1 (run first2, in the working tree on mask3's databases); 496b2b3 (run mr2, in ms6's clone) | bac6daa and the commit after it | mr2: `make release-1.2`, 11 passed, 0 failed in 1 h 4 min, the ECO top's DEF byte for byte first2's | 1.0's (p24e), unchanged | SIGNOFF OPEN (first2): 30 checks pass, `mutants` open at 25 of 30 (pending); `--release` SIGNOFF FAIL on `mutants` alone (first2r); extra DRC rules pass (x5) |
 
 Release 1.0 is closed. A fresh clone of 2075b09 rebuilt it with ms3's
 figures (run ms4, 2 h 24 min), and so did commit 9936b21, with the release
@@ -329,10 +329,10 @@ alone and does not measure them. Each is seen to fail on a bad input in
 with the survivor that no port shows (record b2). Releases 1.0 and 1.1 have
 no open sign-off item. What stays open:
 
-- Release 1.2 is not signed off while its mutants row stands, and `make
-  release-1.2` has not yet run from a fresh clone. Its figures come from
-  the ECO stage and sign-off in the working tree on mask3's databases
-  (records first2, fc1).
+- Release 1.2 is not signed off while its mutants row stands. Its figures
+  come from the ECO stage and sign-off in the working tree on mask3's
+  databases (records first2, fc1), and the clean run mr2 in a fresh clone
+  gave the same DEF.
 
 - The kit's extra DRC rules are left out of the top's full and release runs
   (a design of over 10,000 cells) and run alone with `make drc-extra` and
