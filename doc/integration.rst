@@ -490,8 +490,9 @@ Other limits and open items:
   on release 1.2's (run x5, ``make drc-extra-first``). The partition's full
   run includes them.
 - Release 1.2 is not signed off: its sign-off passes every check but
-  ``mutants``, 25 of 30 against 26, whose fifth survivor no port shows
-  (README, open items).
+  ``mutants``, 25 of 30 against 26, whose fifth survivor no port shows.
+  Three attempts missed that bar (runs b2 and m4), so the views of release
+  1.2 come from first2's databases unsigned (README, open items).
 - The top's hold slack is +0.013 ns at fast after its ECO round, and the
   partition's setup slack +0.125 ns at slow: small margins that a change of
   either level must be checked against.

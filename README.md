@@ -35,7 +35,9 @@ details. The earlier clean runs (ms1, ms2) are there too.
 Releases 1.0 and 1.1 are signed off, and both miss the latency bound on
 slices with three or more erased tracks (run el1). Release 1.2 corrects
 that and is built and checked, but is not signed off: its `mutants` check
-stands open by one mutant that no port shows.
+stands open by one mutant that no port shows. Three attempts have missed
+that bar (runs b2 and m4), so it stays listed with its figure and cause, and
+the release goes on from first2's databases unsigned.
 
 | release | design built from | recorded in | clean run | partition | top |
 | --- | --- | --- | --- | --- | --- |
@@ -151,7 +153,11 @@ moved, removed or resized), DRC, LVS and goals. `mutants` stays open at 25
 of 30 against 26: the fifth survivor is the term `group == 0` of
 `group_wait`, which no port shows, and the RTL is not changed to remove a
 mutant (record b2). `signoff run --release` fails on that check alone
-(first2r). The 1.2 release is therefore not signed off.
+(first2r). Two more attempts gave the same 25 of 30 (record m4): the
+tool's proof at `patience = 6`, whose proofs keep their 20 s CPU limit and
+decided no survivor, and 40 more seeds of every bench entry on each of the
+five survivors built by hand, all passing. The 1.2 release is therefore
+not signed off.
 Figures of 1.1 (mask3 and run mc1) and 1.2 (first2 and run fc1), from
 `scripts/eco_table.py --releases 1.1 1.2`:
 
@@ -326,7 +332,7 @@ alone and does not measure them. Each is seen to fail on a bad input in
 ## Open items
 
 `signoff/pending` holds one row: release 1.2's `mutants` at 25 of 30,
-with the survivor that no port shows (record b2). Releases 1.0 and 1.1 have
+with the survivor that no port shows (records b2 and m4, three attempts). Releases 1.0 and 1.1 have
 no open sign-off item. What stays open:
 
 - Release 1.2 is not signed off while its mutants row stands. Its figures
