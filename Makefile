@@ -104,37 +104,18 @@ signoff:
 	scripts/signoff.sh
 
 # The kit's extra DRC rules on the top's GDS, which the top's full run leaves out (signoff/warbler_rru.toml). Near
-# three hours on one core (runs t6 and t7).
+# three hours on one core (runs t6 and t7), and over four on later tops (records x2, x5).
 .PHONY: drc-extra
 drc-extra:
 	signoff run signoff/warbler_rru_extra_drc.toml --only drc -j 2 --out build/signoff/warbler_rru_extra_drc
-
-# The same on release 1.1's top (make release-1.1 first).
-.PHONY: drc-extra-mask
-drc-extra-mask:
-	signoff run signoff/warbler_rru_mask_extra_drc.toml --only drc -j 2 --out build/signoff/warbler_rru_mask_extra_drc
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and SDC of each mode for both levels, from the final
 # database of each. The partition's database is PARTITION_DB, and its LEF and Liberty are the views in PARTITION_VIEWS
 # that the top was built and signed off with (partition-views), copied as they are. The top's are written here, each
 # corner in a session of its own. Every session writes its log under $(HANDOFF)/logs.
-# RELEASE=1.1 takes the top from release 1.1's ECO (variant mask, make release-1.1) into build/handoff_1.1, and
-# RELEASE=1.2 from release 1.2's (variant first, make release-1.2) into build/handoff_1.2. The partition's views are
-# release 1.0's in all three, since neither ECO changes the partition.
-RELEASE               ?= 1.0
-ifeq ($(RELEASE),1.0)
 HANDOFF               ?= build/handoff
 HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/heco/6_final.odb
-else ifeq ($(RELEASE),1.1)
-HANDOFF               ?= build/handoff_1.1
-HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/mask/6_final.odb
-else ifeq ($(RELEASE),1.2)
-HANDOFF               ?= build/handoff_1.2
-HANDOFF_TOP_ODB       ?= build/warbler_rru/results/$(PLATFORM)/warbler_rru/first/6_final.odb
-else
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
-endif
 HANDOFF_PARTITION_GDS ?= $(PARTITION_DB:.odb=.gds)
 HANDOFF_TOP_GDS       ?= $(HANDOFF_TOP_ODB:.odb=.gds)
 HANDOFF_RCX_RULES     ?= $(VIEW_PLATFORM)/rcx_patterns.rules

@@ -49,16 +49,16 @@
     "plusargs": [
       "+test=workload",
       "+test=two_pass",
-      "+test=many_erasures",
       "+test=backpressure +seed=1",
       "+test=reset",
-      "+test=commands",
+      "+test=erased_latency +then=commands",
       "+test=early_next_slice",
       "+test=stray_blocks",
       "+test=close_race",
-      "+test=lost_slice",
+      "+test=first_collisions +then=lost_slice",
       "+test=boundary_stall",
-      "+test=lanes_config"
+      "+test=lanes_config",
+      "+test=track_mask +then=many_erasures"
     ]
   },
   "spec": "doc/interface.rst",

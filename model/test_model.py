@@ -402,6 +402,33 @@ def test_command_parser():
     assert wide.beat(decode) == ("decode", 0, 4)
 
 
+def mask_word(head, tracks, length=0):
+    return model.command_word(model.OPCODE_MASK, length, head << 8 | tracks)
+
+
+def test_mask_replaces_one_head_byte():
+    parser = CommandParser()
+    assert parser.mask == 0
+    assert parser.beat(mask_word(2, 0x81)) == ("mask", 2, 0x81)
+    assert parser.beat(mask_word(0, 0xFF)) == ("mask", 0, 0xFF)
+    assert parser.beat(mask_word(2, 0x10) | 0xFFFC00) == ("mask", 2, 0x10)
+    assert parser.mask == 0x001000FF
+    assert parser.beat(mask_word(0, 0x00)) == ("mask", 0, 0x00)
+    assert parser.mask == 0x00100000
+    assert CommandParser().mask == 0
+
+
+def test_malformed_mask_keeps_the_mask():
+    parser = CommandParser()
+    parser.beat(mask_word(3, 0x0C))
+    for length in (1, 2, 15):
+        assert parser.beat(mask_word(1, 0xFF, length)) == ("malformed",)
+        for _ in range(length):
+            assert parser.beat(mask_word(0, 0xFF)) == ("payload",)
+    assert parser.mask == 0x0C000000
+    assert parser.beat(model.command_word(model.OPCODE_DECODE)) == ("decode", 0, 3)
+
+
 # PORT-LEVEL RUNS
 
 def small_phase(rng, slices):
@@ -643,3 +670,246 @@ def test_case_files_are_current(name):
     assert sorted(files) == sorted(path.name for path in folder.glob("*.hex"))
     for file_name, lines in files.items():
         assert read_hex(folder / file_name) == lines
+
+
+# TRACK MASK
+
+def masked_run(erased=(), wrong=(), forced=(), seed=30):
+    phase = make_cases.Phase(make_cases.OUT_READY_HIGH)
+    plan = make_cases.plan_slice(random.Random(seed), 0, erased)
+    make_cases.off_track(random.Random(seed + 1), plan, wrong)
+    phase.add_slice(plan)
+    phase.force(forced)
+    phase.decode(0, make_cases.ends_of(plan))
+    decoded = model.run_case(phase.streams(), phase.commands)[0]
+    return plan, decoded, model.slice_codewords(decoded)
+
+
+def written(plan, column):
+    return bytes(plan.truth[track][column] for track in range(model.DATA_TRACKS))
+
+
+def test_forced_track_with_correct_bytes_is_unchanged():
+    plan, decoded, words = masked_run(forced=(4, 29))
+    assert decoded.forced == decoded.erasure_map == 1 << 4 | 1 << 29
+    assert all(word.data == written(plan, column) and not word.fail for column, word in enumerate(words))
+
+
+def test_forced_track_with_wrong_bytes_is_rebuilt():
+    plan, decoded, words = masked_run(wrong=(19,))
+    assert decoded.erasure_map == 0
+    assert sum(word.data[19] != plan.truth[19][column] for column, word in enumerate(words)) > 500
+    plan, decoded, words = masked_run(wrong=(19,), forced=(19,))
+    assert all(word.data == written(plan, column) for column, word in enumerate(words))
+
+
+def test_forced_and_erased_tracks_count_once():
+    plan, decoded, words = masked_run(erased=(9, 12, 14, 26), wrong=(3,), forced=(3, 9, 12, 14, 27))
+    erased = [track for track in range(model.TRACKS) if decoded.erasure_map >> track & 1]
+    assert erased == [3, 9, 12, 14, 26, 27]
+    assert model.passes(erased, decoded.lanes) == 2
+    assert all(word.data == written(plan, column) and not word.fail for column, word in enumerate(words))
+
+
+@pytest.mark.parametrize("erased, forced", [((), range(7)), ((10, 18, 30), (1, 9, 17, 25))])
+def test_more_than_six_with_forced_tracks_fail(erased, forced):
+    plan, decoded, words = masked_run(erased=erased, forced=forced)
+    data_erased = [track for track in range(model.DATA_TRACKS) if decoded.erasure_map >> track & 1]
+    assert all(word.fail for word in words)
+    assert all(word.mask >> track & 1 == 0 for word in words for track in data_erased)
+
+
+def test_forced_data_tracks_beyond_the_lanes_take_two_passes():
+    plan, decoded, words = masked_run(wrong=(0, 8, 16, 24), forced=(0, 8, 16, 24))
+    assert model.passes([0, 8, 16, 24], decoded.lanes) == 2
+    assert all(word.data == written(plan, column) for column, word in enumerate(words))
+
+
+def test_mask_applies_to_the_decodes_taken_after_it():
+    # DECODE 1 fills the place while slice 0 decodes, so the MASK behind it waits and reaches slice 2 only
+    phase, plans = small_phase(random.Random(31), 3)
+    phase.mask(0, 0x01)
+    phase.decode(0, make_cases.ends_of(plans[1]))
+    phase.mask(1, 0x02)
+    phase.decode(1, make_cases.ends_of(plans[1]))
+    phase.mask(2, 0x04)
+    phase.decode(2, make_cases.ends_of(plans[2]))
+    for policy, seed in make_cases.SCHEDULES:
+        decoded = model.run_case(phase.streams(), phase.commands, policy, seed)
+        assert [item.forced for item in decoded] == [0x000001, 0x000201, 0x040201]
+
+
+def test_release_one_cases_take_no_mask():
+    for name in make_cases.TESTS:
+        if name in ("track_mask", "erased_latency", "first_collisions"):
+            continue
+        folder = make_cases.CASE_ROOT / name
+        for prefix in ("", "after_"):
+            if not (folder / f"{prefix}cmd.hex").exists():
+                continue
+            parser = CommandParser()
+            for command in load_phase(folder, prefix)[2]:
+                assert parser.beat(command.word)[0] != "mask", f"{name} sends a MASK"
+
+
+def test_track_mask_case_covers_its_collisions():
+    folder = make_cases.CASE_ROOT / "track_mask"
+
+    # Every command behind DECODE 1 of the first phase is a MASK header, so the reset finds one held
+    flags, streams, commands, expect = load_phase(folder, "")
+    assert flags & make_cases.RESET_TEST
+    parser = CommandParser()
+    events = [parser.beat(command.word) for command in commands]
+    decodes = [index for index, event in enumerate(events) if event[0] == "decode"]
+    assert all(event[0] == "mask" for event in events[decodes[1] + 1:decodes[2]])
+    assert all(command.word >> 24 & 0xF == 0 for command in commands)
+
+    flags, streams, commands, expect = load_phase(folder, "after_")
+    assert flags & make_cases.FIRST_ACCESS
+    assert commands[0].word >> 28 == model.OPCODE_MASK
+    decoded = model.run_case(streams, commands)
+    counts = {bin(item.forced).count("1") for item in decoded}
+    assert set(range(8)) <= counts
+    assert any(item.forced >> model.DATA_TRACKS and item.forced & model.FULL_MASK for item in decoded)
+
+    # The heads' own maps, from the same run without the MASKs that are taken
+    parser = CommandParser()
+    unmasked = [command for command in commands if parser.beat(command.word)[0] != "mask"]
+    heads_maps = [item.erasure_map for item in model.run_case(streams, unmasked)]
+    assert any(item.forced & heads_map for item, heads_map in zip(decoded, heads_maps))
+    erased = [[track for track in range(model.TRACKS) if item.erasure_map >> track & 1] for item in decoded]
+    assert 2 in [model.passes(tracks, 3) for tracks in erased]
+    assert any(len(tracks) > 6 for tracks in erased)
+    lengths = [command.word >> 24 & 0xF for command in commands if command.word >> 28 == model.OPCODE_MASK]
+    assert {1, 2, 15} <= set(lengths)
+
+    # The case ends with every track forced, for the test that runs after it behind a reset
+    parser = CommandParser()
+    for command in commands:
+        parser.beat(command.word)
+    assert parser.mask == 0xFFFFFFFF
+
+
+# FIRST GROUP REQUEST
+
+def probe_slices(folder, prefix=""):
+    """Each latency probe of a case phase: its command, its decoded slice, and the commands after it up to the
+    next probe with their parser events."""
+    flags, streams, commands, expect = load_phase(folder, prefix)
+    decoded = {item.number: item for item in model.run_case(streams, commands)}
+    parser = CommandParser()
+    probes = []
+    for command in commands:
+        event = parser.beat(command.word)
+        if command.flags & model.PAUSE_PROBES:
+            probes.append((command, decoded[event[1]], []))
+        elif probes:
+            probes[-1][2].append((command, event))
+    return flags, probes
+
+
+@pytest.mark.parametrize("name", ["workload", "close_race", "track_mask", "erased_latency", "erased_heads",
+                                  "first_collisions"])
+def test_probes_carry_their_erased_tracks(name):
+    folder = make_cases.CASE_ROOT / name
+    prefixes = [""] + (["after_"] if (folder / "after_counts.hex").exists() else [])
+    for prefix in prefixes:
+        for command, item, _ in probe_slices(folder, prefix)[1]:
+            assert command.flags >> model.COUNT_SHIFT == len(erased_tracks(item))
+
+
+def test_workload_times_the_six_track_slice():
+    _, probes = probe_slices(make_cases.CASE_ROOT / "workload")
+    counts = [len(erased_tracks(item)) for _, item, _ in probes]
+    assert counts == [0, 6]
+    assert all(command.flags & model.SLICE_PROBE for command, _, _ in probes[1:])
+
+
+def test_erased_latency_covers_every_count():
+    flags, probes = probe_slices(make_cases.CASE_ROOT / "erased_latency")
+    assert flags & make_cases.ERASED_FIGURES
+    kinds = {}
+    for _, item, _ in probes:
+        tracks = erased_tracks(item)
+        heads = item.erasure_map & ~item.forced
+        source = "mixed" if heads and item.forced else "forced" if item.forced else "heads"
+        data = [track for track in tracks if track < model.DATA_TRACKS]
+        kinds.setdefault(len(tracks), set()).add(source)
+        if tracks and not data:
+            kinds[len(tracks)].add("parity only")
+        if data and len(data) == len(tracks):
+            kinds[len(tracks)].add("data only")
+        kinds[len(tracks)].add(model.passes(tracks, item.lanes))
+    assert set(range(9)) <= set(kinds)
+    for count in range(1, 8):
+        assert {"heads", "forced"} <= kinds[count]
+    for count in range(2, 8):
+        assert "mixed" in kinds[count]
+    assert all({"parity only", "data only"} <= kinds[count] for count in range(1, 7))
+    assert all(2 in kinds[count] for count in (4, 5, 6))
+
+
+def test_erased_heads_take_no_mask():
+    _, probes = probe_slices(make_cases.CASE_ROOT / "erased_heads")
+    assert all(item.forced == 0 for _, item, _ in probes)
+    assert set(range(9)) <= {len(erased_tracks(item)) for _, item, _ in probes}
+
+
+def test_first_collisions_meet_the_waiting_request():
+    folder = make_cases.CASE_ROOT / "first_collisions"
+    flags, probes = probe_slices(folder)
+    streams, commands = load_phase(folder, "")[1:3]
+    decoded = model.run_case(streams, commands)
+
+    # Every command timed from a probe is taken while the probe's first group request waits for the solve of
+    # six erased tracks, from the cycle after the map lands (A+10) to the cycle in which it leaves (A+43).
+    met = set()
+    for _, item, following in probes:
+        assert len(erased_tracks(item)) == 6
+        for other, event in following:
+            if other.flags & model.AFTER_PROBE:
+                assert 10 <= other.flags >> model.COUNT_SHIFT <= 43
+                met.add(event[0])
+    assert {"decode", "config", "mask", "range"} <= met
+
+    # A DECODE taken while a request waits starts back to back, with other erased tracks, and with kept copies
+    # that are not a codeword's, so a solve held from the slice before shows
+    numbers = [item.number for _, item, _ in probes]
+    for _, item, following in probes:
+        for other, event in following:
+            if event[0] == "decode":
+                behind = decoded[event[1]]
+                assert behind.number == item.number + 1 and behind.number not in numbers
+                assert behind.erasure_map != item.erasure_map
+                column = [behind.tracks[track][0] for track in range(model.TRACKS)]
+                assert model.syndromes(column) != [0] * 6
+
+    # A MASK taken while the request waits changes the forced tracks of the next slice
+    waiting = next(item for _, item, following in probes
+                   if any(event[0] == "mask" and other.flags & model.AFTER_PROBE for other, event in following))
+    assert decoded[waiting.number + 1].forced != waiting.forced
+
+    # The reset comes while the last probe waits, with a byte of the mask set for every head
+    assert flags & make_cases.RESET_TEST and flags & make_cases.TIMED_RESET
+    assert 10 <= flags >> 16 <= 43
+    assert commands[-1].flags & model.LATENCY_PROBE and probes[-1][1].number == decoded[-1].number
+    assert all(decoded[-1].forced >> (model.HEAD_TRACKS * head) & 0xFF for head in range(model.HEADS))
+
+    after_flags, after_probes = probe_slices(folder, "after_")
+    after_commands = load_phase(folder, "after_")[2]
+    assert after_flags & make_cases.FIRST_ACCESS
+    assert after_commands[0].word >> 28 == model.OPCODE_MASK and after_commands[0].thresholds == model.NO_THRESHOLD
+    assert after_probes[0][1].forced == 0x0A << model.HEAD_TRACKS
+
+
+def test_phase_takes_several_latency_probes():
+    phase, plans = small_phase(random.Random(32), 2)
+    phase.decode(0, make_cases.ends_of(plans[0]), model.LATENCY_PROBE)
+    phase.decode(1, make_cases.ends_of(plans[1]), model.LATENCY_PROBE)
+    phase.at(12)
+    with pytest.raises(AssertionError, match="follows none"):
+        make_cases.phase_files("probes", phase)
+    phase.commands[-1] = phase.commands[-1]._replace(flags=model.LATENCY_PROBE)
+    files = make_cases.phase_files("probes", phase)
+    assert len(files["cmd.hex"]) == 2
+

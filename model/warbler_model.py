@@ -366,6 +366,7 @@ class HeadChannel:
 
 OPCODE_CONFIG = 0x1
 OPCODE_DECODE = 0x2
+OPCODE_MASK = 0x4
 
 
 def command_word(opcode, length=0, operands=0):
@@ -378,23 +379,30 @@ class CommandParser:
         self.lanes = lanes
         self.expected = 0
         self.payload = 0
+        self.mask = 0                        # forced tracks, bit t for track t
 
     def at_header(self):
         return self.payload == 0
 
     def beat(self, word):
         """Returns ('payload',), ('unknown',), ('malformed',), ('range',), ('wrong',),
-        ('config', lanes) or ('decode', number, lanes)."""
+        ('config', lanes), ('mask', head, tracks) or ('decode', number, lanes)."""
         if self.payload:
             self.payload -= 1
             return ("payload",)
         opcode = (word >> 28) & 0xF
         length = (word >> 24) & 0xF
         self.payload = length
-        if opcode not in (OPCODE_CONFIG, OPCODE_DECODE):
+        if opcode not in (OPCODE_CONFIG, OPCODE_DECODE, OPCODE_MASK):
             return ("unknown",)
         if length:
             return ("malformed",)
+        if opcode == OPCODE_MASK:
+            head = (word >> 8) & 0x3
+            tracks = word & 0xFF
+            shift = HEAD_TRACKS * head
+            self.mask = self.mask & ~(0xFF << shift) | tracks << shift
+            return ("mask", head, tracks)
         if opcode == OPCODE_CONFIG:
             lanes = word & 0x7
             if 3 <= lanes <= self.lanes_limit:
@@ -411,7 +419,9 @@ class CommandParser:
 # DECODING
 
 Codeword = namedtuple("Codeword", "data last fail mask")
-DecodedSlice = namedtuple("DecodedSlice", "number lanes flags erasure_map tracks")
+
+# The erasure map is the OR of the heads' map and the forced tracks that the slice's DECODE took
+DecodedSlice = namedtuple("DecodedSlice", "number lanes flags erasure_map tracks forced", defaults=(0,))
 
 FULL_MASK = (1 << DATA_TRACKS) - 1
 
@@ -469,6 +479,11 @@ CLOSE_PROBE = 0x2
 SLICE_PROBE = 0x4
 TWO_PASS_PROBE = 0x8
 IDLE_WAIT = 0x10                           # offered only on an idle decoder, and not timed
+BACK_TO_BACK = 0x20                        # taken in the cycle after the beat before it
+FORCED_PROBE = 0x40                        # probe of a slice with forced tracks
+AFTER_PROBE = 0x80                         # taken a set number of cycles after the last latency probe
+PAUSE_PROBES = LATENCY_PROBE | FORCED_PROBE  # heads pause at the end of the slice until it closes
+COUNT_SHIFT = 8                            # flags 15:8, the cycles of AFTER_PROBE or a probe's erased tracks
 
 
 class Deadlock(Exception):
@@ -493,16 +508,14 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
             head_ends.append(total)
         ends.append(head_ends)
 
-    probe_lines = [command for command in commands if command.flags & LATENCY_PROBE]
-    if len(probe_lines) > 1:
-        raise ModelError("a phase has at most one latency probe")
-    pause = probe_lines[0].thresholds if probe_lines else None
+    pauses = [command.thresholds for command in commands if command.flags & PAUSE_PROBES]
+    pause_index = 0
     for command in commands:
         for head in range(HEADS):
             threshold = command.thresholds[head]
             if threshold > ends[head][-1]:
                 raise ModelError(f"threshold {threshold} of head {head} lies beyond its stream")
-            if command.flags & LATENCY_PROBE and threshold not in ends[head]:
+            if command.flags & PAUSE_PROBES and threshold not in ends[head]:
                 raise ModelError(f"pause {threshold} of head {head} is not a packet boundary")
 
     heads = [HeadChannel() for _ in range(HEADS)]
@@ -513,12 +526,11 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
     header_class = [None] * HEADS
     parser = CommandParser()
     command_index = 0
-    place = None                           # taken DECODE waiting for the decoder
+    place = None                           # taken DECODE waiting for the decoder, with its mask
     active = None                          # slice in decode
     closes_pending = set()
     closed_buffers = {}
     probe_number = None
-    probe_closed = False
     decoded = []
 
     def beats_accepted(head):
@@ -526,10 +538,13 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
             return ends[head][position[head] + 1] - 1
         return ends[head][position[head]]
 
+    def pause():
+        return pauses[pause_index] if pause_index < len(pauses) else None
+
     def head_enabled(head):
         if position[head] >= len(packets[head]):
             return False
-        if pause is not None and not probe_closed and beats_accepted(head) >= pause[head]:
+        if pause() is not None and beats_accepted(head) >= pause()[head]:
             return False
         if header_class[head] is None:
             return True
@@ -548,7 +563,7 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
 
     def heads_quiet():
         for head in range(HEADS):
-            if position[head] < len(packets[head]) and beats_accepted(head) < pause[head]:
+            if position[head] < len(packets[head]) and beats_accepted(head) < pause()[head]:
                 return False
         return True
 
@@ -564,7 +579,7 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
         for head in range(HEADS):
             if beats_accepted(head) < command.thresholds[head]:
                 return False
-        if command.flags & LATENCY_PROBE and not (decoder_idle() and heads_quiet()):
+        if command.flags & PAUSE_PROBES and not (decoder_idle() and heads_quiet()):
             return False
         if command.flags & (SLICE_PROBE | TWO_PASS_PROBE | IDLE_WAIT) and not decoder_idle():
             return False
@@ -616,10 +631,10 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
             command = commands[command_index]
             event = parser.beat(command.word)
             if event[0] == "decode":
-                place = (event[1], event[2], command.flags)
+                place = (event[1], event[2], command.flags, parser.mask)
                 for channel in heads:
                     channel.accept_decode(event[1])
-                if command.flags & LATENCY_PROBE:
+                if command.flags & PAUSE_PROBES:
                     probe_number = event[1]
             command_index += 1
         elif kind == "start":
@@ -631,14 +646,15 @@ def run_case(head_streams, commands, policy="commands", seed=0, filler=None):
             closed_buffers[head] = heads[head].close(active[0])
             closes_pending.discard(head)
             if not closes_pending and active[0] == probe_number:
-                probe_closed = True
+                pause_index += 1
+                probe_number = None
         elif kind == "finish":
-            number, lanes, flags = active
+            number, lanes, flags, forced = active
             buffers = [closed_buffers[h] for h in range(HEADS)]
-            erasure_map = 0
+            erasure_map = forced
             for h, buffer in enumerate(buffers):
                 erasure_map |= buffer.erasures() << (HEAD_TRACKS * h)
-            decoded.append(DecodedSlice(number, lanes, flags, erasure_map, slice_tracks(buffers, filler)))
+            decoded.append(DecodedSlice(number, lanes, flags, erasure_map, slice_tracks(buffers, filler), forced))
             for channel in heads:
                 channel.release(number)
             active = None

@@ -20,7 +20,10 @@ module codeword_pipeline #(
   output logic         column3_ready,
 
   input  logic         slice_start,
+  input  logic         slice_take,
+  output logic         solve_near,
   input  logic [2:0]   slice_lanes,
+  input  logic [31:0]  slice_mask,
   output logic         slice_drained,
 
   output logic [207:0] out_data,
@@ -93,6 +96,31 @@ module codeword_pipeline #(
   assign landing_full    = &landed_valid;
   assign landing_status  = landed_data[0][64];
 
+  // MASK AT THE LANDING
+  // Loaded like lanes_pending, so an early slice_start cannot change the mask of a map not yet landed.
+  logic [31:0] mask_pending;
+  logic [31:0] masked_map;
+
+  for (genvar h = 0; h < 4; h++) begin : g_mask
+    logic mask_clock;
+
+    clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (slice_start),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clock)
+    );
+
+    always_ff @(posedge mask_clock or negedge rst_n) begin
+      if (!rst_n)
+        mask_pending[8*h +: 8] <= 8'h00;
+      else
+        mask_pending[8*h +: 8] <= slice_mask[8*h +: 8];
+    end
+  end
+
+  assign masked_map = landed_map | mask_pending;
+
   // SOLVER
   logic                 map_land;
   logic                 solved;
@@ -106,8 +134,10 @@ module codeword_pipeline #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .map_valid     (map_land),
-    .erasure_map   (landed_map),
+    .slice_take    (slice_take),
+    .erasure_map   (masked_map),
     .solved        (solved),
+    .solve_near    (solve_near),
     .fail          (fail),
     .data_erasures (data_erasures),
     .row_tracks    (row_tracks),
@@ -181,6 +211,79 @@ module codeword_pipeline #(
         lanes_valid <= syndrome_release;
       if (lanes_take)
         second_pass <= two_pass && !second_pass;
+    end
+  end
+
+  // FIRST COLUMN WAIT
+  // The first column of a slice may wait one cycle at most in the syndrome register for solved while the pipeline
+  // advances, since its group request waits for solve_near.
+  logic       first_expected;    // map landed, first column not yet in the syndrome register
+  logic       first_held;        // the syndrome register holds the first column of the slice
+  logic [1:0] first_waits;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_expected <= 1'b0;
+      first_held     <= 1'b0;
+      first_waits    <= '0;
+    end else begin
+      if (map_land)
+        first_expected <= 1'b1;
+      else if (column_land)
+        first_expected <= 1'b0;
+
+      if (front_enable)
+        first_held <= column_land && first_expected;
+
+      if (front_enable && column_land)
+        first_waits <= '0;
+      else if (first_held && advance && !solved && first_waits != 2'd3)
+        first_waits <= first_waits + 2'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) first_waits <= 2'd1);
+
+  // STATED REQUEST CYCLE
+  // For a map that lands seven cycles after its DECODE is taken, the cycle in which group 0 must stand at the
+  // request stations, counted from the landing. The top's assertion compares the stations with it.
+  logic [3:0] take_age;
+  logic [5:0] map_tracks;
+  logic [5:0] stated_offset;
+  logic       stated_pending;
+  logic [5:0] stated_left;
+
+  always_comb begin
+    map_tracks = '0;
+    for (int t = 0; t < 32; t++)
+      map_tracks = map_tracks + 6'(masked_map[t]);
+    if (map_tracks <= 6'd3)
+      stated_offset = map_tracks + 6'd2;
+    else if (map_tracks <= 6'd6)
+      stated_offset = map_tracks * map_tracks + map_tracks - 6'd8;
+    else
+      stated_offset = 6'd8;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_age       <= '1;
+      stated_pending <= 1'b0;
+      stated_left    <= '0;
+    end else begin
+      if (slice_take)
+        take_age <= 4'd1;
+      else if (take_age != '1)
+        take_age <= take_age + 4'd1;
+
+      if (map_land && take_age == 4'd7) begin
+        stated_pending <= 1'b1;
+        stated_left    <= stated_offset - 6'd1;
+      end else if (stated_pending) begin
+        stated_left <= stated_left - 6'd1;
+        if (stated_left == '0)
+          stated_pending <= 1'b0;
+      end
     end
   end
 

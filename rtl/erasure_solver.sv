@@ -7,15 +7,18 @@ module erasure_solver
   input  logic                  scan_en,
 
   input  logic                  map_valid,       // taken while idle or done
+  input  logic                  slice_take,      // a DECODE was taken, its map is still to land
   input  logic [31:0]           erasure_map,     // bit t set when track t is erased
 
   output logic                  solved,          // results final, held until the next map
+  output logic                  solve_near,      // results final within NEAR_CYCLES, for the slice in decode
   output logic                  fail,            // more than six erased tracks
   output logic [2:0]            data_erasures,   // rows 0 to data_erasures-1 are data tracks
   output logic [5:0][4:0]       row_tracks,      // erased track of each row, increasing, 31 when unused
   output logic [5:0][5:0][7:0]  coefficients     // [i][j] weight of S_j in the value of row i
 );
 
+  localparam int               NEAR_CYCLES = 13;  // group request to its first column in the syndrome register
   localparam logic [255:0][7:0] INVERSES = inverse_table();
   localparam logic [31:0][7:0]  LOCATORS = locator_table();
 
@@ -287,6 +290,52 @@ module erasure_solver
 
   always_ff @(posedge inverse_clock)
     pivot_inverse <= INVERSES[pivot_entry];
+
+  // SOLVE NEAR
+  // From the end of extraction the schedule is fixed by the track count, so a counter loaded there reaches zero in
+  // the cycle that solved rises. During extraction the count is not known yet, except once the map is used up with
+  // at most three tracks, whose solve ends within NEAR_CYCLES. A failed map is done at once, and its count, which
+  // takes six tracks, runs out unused.
+  logic [5:0] solve_left;
+  logic [5:0] solve_length;
+  logic       map_current;      // the landed map belongs to the slice in decode
+
+  always_comb begin
+    case (erased_next)
+      3'd2:    solve_length = 6'd4;
+      3'd3:    solve_length = 6'd9;
+      3'd4:    solve_length = 6'd17;
+      3'd5:    solve_length = 6'd27;
+      3'd6:    solve_length = 6'd39;
+      default: solve_length = 6'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_left  <= '0;
+      map_current <= 1'b0;
+    end else begin
+      if (extract && extract_count == 3'd5)
+        solve_left <= solve_length;
+      else if (solve_left != '0)
+        solve_left <= solve_left - 6'd1;
+
+      if (slice_take)
+        map_current <= 1'b0;
+      else if (map_take)
+        map_current <= 1'b1;
+    end
+  end
+
+  assign solve_near = map_current && (solved || (extract ? (!found && erased_count <= 3'd3)
+                                                        : (solve_left <= 6'(NEAR_CYCLES))));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(phase == PHASE_BUILD || phase == PHASE_SOLVE) || solve_left != '0);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !solved || fail_flag || solve_left == '0);
 
   // RESULTS
   assign solved        = (phase == PHASE_DONE);

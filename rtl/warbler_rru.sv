@@ -157,7 +157,11 @@ module warbler_rru #(
   logic [2:0] decode_lanes;
   logic       decode_ready;
   logic       slice_start;
+  logic       slice_take;
+  logic       solve_near;
   logic [2:0] slice_lanes;
+  logic [31:0] decode_mask;
+  logic [31:0] slice_mask;
   logic       slice_drained;
 
   // WEST OUTER PARTITION
@@ -538,27 +542,34 @@ module warbler_rru #(
   ) u_command_parser (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .command_data  (command_data),
     .command_valid (command_valid),
     .command_ready (command_ready),
     .decode_valid  (decode_valid),
     .decode_slice  (decode_slice),
     .decode_lanes  (decode_lanes),
+    .decode_mask   (decode_mask),
     .decode_ready  (decode_ready)
   );
 
   slice_sequencer u_slice_sequencer (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .decode_valid  (decode_valid),
     .decode_slice  (decode_slice),
     .decode_lanes  (decode_lanes),
+    .decode_mask   (decode_mask),
     .decode_ready  (decode_ready),
     .request_data  (request_data),
     .request_valid (request_valid),
     .request_ready (request_ready),
     .slice_start   (slice_start),
+    .slice_take    (slice_take),
+    .solve_near    (solve_near),
     .slice_lanes   (slice_lanes),
+    .slice_mask    (slice_mask),
     .slice_drained (slice_drained)
   );
 
@@ -582,7 +593,10 @@ module warbler_rru #(
     .column3_valid (column_valid[3]),
     .column3_ready (column_ready[3]),
     .slice_start   (slice_start),
+    .slice_take    (slice_take),
+    .solve_near    (solve_near),
     .slice_lanes   (slice_lanes),
+    .slice_mask    (slice_mask),
     .slice_drained (slice_drained),
     .out_data      (codeword_data),
     .out_valid     (codeword_valid),
@@ -595,10 +609,12 @@ module warbler_rru #(
   assign scan_out[19:16] = 4'd0;
 
   // TIMING OF A SLICE
-  // Both checks look back to a DECODE that the parser takes, accepted at cmd_* while both command
+  // The checks look back to a DECODE that the parser takes, accepted at cmd_* while both command
   // stations, the place and the sequencer were free, with the spine out of reset since. Its close
-  // request must stand at the outputs of all four request stations three cycles later, and the
-  // request for group 0 four cycles later.
+  // request must stand at the outputs of all four request stations three cycles later. When a map
+  // lands seven cycles after its DECODE is taken, nine after the acceptance, as it does with no block
+  // in progress on any head, the request for group 0 stands there in the cycle that the erased track
+  // count gives, and not before.
   assert property (@(posedge clk)
     test_mode
     || !reset_n || !$past(reset_n, 1) || !$past(reset_n, 2)
@@ -609,14 +625,56 @@ module warbler_rru #(
        && {station_request_data[3], station_request_data[2], station_request_data[1], station_request_data[0]}
           == {4{1'b1, $past(cmd_data[3:0], 3), 7'd0}});
 
+  logic [3:0] stated_slice;
+
+  always_ff @(posedge clk)
+    if (decode_valid && decode_ready)
+      stated_slice <= decode_slice;
+
   assert property (@(posedge clk)
-    test_mode
-    || !reset_n || !$past(reset_n, 1) || !$past(reset_n, 2) || !$past(reset_n, 3)
-    || !$past(cmd_valid && cmd_ready && cmd_data[31:24] == 8'h20
-              && cmd_data[3:0] == u_command_parser.expected_slice && u_command_parser.payload_count == 4'd0
-              && !east_command_valid && !command_valid && !decode_valid && decode_ready, 4)
-    || station_request_valid == 4'hF
-       && {station_request_data[3], station_request_data[2], station_request_data[1], station_request_data[0]}
-          == {4{1'b0, $past(cmd_data[3:0], 4), 7'd0}});
+    test_mode || !reset_n || !u_codeword_pipeline.stated_pending
+    || (u_codeword_pipeline.stated_left == '0
+        ? station_request_valid == 4'hF
+          && {station_request_data[3], station_request_data[2], station_request_data[1], station_request_data[0]}
+             == {4{1'b0, stated_slice, 7'd0}}
+        : !(station_request_valid[0] && station_request_data[0] == {1'b0, stated_slice, 7'd0})));
+
+  // FIRST CODEWORD
+  // With out_ready high from the first group request of a slice on, its first codeword must be on the output
+  // within 20 cycles of the request standing at the stations.
+  logic       first_request;
+  logic [8:0] slice_codewords;     // codewords of the slice taken at the output
+  logic       first_pending;
+  logic       first_ready;         // out_ready high since the request
+  logic [4:0] first_age;
+
+  assign first_request = request_valid && !request_data[11] && request_data[6:0] == 7'd0;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      slice_codewords <= '0;
+      first_pending   <= 1'b0;
+      first_ready     <= 1'b0;
+      first_age       <= '0;
+    end else begin
+      if (out_valid && out_ready)
+        slice_codewords <= slice_codewords + 9'd1;
+
+      if (first_request) begin
+        first_pending <= 1'b1;
+        first_ready   <= 1'b1;
+        first_age     <= '0;
+      end else if (first_pending) begin
+        if (out_valid && slice_codewords == '0)
+          first_pending <= 1'b0;
+        first_ready <= first_ready && out_ready;
+        if (first_age != '1)
+          first_age <= first_age + 5'd1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk)
+    test_mode || !reset_n || !(first_pending && first_ready && first_age > 5'd20));
 
 endmodule

@@ -8,11 +8,10 @@ mkdir -p "$out"
 
 # The model and the benches run beside the partition's flow, which the top's synthesis follows. Their threads fit
 # 15 cores: 8 for the top's bench and mutants, 2 for the partition's bench, 1 for the model and 4 for the flow, and
-# later 4 for each early run and 3 for the partition's views. The patched benches of releases 1.1 and 1.2 take one
-# more core each for their few minutes, while the model's tests, which end sooner, have left theirs. The flow keeps
+# later 4 for each early run and 3 for the partition's views. The flow keeps
 # the Makefile's thread count, so that CI places exactly as a developer's run does.
-steps=(model lock bench_top bench_mask bench_first bench_partition place_partition early_partition floorplan_partition
-  views_partition synth_top early_top)
+steps=(model lock bench_top bench_partition place_partition early_partition floorplan_partition
+  views_partition synth_top early_top place_top floorplan_top)
 
 # A step that runs past 45 minutes is stopped with all its processes and fails.
 step() {
@@ -60,9 +59,12 @@ partition_track() {
   # The top reads views of the placed partition, one openroad session for each corner.
   step views_partition make -j 3 partition-views PARTITION_STAGE=3_place \
     && step synth_top make synth-warbler_rru PARTITION_STAGE=3_place \
-    && step early_top --partial signoff run signoff/warbler_rru.toml \
+    && { step early_top --partial signoff run signoff/warbler_rru.toml \
       --early build/warbler_rru/results/ihp-sg13g2/warbler_rru/base/1_2_yosys.v \
-      -j 4 --out build/signoff/ci_early_warbler_rru
+      -j 4 --out build/signoff/ci_early_warbler_rru &
+    # The top's floorplan and placement, for its floorplan check: partitions, channels, pins, chains and spares.
+    step place_top make place-warbler_rru PARTITION_STAGE=3_place \
+      && step floorplan_top make check-floorplan-warbler_rru; }
   wait
 }
 
@@ -73,11 +75,6 @@ step model python3 -m pytest -q model &
 step lock signoff lock &
 step bench_top --partial signoff run signoff/warbler_rru.toml \
   --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_warbler_rru &
-# Releases 1.1 and 1.2: the patched RTL with its own bench, each in a copy that make writes.
-step bench_mask --partial bash -c 'make eco-source && signoff run signoff/warbler_rru_mask.toml \
-  --only design,bench -j 1 --out build/signoff/ci_warbler_rru_mask' &
-step bench_first --partial bash -c 'make first-source && signoff run signoff/warbler_rru_first.toml \
-  --only design,bench -j 1 --out build/signoff/ci_warbler_rru_first' &
 step bench_partition --partial signoff run signoff/head_channel.toml \
   --only lock,design,bench -j 2 --out build/signoff/ci_head_channel &
 wait

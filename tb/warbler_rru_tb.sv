@@ -19,6 +19,10 @@ module warbler_rru_tb;
   localparam int DRAIN_CYCLES  = 400;
   localparam int REPORT_LIMIT  = 12;
   localparam int ERROR_LIMIT   = 1000;
+  localparam int LATENCY_BOUND = 20;
+  localparam int SLICE_BOUND   = 600;
+  localparam int ERASED_LIMIT  = 32;     // erased tracks of a slice
+  localparam string CASE_ROOT  = "tests/cases/";
 
   // DUT PORTS
   logic             clk;
@@ -78,11 +82,14 @@ module warbler_rru_tb;
   // CASE FILES
   logic [31:0]  case_counts   [8];
   logic [35:0]  head_beats    [HEADS * HEAD_DEPTH];   // {3'b0, last, data}
-  logic [111:0] command_beats [COMMAND_DEPTH];        // {flags, four thresholds, beat}, flags: probes, idle wait
+  logic [111:0] command_beats [COMMAND_DEPTH];        // {count, flags, four thresholds, beat}, flags: probes, idle wait, back to back, forced probe, after probe
   logic [239:0] expect_words  [EXPECT_DEPTH];         // {3'b0, two_pass, mask, fail, last, data}
 
   string       test_name;
+  string       next_test;               // run after this one, behind a reset
   int          seed;
+  string       request_rule;
+  logic        fixed_request;           // first group request at A+4, as releases 1.0 and 1.1 state
   real         period_ns;
   int          head_count [HEADS];
   int          command_count;
@@ -98,6 +105,8 @@ module warbler_rru_tb;
   wire reset_test    = case_flags[5] && phase == 1;
   wire boundary_stall = case_flags[6];
   wire first_access  = case_flags[8];
+  wire erased_figures = case_flags[9];
+  wire timed_reset   = case_flags[10];
 
   // Slices are timed only where out_ready stays high and the heads have no gaps
   wire rate_check = hold_ready && !random_ready && !head_gaps && !stall_pattern && !boundary_stall;
@@ -109,10 +118,14 @@ module warbler_rru_tb;
   int   head_index [HEADS];             // beats accepted in this phase
   logic [HEADS-1:0] head_in_packet;
   int   head_quiet;                     // cycles since a head beat was offered
-  int   pause_at [HEADS];               // first beat held back until the latency probe slice appears
-  int   latency_base;                   // first codeword of the latency probe slice
+  int   pause_at [PROBE_DEPTH][HEADS];  // first beat held back until the probe slice appears, by probe
+  int   pause_total;
+  int   pause_next;                     // probe that the heads pause for
+  int   latency_base;                   // first codeword of that probe's slice
   int   command_index;
   int   command_waits;                  // cycles with a command beat offered and cmd_ready low
+  int   command_cycle;                  // cycle of the last command beat accepted
+  int   probe_cycle;                    // cycle of the last latency probe's DECODE
   int   taken;                          // DECODEs taken, by the rules of the command stream
   int   expected_id;
   int   payload_left;
@@ -120,9 +133,10 @@ module warbler_rru_tb;
   int   first_valid_cycle [EXPECT_DEPTH];
   int   accept_cycle      [EXPECT_DEPTH];
   int   probe_total;
-  logic [3:0] probe_kind   [PROBE_DEPTH];
+  logic [4:0] probe_kind   [PROBE_DEPTH];  // {forced, two-pass, slice, close, latency}
   int   probe_accept [PROBE_DEPTH];
   int   probe_base   [PROBE_DEPTH];
+  int   probe_erased [PROBE_DEPTH];
   int   slice_first_accept;           // first codeword of the slice being received
   int   timed_slices;
   int   longest_span [2];             // by pass count, first codeword to last
@@ -166,7 +180,7 @@ module warbler_rru_tb;
   // shows up as a reserved bit set.
   task automatic load_case(input string prefix);
     string folder;
-    folder = {"tests/cases/", test_name, "/", prefix};
+    folder = {CASE_ROOT, test_name, "/", prefix};
 
     for (int i = 0; i < 8; i++)
       case_counts[i] = '1;
@@ -205,13 +219,14 @@ module warbler_rru_tb;
       if (command_beats[i] === '1)
         stop_run($sformatf("%scmd.hex is unreadable or shorter than %0d beats", folder, command_count));
 
-    // Heads pause at the thresholds of the latency probe, so that they are quiet when it is offered
-    for (int p = 0; p < HEADS; p++)
-      pause_at[p] = HEAD_DEPTH;
-    for (int i = command_count - 1; i >= 0; i--)
-      if (command_beats[i][96])
+    // Heads pause at the thresholds of each latency probe in turn, so that they are quiet when it is offered
+    pause_total = 0;
+    for (int i = 0; i < command_count; i++)
+      if ((command_beats[i][96] || command_beats[i][102]) && pause_total < PROBE_DEPTH) begin
         for (int p = 0; p < HEADS; p++)
-          pause_at[p] = int'(command_beats[i][95 - 16 * p -: 16]);
+          pause_at[pause_total][p] = int'(command_beats[i][95 - 16 * p -: 16]);
+        pause_total++;
+      end
 
     for (int i = 0; i < expect_count; i++)
       expect_words[i] = '1;
@@ -275,7 +290,8 @@ module warbler_rru_tb;
         end else if (head_gaps && next_index > 0 && random[17:16] == 2'd0) begin
           gap = 1'b1;
         end
-        if (next_index >= pause_at[p] && (latency_base < 0 || received + int'(out_take) <= latency_base))
+        if (pause_next < pause_total && next_index >= pause_at[pause_next][p]
+            && (latency_base < 0 || received + int'(out_take) <= latency_base))
           gap = 1'b1;
 
         if (head_valid[p] && !head_take[p]) begin
@@ -300,9 +316,10 @@ module warbler_rru_tb;
     int           next_taken;
     int           next_received;
     int           next_quiet;
+    int           next_probe_cycle;
     logic [111:0] beat;
     logic [31:0]  random;
-    logic [3:0]   kind;
+    logic [4:0]   kind;
     logic [3:0]   opcode;
     logic [3:0]   length;
     logic         is_taken;
@@ -313,23 +330,33 @@ module warbler_rru_tb;
       cmd_data       <= 32'd0;
       command_index  <= 0;
       command_waits  <= 0;
+      command_cycle  <= -2;
+      probe_cycle    <= -1000;
       taken          <= 0;
       expected_id    <= 0;
       payload_left   <= 0;
       probe_total    <= 0;
       head_quiet     <= 0;
       latency_base   <= -1;
+      pause_next     <= 0;
       command_random <= seed_state(11);
     end else begin
       next_index = command_index;
       next_taken = taken;
+      next_probe_cycle = probe_cycle;
       next_quiet = (head_valid != '0) ? 0 : head_quiet + 1;
       head_quiet <= next_quiet;
+
+      // The heads go on once the first codeword of the probe slice is taken
+      if (latency_base >= 0 && received + int'(out_take) > latency_base) begin
+        latency_base <= -1;
+        pause_next   <= pause_next + 1;
+      end
 
       // Command parser of the specification, to know which DECODEs make a slice
       if (command_take) begin
         beat     = command_beats[command_index];
-        kind     = beat[99:96];
+        kind     = {beat[102], beat[99:96]};
         opcode   = beat[31:28];
         length   = beat[27:24];
         is_taken = 1'b0;
@@ -344,23 +371,39 @@ module warbler_rru_tb;
           expected_id <= (expected_id + 1) % 16;
         end
 
-        if (kind != 4'd0) begin
+        if (beat[101] && cycle != command_cycle + 1)
+          report_error($sformatf("command beat %0d was accepted %0d cycles after the beat before it, not in the next cycle",
+                                 command_index, cycle - command_cycle));
+        command_cycle <= cycle;
+        if (beat[103] && cycle != probe_cycle + int'(beat[111:104]))
+          report_error($sformatf("command beat %0d was accepted %0d cycles after the last latency probe, not %0d",
+                                 command_index, cycle - probe_cycle, beat[111:104]));
+        else if (beat[103])
+          $display("TIMED command beat %0d (%h) accepted %0d cycles after the last latency probe",
+                   command_index, beat[31:0], cycle - probe_cycle);
+
+        if (kind != '0) begin
           if (!is_taken)
             report_error($sformatf("command beat %0d carries probe flags %h but is not a DECODE that is taken", command_index, kind));
           else if (probe_total >= PROBE_DEPTH)
             report_error("too many probes in one phase");
           else begin
-            if (kind[0] && latency_base < 0)
-              latency_base <= COLUMNS * taken;
+            if (kind[0] || kind[4]) begin
+              next_probe_cycle = cycle;
+              if (latency_base < 0)
+                latency_base <= COLUMNS * taken;
+            end
             probe_kind[probe_total]   <= kind;
             probe_accept[probe_total] <= cycle;
             probe_base[probe_total]   <= COLUMNS * taken;
+            probe_erased[probe_total] <= int'(beat[111:104]);
             probe_total               <= probe_total + 1;
           end
         end
       end
       command_index <= next_index;
       taken         <= next_taken;
+      probe_cycle   <= next_probe_cycle;
       if (cmd_valid && !cmd_ready)
         command_waits <= command_waits + 1;
 
@@ -371,7 +414,7 @@ module warbler_rru_tb;
         // hold the offered beat
       end else if (next_index < command_count) begin
         beat = command_beats[next_index];
-        kind = beat[99:96];
+        kind = {beat[102], beat[99:96]};
         ready_to_offer = 1'b1;
         for (int p = 0; p < HEADS; p++)
           if (head_index[p] + int'(head_take[p]) < int'(beat[95 - 16 * p -: 16]))
@@ -379,11 +422,15 @@ module warbler_rru_tb;
 
         // Probes, and beats marked to wait, go to an idle decoder and are never delayed by a gap.
         next_received = received + int'(out_take);
-        if ((kind[0] || kind[2] || kind[3] || beat[100]) && next_received != COLUMNS * next_taken)
+        if ((kind[0] || kind[2] || kind[3] || kind[4] || beat[100]) && next_received != COLUMNS * next_taken)
           ready_to_offer = 1'b0;
-        if (kind[0] && next_quiet < QUIET_CYCLES)
+        if ((kind[0] || kind[4]) && next_quiet < QUIET_CYCLES)
           ready_to_offer = 1'b0;
-        if (kind == 4'd0 && !beat[100] && command_gaps && random[1:0] == 2'd0)
+        if (kind == '0 && !beat[100] && !beat[103] && command_gaps && random[1:0] == 2'd0)
+          ready_to_offer = 1'b0;
+
+        // A beat timed from a latency probe is offered so that it is taken in its cycle
+        if (beat[103] && cycle + 1 < next_probe_cycle + int'(beat[111:104]))
           ready_to_offer = 1'b0;
 
         cmd_valid <= ready_to_offer;
@@ -428,6 +475,10 @@ module warbler_rru_tb;
       since_stall <= 0;
       head_seen   <= 1'b0;
       boundary_random <= 1'b0;
+      if (chained) begin
+        timed_slices <= 0;
+        longest_span <= '{-1, -1};
+      end
     end else begin
       next_received = received;
       if (out_valid === 1'b1 && !head_seen && received < EXPECT_DEPTH)
@@ -610,53 +661,130 @@ module warbler_rru_tb;
   end
 
   // FIGURES
-  task automatic print_figures();
-    int latency;
-    int close_raw;
-    int slice;
-    int two_pass;
+  // Worst values of the test over its phases, -1 where none was measured
+  int worst_latency;
+  int worst_close;
+  int worst_slice;
+  int worst_two_pass;
+  int worst_forced_latency;
+  int worst_forced_slice;
+  int erased_latency [ERASED_LIMIT + 1];  // by erased tracks
+
+  // First group request after a DECODE on an idle decoder with the heads quiet
+  function automatic int request_cycles(input int erased);
+    if (fixed_request)
+      return 4;
+    if (erased <= 3)
+      return 11 + erased;
+    if (erased <= 6)
+      return erased * erased + erased + 1;
+    return 17;
+  endfunction
+
+  task automatic clear_figures();
+    worst_latency        = -1;
+    worst_close          = -1;
+    worst_slice          = -1;
+    worst_two_pass       = -1;
+    worst_forced_latency = -1;
+    worst_forced_slice   = -1;
+    for (int e = 0; e <= ERASED_LIMIT; e++)
+      erased_latency[e] = -1;
+  endtask
+
+  // A phase cut by its reset skips the probes whose slices it did not receive in full
+  task automatic measure_probes(input logic cut);
     int first;
     int last;
+    int latency;
+    int erased;
+    int idle_latency;
+    int close_raw;
+    logic one_pass;
 
-    latency   = -1;
-    close_raw = -1;
-    slice     = -1;
-    two_pass  = -1;
+    idle_latency = -1;
+    close_raw    = -1;
     for (int i = 0; i < probe_total; i++) begin
       if (probe_base[i] + COLUMNS > received) begin
-        report_error($sformatf("probe %0d: its slice was not received in full", i));
+        if (!cut)
+          report_error($sformatf("probe %0d: its slice was not received in full", i));
         continue;
       end
-      first = first_valid_cycle[probe_base[i]] - probe_accept[i];
-      last  = accept_cycle[probe_base[i] + COLUMNS - 1] - probe_accept[i];
-      if (probe_kind[i][0] && first - 4 > latency)
-        latency = first - 4;
+      first    = first_valid_cycle[probe_base[i]] - probe_accept[i];
+      last     = accept_cycle[probe_base[i] + COLUMNS - 1] - probe_accept[i];
+      erased   = probe_erased[i] > ERASED_LIMIT ? ERASED_LIMIT : probe_erased[i];
+      latency  = first - request_cycles(erased);
+      one_pass = !expect_words[probe_base[i]][236];
+      if (probe_kind[i][0] || probe_kind[i][4])
+        $display("PROBE %0d slice %0d of the phase, %0d erased tracks, %0s pass: first codeword %0d cycles after DECODE, last %0d, latency %0d",
+                 i, probe_base[i] / COLUMNS, probe_erased[i], one_pass ? "one" : "two", first, last, latency);
+      else
+        $display("PROBE %0d slice %0d of the phase, %0s pass: first codeword %0d cycles after DECODE, last %0d",
+                 i, probe_base[i] / COLUMNS, one_pass ? "one" : "two", first, last);
+
+      // Latency from the stated cycle of the first group request
+      if (probe_kind[i][0]) begin
+        if (latency > worst_latency)
+          worst_latency = latency;
+        if (latency > erased_latency[erased])
+          erased_latency[erased] = latency;
+        if (erased == 0 && latency > idle_latency)
+          idle_latency = latency;
+      end
+      if (probe_kind[i][4]) begin
+        if (latency > worst_forced_latency)
+          worst_forced_latency = latency;
+        if (last > worst_forced_slice)
+          worst_forced_slice = last;
+      end
+      if ((probe_kind[i][0] || probe_kind[i][4]) && latency > LATENCY_BOUND)
+        report_error($sformatf("probe %0d (slice %0d of the phase, %0d erased tracks): first codeword %0d cycles after DECODE, %0d after the first group request, over the bound of %0d",
+                               i, probe_base[i] / COLUMNS, erased, first, latency, LATENCY_BOUND));
+
+      // Slice time
       if (probe_kind[i][1] && first > close_raw)
         close_raw = first;
-      if (probe_kind[i][2] && last > slice)
-        slice = last;
-      if (probe_kind[i][3] && last > two_pass)
-        two_pass = last;
-      if (probe_kind[i][2] && last >= 2 * COLUMNS)
-        report_error($sformatf("the one-pass slice of probe %0d took %0d cycles, as long as half rate or longer",
-                               i, last));
+      if (probe_kind[i][2] && last > worst_slice)
+        worst_slice = last;
+      if (probe_kind[i][3] && last > worst_two_pass)
+        worst_two_pass = last;
+      if ((probe_kind[i][0] || probe_kind[i][2] || probe_kind[i][4]) && one_pass && last > SLICE_BOUND)
+        report_error($sformatf("the one-pass slice of probe %0d (slice %0d of the phase) took %0d cycles, over the bound of %0d",
+                               i, probe_base[i] / COLUMNS, last, SLICE_BOUND));
       if (probe_kind[i][3] && last < 2 * COLUMNS)
         report_error($sformatf("the two-pass slice of probe %0d took %0d cycles, less than the %0d of half rate",
                                i, last, 2 * COLUMNS));
     end
 
-    if (slice >= 0)
-      $display("FIGURE slice_cycles %0d", slice);
-    if (latency >= 0)
-      $display("FIGURE latency_cycles %0d", latency);
+    // The close is measured against the first codeword of a slice with no erased track
     if (close_raw >= 0) begin
-      if (latency < 0)
-        report_error("close probe without a latency probe in the same phase");
-      else
-        $display("FIGURE close_cycles %0d", close_raw - latency);
+      if (idle_latency < 0)
+        report_error("close probe without a latency probe with no erased track in the same phase");
+      else if (close_raw - idle_latency > worst_close)
+        worst_close = close_raw - idle_latency;
     end
-    if (two_pass >= 0)
-      $display("FIGURE two_pass_cycles %0d", two_pass);
+  endtask
+
+  task automatic print_figures();
+    if (worst_slice >= 0)
+      $display("FIGURE slice_cycles %0d", worst_slice);
+    if (worst_latency >= 0)
+      $display("FIGURE latency_cycles %0d", worst_latency);
+    if (worst_close >= 0)
+      $display("FIGURE close_cycles %0d", worst_close);
+    if (worst_two_pass >= 0)
+      $display("FIGURE two_pass_cycles %0d", worst_two_pass);
+
+    // Forced data tracks, one pass
+    if (worst_forced_latency >= 0)
+      $display("FIGURE forced_latency_cycles %0d", worst_forced_latency);
+    if (worst_forced_slice >= 0)
+      $display("FIGURE forced_slice_cycles %0d", worst_forced_slice);
+
+    if (erased_figures)
+      for (int e = 0; e <= ERASED_LIMIT; e++)
+        if (erased_latency[e] >= 0)
+          $display("FIGURE latency_cycles_e%0d %0d", e, erased_latency[e]);
   endtask
 
   // SEQUENCE
@@ -671,6 +799,7 @@ module warbler_rru_tb;
   stage_t stage;
   int     stage_cycles;
   logic   reload;                       // second phase of the reset test
+  logic   chained;                      // next test loads at the end of this reset
   int     last_progress;
   int     phase_start;
   int     phase_budget;
@@ -685,9 +814,10 @@ module warbler_rru_tb;
     return 20000 + 4 * longest + 4 * expect_count + 64 * command_count;
   endfunction
 
-  task automatic finish_run();
+  task automatic report_test();
     if (taken * COLUMNS != expect_count)
       report_error($sformatf("the case expects %0d codewords but its commands take %0d DECODEs", expect_count, taken));
+    measure_probes(1'b0);
     print_figures();
     if (timed_slices == 0)
       $display("RATE no slice timed in this run");
@@ -697,6 +827,10 @@ module warbler_rru_tb;
     $display("COMMAND %0d cycles with a beat offered and cmd_ready low", command_waits);
     $display("CHECKED %0d codewords, %0d command beats, head beats %0d %0d %0d %0d, %0d cycles",
              received, command_index, head_index[0], head_index[1], head_index[2], head_index[3], cycle);
+  endtask
+
+  task automatic finish_run();
+    report_test();
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -722,6 +856,10 @@ module warbler_rru_tb;
           if (reload) begin
             phase = 2;
             load_case("after_");
+          end else if (chained) begin
+            phase = 1;
+            load_case("");
+            chained <= 1'b0;
           end
           if (test_mode) begin
             rst_n <= 1'b1;
@@ -775,15 +913,27 @@ module warbler_rru_tb;
 
         // Reset in mid-traffic, then the second phase from scratch. It comes when every head is in mid-packet,
         // a command beat waits at cmd_* and a codeword waits at out_*.
-        if (reset_test && armed_at < 0 && next_received >= int'(case_flags[31:16]))
+        if (reset_test && !timed_reset && armed_at < 0 && next_received >= int'(case_flags[31:16]))
           armed_at <= cycle;
         if (reset_test && armed_at >= 0 && cycle - armed_at >= ARM_CYCLES)
           stop_run($sformatf("no cycle with traffic on every port within %0d cycles of the reset point: heads in mid-packet %b, cmd_valid %b cmd_ready %b, out_valid %b",
                              ARM_CYCLES, head_in_packet, cmd_valid, cmd_ready, out_valid));
         if (reset_test && armed_at >= 0 && head_in_packet == '1 && cmd_valid && !cmd_ready
             && out_valid === 1'b1 && !out_ready) begin
-          $display("RESET at cycle %0d after %0d codewords, heads in mid-packet %b, a command beat and a codeword waiting",
-                   cycle, next_received, head_in_packet);
+          $display("RESET at cycle %0d after %0d codewords, heads in mid-packet %b, command beat %h and a codeword waiting",
+                   cycle, next_received, head_in_packet, cmd_data);
+          measure_probes(1'b1);
+          rst_n        <= 1'b0;
+          running      <= 1'b0;
+          reload       <= 1'b1;
+          stage        <= HOLD_RESET;
+          stage_cycles <= 0;
+        end else if (reset_test && timed_reset && command_index == command_count
+                     && cycle == command_cycle + int'(case_flags[31:16])) begin
+          // Timed reset, here while the last slice waits for its first group request
+          $display("RESET at cycle %0d, %0d cycles after the last command beat, after %0d codewords",
+                   cycle, cycle - command_cycle, next_received);
+          measure_probes(1'b1);
           rst_n        <= 1'b0;
           running      <= 1'b0;
           reload       <= 1'b1;
@@ -801,8 +951,21 @@ module warbler_rru_tb;
         stage_cycles <= stage_cycles + 1;
         if (out_valid === 1'b1)
           report_error($sformatf("out_valid after the last of %0d codewords", expect_count));
-        if (stage_cycles == DRAIN_CYCLES)
+        if (stage_cycles == DRAIN_CYCLES && next_test != "") begin
+          report_test();
+          clear_figures();
+          test_name = next_test;
+          next_test = "";
+          $display("RUN test %s after a reset", test_name);
+          rst_n        <= 1'b0;
+          running      <= 1'b0;
+          reload       <= 1'b0;
+          chained      <= 1'b1;
+          stage        <= HOLD_RESET;
+          stage_cycles <= 0;
+        end else if (stage_cycles == DRAIN_CYCLES) begin
           finish_run();
+        end
       end
     endcase
   end
@@ -813,6 +976,7 @@ module warbler_rru_tb;
     stage          = HOLD_RESET;
     stage_cycles   = 0;
     reload         = 1'b0;
+    chained        = 1'b0;
     cycle          = 0;
     error_count    = 0;
     phase          = 1;
@@ -838,6 +1002,9 @@ module warbler_rru_tb;
     longest_span   = '{-1, -1};
     armed_at       = -1;
     latency_base   = -1;
+    pause_total    = 0;
+    pause_next     = 0;
+    probe_cycle    = -1000;
     last_progress  = 0;
     phase_start    = 0;
     phase_budget   = 0;
@@ -845,14 +1012,27 @@ module warbler_rru_tb;
       head_data[p]  = 32'd0;
       head_index[p] = 0;
     end
+    clear_figures();
 
     if (!$value$plusargs("test=%s", test_name))
       stop_run("no +test=NAME given");
+    if (!$value$plusargs("then=%s", next_test))
+      next_test = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.333;
-    $display("RUN test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // The latency of a bench for releases 1.0 and 1.1 counts from A+4, the request cycle that they state
+    fixed_request = 1'b0;
+    if ($value$plusargs("request=%s", request_rule)) begin
+      if (request_rule != "fixed")
+        stop_run({"+request= takes fixed, not ", request_rule});
+      fixed_request = 1'b1;
+    end else begin
+      request_rule = "by erased tracks";
+    end
+    $display("RUN test %s seed %0d period %0.3f ns, first group request %s", test_name, seed, period_ns, request_rule);
     load_case("");
 
     // Reset is asserted between edges, as the specification allows, and

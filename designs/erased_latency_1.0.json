@@ -1,74 +1,0 @@
-{
-  "top": "warbler_rru",
-  "files": [
-    "rtl/gf256_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/skid_buffer.sv",
-    "rtl/sram_512x32.sv",
-    "rtl/crc32_beat.sv",
-    "rtl/block_receiver.sv",
-    "rtl/merge_control.sv",
-    "rtl/pair_select.sv",
-    "rtl/slice_memory.sv",
-    "rtl/corner_turn.sv",
-    "rtl/column_port.sv",
-    "rtl/head_lanes.sv",
-    "rtl/head_channel.sv",
-    "rtl/reset_sync.sv",
-    "rtl/syndrome_unit.sv",
-    "rtl/erasure_solver.sv",
-    "rtl/erasure_lane.sv",
-    "rtl/codeword_pipeline.sv",
-    "rtl/command_parser.sv",
-    "rtl/slice_sequencer.sv",
-    "rtl/warbler_rru.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "bench": {
-    "top": "warbler_rru_tb",
-    "files": [
-      "build/eco/first/src/tb/warbler_rru_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/first/src/tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=erased_heads +request=fixed"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": null,
-  "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "head_channel"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/warbler_rru/config.mk",
-    "sdc": [
-      "constraints/warbler_rru.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_latency_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
