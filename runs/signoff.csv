@@ -15,9 +15,20 @@ head_channel,setup_slack_ns,0.125159
 head_channel,synth_cells,10539
 head_channel,timed_endpoints,17530
 head_channel,wire_length_um,1.41241e+06
-warbler_rru,bench_close_cycles,13
-warbler_rru,bench_latency_cycles,17
-warbler_rru,bench_slice_cycles,571
+warbler_rru,bench_close_cycles,20
+warbler_rru,bench_forced_latency_cycles,16
+warbler_rru,bench_forced_slice_cycles,541
+warbler_rru,bench_latency_cycles,16
+warbler_rru,bench_latency_cycles_e0,16
+warbler_rru,bench_latency_cycles_e1,16
+warbler_rru,bench_latency_cycles_e2,16
+warbler_rru,bench_latency_cycles_e3,16
+warbler_rru,bench_latency_cycles_e4,17
+warbler_rru,bench_latency_cycles_e5,17
+warbler_rru,bench_latency_cycles_e6,17
+warbler_rru,bench_latency_cycles_e7,16
+warbler_rru,bench_latency_cycles_e8,16
+warbler_rru,bench_slice_cycles,570
 warbler_rru,bench_two_pass_cycles,1091
 warbler_rru,cell_area_um2,435265
 warbler_rru,core_area_um2,6.17106e+06
@@ -29,7 +40,7 @@ warbler_rru,max_delays_ns,8.333
 warbler_rru,period_ns,8.333
 warbler_rru,power_mw,106.276
 warbler_rru,setup_slack_ns,0.215433
-warbler_rru,synth_cells,19076
+warbler_rru,synth_cells,19676
 warbler_rru,timed_endpoints,12649
 warbler_rru,wire_length_um,1.33515e+06
 warbler_rru_first,bench_close_cycles,20

@@ -21,6 +21,15 @@ JOINED_STREAMS = [("outer_head_in0", "inner_head_out0"), ("outer_head_in1", "inn
                   ("outer_req", "inner_req"), ("outer_colft", "inner_col"), ("outer_out", "inner_out"),
                   ("outer_cmd", "inner_cmd")]
 
+# SPARE CELLS, as doc/plan.rst plans them: the groups of each level, the cells of every group with its ties, and the
+# largest distance from a group to its nearest neighbour (the pitch of 200 um, and 10 um for the search of free sites).
+SPARE_GROUPS = {"head_channel": 17, "warbler_rru": 29}
+SPARE_MIX = {"sg13g2_sdfrbpq_1": 2, "sg13g2_slgcp_1": 1, "sg13g2_inv_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2,
+             "sg13g2_nand3_1": 1, "sg13g2_nor3_1": 1, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1, "sg13g2_xnor2_1": 1,
+             "sg13g2_buf_4": 1, "sg13g2_dlygate4sd1_1": 1, "sg13g2_tielo": 4, "sg13g2_tiehi": 1}
+SPARE_GAP_MAX = 210.0
+SPARE_GROUP_SPAN = 40.0
+
 failures = []
 
 
@@ -44,8 +53,9 @@ def settings(path):
 
 def routing_limits(level):
     config = tomllib.loads(Path(f"signoff/{level}.toml").read_text())
-    limits = tomllib.loads(Path(config["include"]).read_text())
-    return limits["routing"]
+    while "routing" not in config and "include" in config:
+        config = tomllib.loads(Path(config["include"]).read_text())
+    return config["routing"]
 
 
 def load(path):
@@ -214,6 +224,47 @@ def scan_chains(block, first_port, count):
         fail("scan", f"{len(flops - chained)} of {len(flops)} scan flops are on no chain")
 
 
+def check_spares(level, block, utilization, denominator):
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(r"spare_(\d+)_", inst.getName())
+        if match:
+            groups.setdefault(int(match.group(1)), []).append(inst)
+    if len(groups) != SPARE_GROUPS[level]:
+        fail("spares", f"{len(groups)} spare groups, the plan has {SPARE_GROUPS[level]}")
+    centres = {}
+    for number, cells in sorted(groups.items()):
+        mix = {}
+        for inst in cells:
+            mix[inst.getMaster().getName()] = mix.get(inst.getMaster().getName(), 0) + 1
+        if mix != SPARE_MIX:
+            missing = {k: v - mix.get(k, 0) for k, v in SPARE_MIX.items() if mix.get(k, 0) < v}
+            extra = {k: v - SPARE_MIX.get(k, 0) for k, v in mix.items() if SPARE_MIX.get(k, 0) < v}
+            fail("spares", f"group {number:02d} differs from the plan: missing {missing}, extra {extra}")
+        for inst in cells:
+            if inst.getPlacementStatus() != "FIRM":
+                fail("spares", f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+        xs = [um(block, inst.getBBox().xMin()) for inst in cells] + [um(block, inst.getBBox().xMax()) for inst in cells]
+        ys = [um(block, inst.getBBox().yMin()) for inst in cells] + [um(block, inst.getBBox().yMax()) for inst in cells]
+        if max(xs) - min(xs) > SPARE_GROUP_SPAN or max(ys) - min(ys) > SPARE_GROUP_SPAN:
+            fail("spares", f"group {number:02d} spans {max(xs) - min(xs):.1f} x {max(ys) - min(ys):.1f} um, over "
+                 f"{SPARE_GROUP_SPAN} um")
+        centres[number] = ((max(xs) + min(xs)) / 2, (max(ys) + min(ys)) / 2)
+    gaps = {}
+    for number, (x, y) in centres.items():
+        others = [((x - ox) ** 2 + (y - oy) ** 2) ** 0.5 for other, (ox, oy) in centres.items() if other != number]
+        gaps[number] = min(others) if others else float("inf")
+    spare_area = sum(area(block, inst.getMaster()) for cells in groups.values() for inst in cells)
+    print(f"utilization at the floorplan: functional cells {utilization:.1f}%, spare cells {spare_area:.0f} um2 "
+          f"beside them ({100 * spare_area / denominator:.2f}% more)")
+    if gaps:
+        worst = max(gaps, key=gaps.get)
+        print(f"spares: {len(groups)} groups, {sum(len(cells) for cells in groups.values())} cells; largest gap "
+              f"{gaps[worst]:.1f} um, from group {worst:02d}")
+        if gaps[worst] > SPARE_GAP_MAX:
+            fail("spares", f"group {worst:02d} is {gaps[worst]:.1f} um from its nearest group, over {SPARE_GAP_MAX} um")
+
+
 def check_partition(level, results, config):
     db, block = load(results / "2_1_floorplan.odb")
     core = block.getCoreArea()
@@ -252,6 +303,7 @@ def check_partition(level, results, config):
     check_shared_heights(block)
     check_layers(db, block, routing_limits(level), config)
     scan_chains(block, 0, int(config.get("SCAN_CHAINS", 0)))
+    check_spares(level, block, utilization, core_area)
 
 
 def check_top(level, results, config):
@@ -264,7 +316,8 @@ def check_top(level, results, config):
     boxes = [inst.getBBox() for inst in instances]
     gaps = [um(block, boxes[i + 1].xMin() - boxes[i].xMax()) for i in range(3)]
     spine = gaps[1] - gaps[0] - gaps[2]
-    utilization = 100 * logic_area(block) / (spine * um(block, boxes[0].getDY()))
+    spine_area = spine * um(block, boxes[0].getDY())
+    utilization = 100 * logic_area(block) / spine_area
     print(f"spine {spine:.2f} um wide between {instances[1].getName()} and {instances[2].getName()}")
     check_utilization(level, utilization, config.get("SPINE_UTILIZATION"))
 
@@ -317,6 +370,7 @@ def check_top(level, results, config):
     check_shared_heights(block)
     check_layers(db, block, routing_limits(level), config)
     scan_chains(block, int(config.get("SCAN_PORT_OFFSET", 0)), int(config.get("SCAN_CHAINS", 0)))
+    check_spares(level, block, utilization, spine_area)
 
 
 def check_utilization(level, utilization, setting):

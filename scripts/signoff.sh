@@ -60,9 +60,10 @@ step views_partition make partition-views
 step_background signoff_partition signoff run signoff/head_channel.toml -j 4
 
 # TOP
-# The hold ECO reads sign-off's parasitics of the flow's routed top, so the timing run before it may miss, and only
-# its parasitics are checked here. The round runs on every build and writes the variant heco, which sign-off reads;
-# where no pin misses hold, it adds no cell.
+# The last ECO round reads sign-off's parasitics of the flow's routed top, so the timing run before it may miss, and
+# only its parasitics are checked here. The round runs on every build and writes the variant heco, which sign-off
+# reads: it balances the clock, puts a delay cell ahead of each pin within 10 ps of a hold miss, and repairs slew,
+# capacitance, setup and hold; where nothing misses, it adds no cell.
 step flow_top make finish-warbler_rru
 step parasitics_top bash -c 'signoff run signoff/warbler_rru.toml --only timing -D routed=base -j 8 \
   --out build/signoff/warbler_rru_base; test -s build/signoff/warbler_rru_base/parasitics/fast_1p32V_m40C.spef'

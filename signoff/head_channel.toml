@@ -13,6 +13,11 @@ gds = "build/head_channel/results/ihp-sg13g2/head_channel/$routed/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# SPARE CELLS
+# The spare groups (spare_*, flow/common/spares.tcl) need no entry. Their flops are on the chains and are compared
+# with scan_en held at 0 as [[inserted]] says, their other outputs are open and their inputs tied, and structure,
+# equiv, rtl and crossings pass with them (run devx).
+
 [[mode]]
 name = "func"
 sdc = ["constraints/head_channel.sdc"]

@@ -46,6 +46,16 @@ remove_fillers
 source flow/common/fastroute.tcl
 global_route -start_incremental
 
+# A session opened on a routed database holds no global route for a net that has wires, so repair from global routes
+# built a buffer tree from an empty route on the top (RSZ-0074, run t4) and merged two empty routes at a removed
+# buffer (GRT-0703, run t5); record rcheck found the cause. With ECO_PLACEMENT_ESTIMATES = 1 (the top), a net that
+# repair changes is estimated from placement, every other net keeps sign-off's parasitics, and repair removes no
+# buffer, as in the edit round of eco/round.mk.
+set placement_estimates [expr {[info exists ::env(ECO_PLACEMENT_ESTIMATES)] && $::env(ECO_PLACEMENT_ESTIMATES)}]
+if {$placement_estimates} {
+  est::set_parasitics_src placement
+}
+
 # Edits of a level's own that timing repair should see, such as changes to the clock tree.
 if {[info exists ::env(ECO_PRE_EDITS)] && $::env(ECO_PRE_EDITS) ne ""} {
   source $::env(ECO_PRE_EDITS)
@@ -114,7 +124,11 @@ if {$eco_repair} {
 puts "ECO: $slew_buffers drivers buffered for slew (limit $slew_limit ns)"
 
 if {$eco_repair} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  if {$placement_estimates} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+  } else {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  }
 }
 
 # FIXED CELLS

@@ -50,6 +50,19 @@ export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 
+# SPARE CELLS
+# Groups for metal-only changes, placed and fixed after the power grid (spares.tcl; doc/plan.rst, spare cells). The
+# group holds the kinds that the edit rounds of releases 1.1 and 1.2 added, and the regions are where this level's
+# logic is placed.
+export POST_PDN_TCL = $(COMMON)/spares.tcl
+export SPARE_GROUP  = sg13g2_sdfrbpq_1*2 sg13g2_slgcp_1 sg13g2_inv_1*2 sg13g2_nand2_1*2 sg13g2_nor2_1*2 \
+  sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xnor2_1 sg13g2_buf_4 sg13g2_dlygate4sd1_1
+export SPARE_PITCH  = 200
+export SPARE_WIDTH  = 28.8
+export SPARE_CLOCK  = clk
+# The register band and the logic north of the SRAMs, and the logic rows east of them.
+export SPARE_REGIONS = 20 1000 785 1505  500 20 690 1000
+
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 0
@@ -92,7 +105,7 @@ export BLOCK_DIR_PATH               = $(BLOCK_DIR)
 # The stock rules do not depend on the hook scripts. These lines make an
 # edited script rerun the stage that sources it and every stage after it.
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
-$(RESULTS)/2_1_floorplan.odb: $(COMMON)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
+$(RESULTS)/2_1_floorplan.odb: $(COMMON)/spares.tcl $(COMMON)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
 $(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl
 $(RESULTS)/3_4_place_resized.odb: $(COMMON)/place_repair.tcl $(COMMON)/layer_rc.tcl
 $(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/macro_clock.tcl $(COMMON)/clock_fanout.tcl

@@ -43,6 +43,8 @@ export REMOVE_ABC_BUFFERS = 1
 # The die is built around the partition's outline with the spine at its starting utilization.
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/outline.tcl
 export SPINE_UTILIZATION = 52
+# The outline of release 1.0 (run ms3), which the die-area goal holds. The 2.0 logic asks for 445.92 um at 52%.
+export SPINE_WIDTH       = 432.96
 export EDGE_BAND         = 40
 export CHANNEL_WIDTH     = 40
 export OUTLINE_MARGIN    = 3.84 3.78
@@ -53,6 +55,20 @@ export PDN_TCL           = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export MACRO_PLACE_HALO  = 1.92 3.78
+
+# SPARE CELLS
+# Groups for metal-only changes, placed and fixed after the power grid (spares.tcl; doc/plan.rst, spare cells). The
+# group holds the kinds that the edit rounds of releases 1.1 and 1.2 added, and the regions are where this level's
+# logic is placed.
+export POST_PDN_TCL = $(COMMON)/spares.tcl
+export SPARE_GROUP  = sg13g2_sdfrbpq_1*2 sg13g2_slgcp_1 sg13g2_inv_1*2 sg13g2_nand2_1*2 sg13g2_nor2_1*2 \
+  sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xnor2_1 sg13g2_buf_4 sg13g2_dlygate4sd1_1
+export SPARE_PITCH  = 200
+export SPARE_WIDTH  = 28.8
+export SPARE_CLOCK  = clk
+# The spine, and the boundary stations in the channels and edge bands beside the partitions.
+export SPARE_REGIONS = 1700 320 2195 1580  3.84 1180 40.32 1580  845.76 1180 885.6 1580 \
+  3009.12 1180 3048.96 1580  3854.4 1180 3890.88 1580
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
@@ -91,7 +107,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # STAGE INPUTS
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
-$(RESULTS)/2_1_floorplan.odb: $(ADDITIONAL_LEFS) $(BLOCK_DIR)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl \
+$(RESULTS)/2_1_floorplan.odb: $(COMMON)/spares.tcl $(ADDITIONAL_LEFS) $(BLOCK_DIR)/outline.tcl $(COMMON)/pins.tcl $(COMMON)/tracks.tcl \
   $(COMMON)/fastroute.tcl $(BLOCK_DIR)/floorplan.tcl
 $(RESULTS)/3_3_place_gp.odb: $(COMMON)/scan_chains.tcl $(COMMON)/layer_rc.tcl
 $(RESULTS)/4_1_cts.odb: $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/early_gates.tcl

@@ -49,6 +49,13 @@ set band_y [expr {$margin_y + ceil(($::env(EDGE_BAND) - $margin_y) / $row_height
 set channel [expr {floor($::env(CHANNEL_WIDTH) / $site_width) * $site_width}]
 set spine [expr {ceil($cell_area / $utilization / $partition_height / $site_width) * $site_width}]
 
+# A frozen outline keeps SPINE_WIDTH, and the utilization that the synthesis gives is printed.
+if {[info exists ::env(SPINE_WIDTH)] && $::env(SPINE_WIDTH) ne ""} {
+  puts [format "Spine width %.2f um from the synthesis, frozen at %.2f um, %.1f%% utilization" $spine \
+    $::env(SPINE_WIDTH) [expr {100.0 * $cell_area / $::env(SPINE_WIDTH) / $partition_height}]]
+  set spine $::env(SPINE_WIDTH)
+}
+
 set die_width [expr {2 * $band_x + 4 * $partition_width + 4 * $channel + $spine}]
 set die_height [expr {2 * $band_y + $partition_height}]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
@@ -58,6 +65,6 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
 puts "Outline from the partition view and the synthesized cells"
 puts [format "  spine cells     %10.0f um2  %d cells" $cell_area $cell_count]
 puts [format "  partition             %.2f x %.2f um" $partition_width $partition_height]
-puts [format "  spine at %2.0f%%        %.2f x %.2f um" $::env(SPINE_UTILIZATION) $spine $partition_height]
+puts [format "  spine                 %.2f x %.2f um" $spine $partition_height]
 puts [format "  bands %.2f / %.2f um, channels %.2f um" $band_x $band_y $channel]
 puts [format "  die                   %.2f x %.2f um, %.2f:1" $die_width $die_height [expr {$die_width / $die_height}]]

@@ -51,10 +51,10 @@ synth-warbler_rru floorplan-warbler_rru: partition-views
 # TIMING ECO
 # One round on the routed top (TOP_FROM) with sign-off's parasitics and the partition's views. It writes the fill
 # stage of the variant TOP_TO, from which the flow's own rules write the final database, reports, netlist, SPEF and
-# GDS. With repair the round does not complete on the top: from the stored routes, setup repair stops on a net of the
-# flow's own repair (RSZ-0074, run t4); after a fresh global route, the first change to the netlist stops the
-# incremental router (GRT-0703, run t5-eco). The top's timing is therefore met in its flow, and only the hold ECO
-# below, which repairs nothing, is part of make signoff.
+# GDS. On the top, repair from the stored routes stopped on a net of the flow's own repair (RSZ-0074, run t4), and
+# after a fresh global route the first change to the netlist stopped the incremental router (GRT-0703, run t5-eco):
+# such a session holds no global route for a routed net (record rcheck). The top's round therefore estimates the nets
+# that repair changes from placement and keeps sign-off's parasitics on all others (ECO_PLACEMENT_ESTIMATES = 1).
 TOP_FROM       ?= base
 TOP_TO         ?= eco
 TOP_ROUTED      = build/warbler_rru/results/ihp-sg13g2/warbler_rru/$(TOP_FROM)
@@ -71,7 +71,7 @@ eco-warbler_rru: $(TOP_ROUTED)/6_final.odb
 	ECO_LIBS_FAST="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/head_channel_fast.lib" \
 	ECO_SPEF_SLOW=$(TOP_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_SPEF)/fast_1p32V_m40C.spef \
 	ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_PRE_EDITS=$(TOP_ECO_EDITS) PARTITION=head_channel \
+	ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_PRE_EDITS=$(TOP_ECO_EDITS) ECO_PLACEMENT_ESTIMATES=1 PARTITION=head_channel \
 	DONT_USE_CELLS="$$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/warbler_rru/config.mk print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	openroad -no_init -exit -threads $(NUM_CORES) flow/common/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
@@ -90,12 +90,13 @@ clock-eco-warbler_rru:
 	$(MAKE) --no-print-directory eco-warbler_rru TOP_TO=ceco TOP_ECO_REPAIR=0 \
 	  TOP_ECO_EDITS=flow/warbler_rru/clock_eco_edits.tcl
 
-# HOLD ECO
-# The same round without repair, for a delay cell ahead of each data pin that misses hold at sign-off
-# (hold_eco_edits.tcl). It reads sign-off's parasitics of the routed top and writes the variant heco, which the
-# top's sign-off, the checks across the hierarchy and the hand-off read. make signoff runs it on every build, with
+# LAST ECO ROUND
+# The same round with repair, after the clock balance and a delay cell ahead of each data pin that misses hold at
+# sign-off (hold_eco_edits.tcl): slew, capacitance, setup and hold are repaired on sign-off's parasitics. It reads
+# the parasitics of the routed top and writes the variant heco, which the top's sign-off, the checks across the
+# hierarchy and the hand-off read. make signoff runs it on every build, with
 # TOP_SPEF=build/signoff/warbler_rru_base/parasitics from a timing run on the flow's routed top.
 .PHONY: hold-eco-warbler_rru
 hold-eco-warbler_rru:
-	$(MAKE) --no-print-directory eco-warbler_rru TOP_TO=heco TOP_ECO_REPAIR=0 \
+	$(MAKE) --no-print-directory eco-warbler_rru TOP_TO=heco TOP_ECO_REPAIR=1 \
 	  TOP_ECO_EDITS=flow/warbler_rru/hold_eco_edits.tcl
