@@ -9,10 +9,13 @@ to ``u_channel3``, 16 SRAMs in all) beside the spine logic, and brings its suppl
 up on TopMetal2. Nothing of the chip may be placed or routed inside its
 outline.
 
-Every figure below names the run that made it: the clean run ms3, with the
-partition p24e, the top t11h and the checks across the hierarchy on both
-(h7). Figures that follow from the committed floorplan scripts are marked as
-derived.
+Release 2.0 keeps the outlines, pins, partitions, clock structure and
+constraints of release 1.0, and adds groups of spare cells at both levels.
+Its build is running and its figures are not yet measured. Until they are,
+every figure below is release 1.0's and names the run that made it, which is
+the clean run ms3, with the partition p24e, the top t11h and the checks
+across the hierarchy on both (h7). Figures that follow from the committed
+floorplan scripts are marked as derived.
 
 Outline and pins
 ----------------
@@ -227,6 +230,53 @@ chip-level check is not surprised by them:
 - The middle of each SRAM pair's pin channel, between the two rows of
   interface registers, takes no cells.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells for metal-only changes. The groups
+are placed and fixed after the power grid, before the logic is placed, so
+that no later step moves or removes them. Each cell is named
+``spare_NN_KIND_K``, with ``NN`` the group number, ``KIND`` the cell name
+without its ``sg13g2_`` prefix and ``K`` its index among the cells of that
+kind in the group, from 0 (``spare_04_nand2_1_1``). The partition has 17
+groups and the top 29, so the die holds 97. The plan gives the regions and
+the pitch of each level.
+
+Each group holds 21 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - cell
+     - count
+     - connection
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - clock from a leaf of the clock tree, reset tied high, data tied low,
+       scan pins stitched into the chains
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - every input tied low
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inputs tied low
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_xnor2_1``, ``sg13g2_buf_4``,
+       ``sg13g2_dlygate4sd1_1``
+     - 1 each
+     - inputs tied low
+   * - ``sg13g2_tielo``
+     - 4
+     - the low inputs of the group
+   * - ``sg13g2_tiehi``
+     - 1
+     - the two resets
+
+Each tie cell drives at most 8 inputs, and every output is open. The exact
+places of the groups will come from the routed build of release 2.0. The
+chain lengths of 2.0 are given in Scan chains.
+
 Reset and test mode
 -------------------
 
@@ -262,6 +312,19 @@ take each asynchronous clear from the fall of its input, so a clear that is
 low from time zero leaves a register in its random state until the first
 clock edge.
 
+Slice timing
+------------
+
+A slice's first group request waits until the solve of its erasure map is
+near, so the first codeword follows the request after 16 cycles for every
+slice (17 with two passes). The interface note (Timing of a slice) gives the
+cycle of that request by erased-track count. A slice with two or fewer
+erased tracks takes about 538 cycles from DECODE to its last codeword, and
+the slowest one-pass slice of the workload, with six, 570, as measured on
+the RTL of release 1.2 (run b2). A buffer manager that times its retry from
+the acceptance of DECODE must allow for the later first codeword of a slice
+with many erased tracks.
+
 Scan chains
 -----------
 
@@ -272,39 +335,43 @@ and the constraints give every port a quarter of the period in shift.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 32 20
+   :widths: 14 30 28 28
 
    * - chains
      - instance
-     - flops per chain
-     - run
+     - flops per chain, release 1.0 (ms3)
+     - flops per chain, release 2.0
    * - 0 to 3
      - ``u_channel0``, its ``scan_in[3:0]``
      - 944, 945, 944, 945
-     - ms3
+     - not yet measured
    * - 4 to 7
      - ``u_channel1``
      - 944, 945, 944, 945
-     - ms3
+     - not yet measured
    * - 8 to 11
      - ``u_channel2``
      - 944, 945, 944, 945
-     - ms3
+     - not yet measured
    * - 12 to 15
      - ``u_channel3``
      - 944, 945, 944, 945
-     - ms3
+     - not yet measured
    * - 16 to 19
      - spine
      - 609 each
-     - ms3
+     - not yet measured
 
-Each partition has 3,778 flops in its chains, and the stitching gives the
-two odd ones to its second and fourth chains. The partition's reset retiming
-register is flop 3 of chains 1, 5, 9 and 13, and the top's reset
-synchronizer output is flop 600 of chain 17 (run ms3, ``make scan-shift``).
-``make scan-shift`` flushed all 20 chains through the routed netlists of both
-levels, 2,844 bits a chain with none wrong (run ms3).
+In release 1.0 each partition has 3,778 flops in its chains, and the
+stitching gives the two odd ones to its second and fourth chains. The
+partition's reset retiming register is flop 3 of chains 1, 5, 9 and 13, and
+the top's reset synchronizer output is flop 600 of chain 17 (run ms3, ``make
+scan-shift``). ``make scan-shift`` flushed all 20 chains through the routed
+netlists of both levels, 2,844 bits a chain with none wrong (run ms3). In
+release 2.0 the spine's chains also hold the registers of the MASK command
+and of the first group request, and the chains of both levels hold the two
+flops of every spare group, so a tester's pattern sets of earlier releases
+must be generated again for every chain.
 
 SRAM test pins
 --------------
@@ -388,25 +455,66 @@ corner, written with ``test_mode`` free so that the top sees both reset
 paths. The kit has no SRAM model at -40 C, so the fast corner pairs the
 cells at -40 C with the SRAM at -55 C. For flat timing of the whole block,
 the partition's netlist is read once for each copy with its own SPEF
-(``read_spef -path``), as ``make flat-timing`` does. ``make handoff`` writes
-the GDS, netlist, LEF, Liberty and SPEF at each corner and a resolved SDC
-for each mode of both levels. The SDCs need no project or tool file: the
-port budgets are numbers counted from one named register's clock pin.
+(``read_spef -path``), as ``make flat-timing`` does.
 
-Release 1.1
------------
+Hand-off views
+--------------
 
-Every view named above this section belongs to release 1.0
-(``make handoff``, into ``build/handoff``). Release 1.1 adds the MASK
-command (opcode 0x4, length 0, operands 9:8 head and 7:0 forced tracks) on
-the command stream; in release 1.0 the opcode was ignored. ``doc/interface.rst``
-gives the command and the outcome of each collision. Its pins, pin order,
-outline, partitions and partition views are those of 1.0, and its SDC is
-resolved from the same constraint file.
+``make handoff`` writes the views of both levels into ``build/handoff``, 11
+files for each, from the final database of its level. The partition's LEF
+and Liberty are copied from the views that the top was built and signed off
+with. None of them is committed. They were last built from the databases of
+run ms3 (partition p24e, top t11h). The SDCs need no project or tool file,
+since the port budgets are numbers counted from one named register's clock
+pin.
 
-``make handoff RELEASE=1.1`` writes release 1.1's views into
-``build/handoff_1.1`` (built once, from the databases of run mask2, 11
-files for each level):
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - view
+     - partition ``head_channel``
+     - top ``warbler_rru``
+   * - GDS
+     - ``make handoff-head_channel``, from ``eco1/6_final.gds``
+     - ``make handoff-warbler_rru``, from ``heco/6_final.gds``, partitions
+       merged
+   * - LEF
+     - the top's input view (``make partition-views``)
+     - written from the final database
+   * - Liberty, slow, typ and fast
+     - the top's input views, one session a corner
+     - written from the final database and its SPEF, one session a corner
+   * - netlist
+     - written from the final database, with antenna diodes
+     - the same
+   * - SPEF, slow, typ and fast
+     - extracted from the final database
+     - the same
+   * - SDC, ``func`` and ``shift``
+     - resolved from ``constraints/head_channel.sdc``
+     - resolved from ``constraints/warbler_rru.sdc``
+
+Release history
+~~~~~~~~~~~~~~~
+
+Release 1.0 is the design as frozen, and its views are those above. In the
+clean run ms3 both of its levels gave SIGNOFF PASS, and so did ``signoff run
+--release`` on each. Flat timing, the clock limits, review R9, the scan
+flush and the four-state run passed (h7), and the stricter antenna deck
+found no marker on either level's GDS. Its bench timed latency only on a
+slice with no erased track, and the release misses the latency bound with
+three or more (run el1). Releases 1.1 and 1.2 were ECOs on release 1.0's
+routed top, with 1.0's partitions, and each is built at its own commit
+(README, Releases). Release 2.0 writes both changes into the RTL, adds the
+spare cells and rebuilds both levels, so its views are again those of the
+table above.
+
+Release 1.1 added the MASK command (opcode 0x4), which release 1.0 ignored
+as an unknown opcode. Its pins, pin order, outline, partitions and partition
+views are those of 1.0, and its SDC is resolved from the same constraint
+file. ``make handoff RELEASE=1.1`` wrote its views into
+``build/handoff_1.1``, once, from the databases of run mask2:
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +527,8 @@ files for each level):
      - 1.1 (``mask/6_final.gds``, partitions merged)
    * - LEF
      - 1.0 (the top's input view)
-     - 1.1, written from ``mask/6_final.odb``; the pins and outline equal
-       1.0's (sign-off's ``frozen`` check, run mask2)
+     - 1.1, written from ``mask/6_final.odb``, with pins and outline equal
+       to 1.0's (sign-off's ``frozen`` check, run mask2)
    * - Liberty, slow, typ and fast
      - 1.0
      - 1.1, from the ECO top and its SPEF
@@ -431,77 +539,51 @@ files for each level):
      - 1.0
      - 1.1, resolved from the same ``constraints/warbler_rru.sdc``
 
-The ECO adds 96 scan registers to the spine's chains. In the scan flush
-of the ECO top (run mr1) chain 18 has 641 flops (609 in 1.0) and chain 19
-673 (609 in 1.0); chains 0 to 17 are unchanged (944 or 945 flops in the
-partitions' chains, 609 in chains 16 and 17). A tester's pattern set for
-1.0 must be regenerated for chains 18 and 19. The ECO top's worst setup
-and hold slack (+0.158 ns at slow, +0.012 ns at fast, run mr1) are in the
-README's table of release 1.1.
+Its ECO added 96 scan registers to the spine, so chain 18 had 641 flops and
+chain 19 673 (609 each in 1.0), and a tester's pattern set for 1.0 had to be
+generated again for those two chains. Its worst setup and hold slack were
++0.158 ns at slow and +0.012 ns at fast (run mr1).
 
-Release 1.2
------------
+Release 1.2 moved the first group request after the solve. In 1.0 and 1.1 it
+left in the cycle after the close, four cycles after DECODE was accepted,
+and the first codeword then waited for the solve, so the latency bound of 20
+cycles held only for slices with at most two erased tracks. A slice with two
+or fewer erased tracks took 532 to 535 cycles from DECODE to its last
+codeword in 1.0. Commands, pins, pin order, outline, partitions and
+partition views were those of 1.0 and 1.1. ``make handoff RELEASE=1.2``
+wrote its views into ``build/handoff_1.2``, with the partition's views of
+1.0 and the top's from variant ``first`` (the databases of run first2, not
+signed off), written as for 1.1. Its ECO added 7 scan registers to chain 17,
+which had 616 flops (run fc1), and the reset synchronizer's output became
+flop 607 of that chain. Chains 18 and 19 kept 1.1's lengths, so a pattern
+set for 1.1 had to be generated again for chain 17. Its worst setup and hold
+slack were +0.134 ns at slow and +0.012 ns at fast (run first2).
 
-Release 1.2 changes when a slice's first group request leaves the
-sequencer. In 1.0 and 1.1 it left in the cycle after the close, four cycles
-after DECODE was accepted, and the first codeword then waited for the
-solve, so the latency bound of 20 cycles held only for slices with at most
-two erased tracks. In 1.2 the request waits until the solve is near, and
-the first codeword follows it after 16 cycles for every slice (17 with two
-passes). With the decoder idle and the heads quiet, the request leaves
-``11+e`` cycles after DECODE is accepted for ``e`` of 0 to 3 erased tracks,
-``e*e+e+1`` for 4 to 6, and 17 for a failed slice, and the first codeword
-follows 16 cycles later. ``doc/interface.rst`` (Timing of a slice) gives the
-rule. A slice with two or fewer erased tracks takes about 538 cycles from
-DECODE to its last codeword (532 to 535 in 1.0), and the slowest one-pass
-slice of the workload, with six, 570. A buffer manager that times its
-retry from the acceptance of DECODE must allow for the later first
-codeword. Commands, pins, pin order, outline, partitions and partition
-views are those of 1.0 and 1.1.
-
-``make handoff RELEASE=1.2`` writes release 1.2's views into
-``build/handoff_1.2`` (the top from variant ``first``, ``make
-release-1.2``). The partition's views are 1.0's, and the top's GDS, LEF,
-Liberty, netlist, SPEF and SDC are 1.2's, written as for 1.1.
-
-The ECO adds 7 scan registers to the spine's chain 17, which has 616
-flops in the scan flush of the 1.2 top (run fc1; 609 in 1.0 and 1.1).
-Chains 18 and 19 keep 1.1's 641 and 673 flops, and chains 0 to 16 are
-unchanged. The reset synchronizer's output is flop 607 of chain 17 in
-1.2. A tester's pattern set for 1.1 must be regenerated for chain 17.
-The ECO top's worst setup and hold slack (+0.134 ns at slow, +0.012 ns at
-fast, run first2) are in the README's table of release 1.2.
+In release 1.0 the top's ECO round with repair did not run on its routed
+database (RSZ-0074, GRT-0703), so the top's timing was met in its flow and
+its last round only balanced the clock and added hold delay cells. Run
+rcheck found the cause, and in release 2.0 the top's last round repairs.
 
 Known limits and open items
 ---------------------------
 
-Release 1.0 is signed off: in the clean run ms3 both levels gave SIGNOFF PASS
-(partition p24e, top t11h), and so did ``signoff run --release`` on each.
-Flat timing, the clock limits, review R9, the scan flush and the four-state
-run passed (h7), and the stricter antenna deck found no marker on either
-level's GDS.
-
-Other limits and open items:
-
-- The kit's extra DRC rules are left out of the top's full and release runs
-  (a design of over 10,000 cells) and take hours on one core. They passed
-  on release 1.0's final top (run x2, 0 violations, 4 h 10 min). On
-  release 1.1's top they pass as well (run x4, ``make drc-extra-mask``), and
-  on release 1.2's (run x5, ``make drc-extra-first``). The partition's full
-  run includes them.
-- Release 1.2 is not signed off: its sign-off passes every check but
-  ``mutants``, 25 of 30 against 26, whose fifth survivor no port shows.
-  Three attempts missed that bar (runs b2 and m4), so the views of release
-  1.2 come from first2's databases unsigned (README, open items).
-- The top's hold slack is +0.013 ns at fast after its ECO round, and the
-  partition's setup slack +0.125 ns at slow: small margins that a change of
-  either level must be checked against.
+- Release 2.0 is being built, and its figures are not yet measured. The
+  figures in this note are release 1.0's.
+- The top's ``mutants`` check stands at 25 of 30 against 26 on the 2.0 RTL
+  (run dv1), with the draw and survivors of release 1.2, where three
+  attempts missed the bar. No survivor changes anything at the ports. The
+  row stands in the pending list, so release 2.0 will not be signed off
+  while it stands.
+- The kit's extra DRC rules are left out of the top's full run (a design of
+  over 10,000 cells) and take over four hours on one core. They passed with
+  0 violations on the tops of releases 1.0, 1.1 and 1.2 (runs x2, x4 and
+  x5) and have not yet run on 2.0's. The partition's full run includes
+  them.
+- In release 1.0 the top's hold slack is +0.013 ns at fast after its ECO
+  round, and the partition's setup slack +0.125 ns at slow. These small
+  margins must be checked again on 2.0's figures.
 - The partition's budget on ``outer_out_*`` is 4.6 ns, and with the top's
   port buffer the die pins of the output stream need 4.76 ns. The top met
   setup on these paths in run t11h. The budget note gives the figures.
 - The block has no status port. Dropped blocks show only as erased tracks.
 - The SRAMs have no test access from the die pins.
-- In release 1.0 the top's ECO round with repair did not run on its routed
-  database (RSZ-0074, GRT-0703), so the top's timing is met in its flow, and
-  its last round only balances the clock and adds hold delay cells. The
-  round of release 1.1 runs with repair (run rcheck).

@@ -232,8 +232,7 @@ a payload of ``length`` beats follows it.
      - ``9:8`` head ``h``, ``7:0`` forced tracks of head ``h``. Bit ``i`` forces
        track ``8h+i``. Other operand bits are ignored.
 
-All three commands have length 0, so no legal command has a payload. MASK is
-new in release 1.1. Release 1.0 took opcode 0x4 as unknown and ignored it.
+All three commands have length 0, so no legal command has a payload.
 Packets are taken in order:
 
 - A packet with any other opcode is unknown. Its header and payload are
@@ -308,7 +307,7 @@ CRC but carry the wrong data, for example one read off-track. When the kept
 copies of the tracks that are not erased belong to a codeword, a forced track
 whose kept bytes are correct gets a solved value of zero and comes out
 unchanged, and one whose kept bytes are wrong is rebuilt. With a mask of zero
-the block behaves as release 1.0.
+the map holds only the tracks that the heads report erased.
 
 Timing of a slice
 -----------------
@@ -347,9 +346,9 @@ A request leaves the sequencer in the cycle in which it stands at the
 outputs of the four request stations. The sequencer sends the close request
 of a slice three cycles after its DECODE is accepted on an idle decoder.
 
-In release 1.2 the request for the first group of four columns waits until
-the solve of the slice's erasure map is near, so that its first column
-reaches the syndrome register no earlier than the solve's results. With the
+The request for the first group of four columns waits until the solve of
+the slice's erasure map is near, so that its first column reaches the
+syndrome register no earlier than the solve's results. With the
 decoder idle when DECODE is accepted in cycle ``A`` and no block in progress
 on any head, the map lands in the spine in cycle ``A+9`` and the first group
 request leaves in the cycle that the slice's erased track count ``e`` gives.
@@ -374,9 +373,9 @@ request leaves in the cycle that the slice's erased track count ``e`` gives.
 
 The testbench measures ``latency_cycles`` from that cycle. It is 16 cycles
 for every ``e``, and 17 for a slice that takes two passes, whose first
-codeword leaves after its second pass. The later groups follow one per cycle
-as in release 1.0. The solve of a slice with ``e`` of 3 or more ends, with
-the map landed at ``A+9``, in cycle ``A+e*e+e+13``, and the first column
+codeword leaves after its second pass. The later groups follow one per
+cycle. The solve of a slice with ``e`` of 3 or more ends, with the map
+landed at ``A+9``, in cycle ``A+e*e+e+13``, and the first column
 follows the request into the syndrome register after 13 cycles, so it does
 not wait there. For ``e`` of 3 the first codeword leaves one cycle after the
 solve allows it, and for ``e`` of 4 to 6 in the cycle it allows.
@@ -385,69 +384,20 @@ less ``latency_cycles``. It is 11 with the heads quiet and no erased track.
 With a block in progress on a head the close and the map are later, and the
 first group request follows the map by the same number of cycles.
 
-Releases 1.0 and 1.1 send the first group request in the cycle after the
-close, at ``A+4``, whatever the map holds, and the testbench of those
-releases measures ``latency_cycles`` from there. The first column then waits
-in the syndrome register for the solve, so these releases meet the latency
-bound only for slices with at most two erased tracks (``erased_latency``).
-Their timed slices had no erased track, and release 1.1 printed its figure
-for three forced data tracks as ``forced_latency_cycles``, so neither
-release's figures showed the miss.
+The bench prints the worst latency for each ``e`` from 0 to 8 as
+``latency_cycles_e0`` to ``latency_cycles_e8`` (``erased_latency``), and fails
+any probe over the bound.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 8 8 8 8 8 8 8 8 8 8
-
-   * - ``latency_cycles``
-     - ``e`` 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-     - bound
-   * - 1.0 and 1.1, from ``A+4``
-     - 17
-     - 17
-     - 20
-     - 25
-     - 34
-     - 43
-     - 55
-     - 17
-     - 17
-     - 20
-   * - 1.2, from the stated cycle
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 20
-
-The table gives one-pass slices from the heads (``erased_heads`` and
-``erased_latency``, run el1 for 1.0 and 1.1, b2 for 1.2). A two-pass slice
-takes one cycle more in every release.
-
-Forced tracks in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Forced tracks
+~~~~~~~~~~~~~
 
 The last slice of the ``track_mask`` case (slice id 7) has no erased tracks
 other than the forced data tracks 3, 12 and 25. Its DECODE is accepted with
 the decoder idle and the heads and the command stream quiet, as for
 ``latency_cycles``. For this slice the ``track_mask`` run prints
 ``forced_latency_cycles``, measured as ``latency_cycles``, and
-``forced_slice_cycles``, measured as ``slice_cycles``. In release 1.1,
-``forced_latency_cycles`` was 25, 5 cycles over the bound, because the first
-codeword waited for the solve of the three erased tracks, and
-``forced_slice_cycles`` was 540.
+``forced_slice_cycles``, measured as ``slice_cycles``, and the bench holds
+them to the same bounds.
 
 Requests that meet
 ------------------
@@ -535,7 +485,7 @@ place, the outcome is as follows. Each case has a testbench run, named by its
        and forced, six tracks in all and two passes. Slice 13: head 2 lost
        and all its tracks forced.)
    * - DECODE ``s+1`` while the first group request of slice ``s`` waits for
-       the solve (release 1.2)
+       the solve
      - Taken into the DECODE place at ``cmd_*`` in the cycle offered. Slice
        ``s+1`` starts once ``s`` has drained, and its own first group request
        waits for its own map and solve, even though the results of ``s`` are
@@ -546,18 +496,17 @@ place, the outcome is as follows. Each case has a testbench run, named by its
        the cycle the request leaves; slices 6 and 7: 10 cycles after, in the
        first cycle of the wait. Slices 1, 5 and 7 carry a wrong track, so a
        column corrected with the solve held from the slice before shows.)
-   * - CONFIG or MASK while the first group request waits (release 1.2)
+   * - CONFIG or MASK while the first group request waits
      - Taken in command order. It applies from the next DECODE taken, and
        never to the slice whose request waits.
      - ``first_collisions`` (slices 2 and 3: MASKs 10, 42 and 43 cycles and
        CONFIGs 11 and 25 cycles after DECODE 2, one CONFIG out of range)
-   * - Reset while the first group request waits (release 1.2)
+   * - Reset while the first group request waits
      - The block returns to its reset state, as for any reset. The waiting
        request, the slice and the solve are lost.
      - ``first_collisions`` (slice 8: reset 25 cycles after its DECODE, with
        four tracks forced)
-   * - A command or head beat in the first cycle after that reset (release
-       1.2)
+   * - A command or head beat in the first cycle after that reset
      - Taken as after any reset. The first command is a MASK of head 1, so a
        byte of the mask that outlived the reset would show.
      - ``first_collisions`` (the phase after the reset)
@@ -652,7 +601,7 @@ their ready is high, and ``out_ready`` is high from the first cycle. The
 ``track_mask`` run resets in the same way with MASK headers waiting, and its
 first command after the release is a MASK. It ends with all 32 tracks forced,
 and its testbench entry (``+test=track_mask +then=many_erasures``) then resets
-the block and runs the ``many_erasures`` case of release 1.0 unchanged, so a
+the block and runs the ``many_erasures`` case, which forces no track, so a
 byte of the mask that outlived the reset would fail that case.
 
 Test

@@ -11,8 +11,9 @@ corner, 1.08 V and 125 C.
 
 The design has two levels. The partition ``head_channel`` (10,475 cells as
 synthesized, and four 512x32 SRAMs) serves one head and is hardened once and
-placed four times. The top ``warbler_rru`` (19,076 cells with three lanes, no
+placed four times. The top ``warbler_rru`` (19,676 cells with three lanes, no
 SRAM) holds the spine logic, the four partition instances and the die pins.
+Both levels carry groups of spare cells for metal-only changes.
 The port-level behaviour is in the interface note. This note covers the
 structure, the floorplan, the clocking and the budgets.
 
@@ -106,10 +107,11 @@ Top ``warbler_rru``
    * - reset synchronizer
      - ``reset_sync`` wrapper, then the ``test_mode`` bypass mux
    * - command parser
-     - CONFIG and DECODE packets, unknown and malformed packets, one DECODE
-       place
+     - CONFIG, DECODE and MASK packets, unknown and malformed packets, one
+       DECODE place, the track mask
    * - slice sequencer
-     - close broadcast, group requests, one slice at a time
+     - close broadcast, group requests, one slice at a time; group 0 waits
+       until the solve is near its end
    * - erasure solver
      - Gauss-Jordan on the e x e Vandermonde system with the identity, one row
        update per cycle, pivot inverse by table
@@ -151,6 +153,10 @@ about 16,000 with six lanes. Synthesis of the frozen RTL gives:
      - none
      - 19,076
      - t7
+   * - top of 2.0, ``LANES`` = 3
+     - none
+     - 19,676
+     - sp1
    * - top, ``LANES`` = 6
      - 16,000
      - 22,130
@@ -183,6 +189,13 @@ variables and a six-input sum, about 1,020 cells, since six lanes have 3,054
 more cells than three and no more flops. Without its three lanes the top
 would take about 16,000 cells, which is the estimate for the whole top, so
 the estimate had no room for the lanes.
+
+The top of 2.0 holds the MASK command and the first group request after the
+solve. It has 2,539 flops, as the ECO top of release 1.2 did, and 19,676
+cells against 19,557 (both without the partition instances, with the same
+synthesis settings). The difference comes from the ``keep`` attribute that
+release 1.2 put on ``group_wait`` for its ECO. With the attribute restored,
+the 2.0 RTL gives exactly 19,557 cells (run sp1).
 
 The outlines of both levels were derived from the synthesized area, not from
 the estimates, so the floorplan does not change. Totalled over the die, the
@@ -264,8 +277,15 @@ close through a register (``close_done_q``), one cycle after
 cycle in the second entry. Later groups of a slice wait for the four-cycle
 group reads in any case.
 
-The testbench measures 17 cycles (``latency_cycles``, runs p13 and t7),
-which leaves 3 of the 20 cycles. We checked the table by printing the stage
+The first group request of a slice waits until the solve is near its end
+(``solve_near``), so the first column reaches the syndrome register no
+earlier than the solve's results. Without that wait the first column would
+stand in the syndrome register through the solve, and the latency would grow
+with the erased count (25 cycles with three erased tracks and 55 with six,
+run el1 on the RTL of release 1.0). The testbench measures 16 cycles
+(``latency_cycles``) and, for 0 to 8 erased tracks, 16 or 17 cycles
+(``latency_cycles_e0`` to ``_e8``, run dv1), which leaves at least 3 of the
+20 cycles. We checked the table by printing the stage
 valids of the first slice of the ``workload`` test on the frozen RTL. Each
 stage is valid in the cycle that the table gives.
 
@@ -273,7 +293,7 @@ A slice takes the close (3 cycles to the spine's request station, a few
 cycles in the partitions and 3 back), the solve (about ``e*e`` row updates
 plus set-up, under 48 cycles for ``e`` = 6), three stages from the lanes to
 the port and 511 more codewords, about 580 cycles against the 600 allowed.
-The testbench measures 571 cycles (``slice_cycles``, runs p13 and t7).
+The testbench measures 570 cycles (``slice_cycles``, run dv1).
 Column requests follow the close at once and wait in the partitions' queues,
 so the solve and the first group read overlap.
 
@@ -314,8 +334,135 @@ plan gives each crossing bus.
 Top. The spine lies between P1 and P2. Channels between partitions are at
 most 40 um, and a 40 um band along the die edges carries the pins, the clock
 trunk and the test routing. The top's outline comes from the partitions'
-outline and the spine at 52% utilization: 340,098 um2 of spine cells give a
-spine 432.96 um wide and a die of 3894.72 x 1595.16 um (2.44:1).
+outline and the spine at 52% utilization: 340,098 um2 of spine cells gave a
+spine 432.96 um wide and a die of 3894.72 x 1595.16 um (2.44:1). That
+outline is frozen (``SPINE_WIDTH``), since the die-area goal holds it. The
+2.0 logic has 350,330 um2 and would ask for 445.92 um at 52%, so the spine
+starts at 53.5%.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later fix can be made in
+metal alone. The group follows what the edit rounds of releases 1.1 and 1.2
+added to the routed top, leaving out the buffers that repair inserts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - cell
+     - added by 1.1 and 1.2
+     - in a spare group
+   * - ``sg13g2_sdfrbpq_1``
+     - 103
+     - 2
+   * - ``sg13g2_slgcp_1``
+     - 12
+     - 1
+   * - ``sg13g2_inv_1`` (and larger)
+     - 58
+     - 2
+   * - ``sg13g2_nand2_1`` and ``nand2b``
+     - 24
+     - 2
+   * - ``sg13g2_nor2_1`` and ``nor2b``
+     - 48
+     - 2
+   * - ``sg13g2_nand3_1``, ``nand4``
+     - 15
+     - 1 (``nand3``)
+   * - ``sg13g2_nor3_1``, ``nor4``
+     - 14
+     - 1 (``nor3``)
+   * - ``sg13g2_a21oi_1``, ``o21ai_1`` and other AOI and OAI
+     - 13
+     - 1 each
+   * - ``sg13g2_xnor2_1`` and ``xor2``
+     - 12
+     - 1 (``xnor2``)
+   * - ``sg13g2_buf_4``
+     - (repair buffers)
+     - 1
+   * - ``sg13g2_dlygate4sd1_1``
+     - 4 (hold)
+     - 1
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - none
+     - 4 and 1
+
+Release 1.1 added 96 registers in twelve groups of eight behind one clock
+gate each, and release 1.2 added 7 registers and about 150 gates. A metal
+fix is usually much smaller: a wrong condition, a missing enable or a hold
+miss. Two flops, one clock gate and a dozen gates per group cover that, and
+larger changes take cells from neighbouring groups.
+
+Reach. A new cell joins nets that it may reach only in metal, so the wire
+there and back sets the cost. In the 1.1 edits, cells up to 250 um from
+their clock taps met setup with 0.16 ns to spare at 120 MHz (record mtest2).
+We hold every placed logic cell within about 140 um of a group, so that the
+wire there and back stays under 300 um. Groups therefore stand at an equal
+pitch of at most 200 um in each region where a level's logic is placed, the
+group at the centre of its cell of the grid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 24
+
+   * - level
+     - regions (x0 y0 x1 y1, um)
+     - groups
+     - pitch (um)
+   * - ``head_channel``
+     - register band and north logic, 20 1000 785 1505
+     - 12
+     - 191 x 168
+   * - ``head_channel``
+     - logic rows east of the macros, 500 20 690 1000
+     - 5
+     - 196
+   * - ``warbler_rru``
+     - spine, 1700 320 2195 1580
+     - 21
+     - 165 x 180
+   * - ``warbler_rru``
+     - boundary stations in the four edge bands and channels, y 1180 to 1580
+     - 8
+     - 200
+
+That gives 17 groups (357 cells, 1.75% of the partition's 20,370 placed
+standard cells in release 1.0) and 29 at the top (609 cells, 2.4% of its
+25,163), near the usual 2%. The empty rows west of the partition's macros
+and south of the spine get none, since no net reaches them.
+
+Each group is 21 cells in four rows of at most 28.8 um, so that it fits a
+40 um channel. ``flow/common/spares.tcl`` places the groups after the power
+grid, each at the nearest free sites to its grid point, and fixes them, so
+that placement packs the logic around them and no later stage moves or
+removes them. Instances are named ``spare_NN_KIND_K``. The floorplan keeps
+54% (partition) and 53.5% (spine) for the functional cells, and the spares
+add 0.44% and 1.4% beside them.
+
+Connections. Every input is held by a tie cell, at most eight inputs to a
+tie (the library's fanout limit), and outputs are left open. The two flops
+are scan flops of the design's kind with their reset tied high. They hang
+on the clock net before the tree is built, so the tree builder puts them on
+a leaf, and they are stitched into the chains with the design's flops. A
+metal change that uses one rewires its data pin and its output only, and the
+design stays full scan. The clock gate has all its inputs tied low.
+
+A metal-only change uses the cells as follows:
+
+- A gate replaces or adds logic: cut its input ties, connect the nets and
+  take its output to the loads.
+- A flop gets its new data on ``D`` and drives its loads from ``Q``, which
+  also keeps its place in the chain.
+- The clock gate takes ``CLK`` from the nearest leaf net of the tree,
+  ``GATE`` from the enable and ``SCE`` from ``scan_en``, and drives the
+  flops that it gates. Since its branch is not balanced, its flops are
+  checked for hold at sign-off and given a delay cell where needed.
+- The delay cell mends a hold miss, and the buffer drives a long new net.
+
 
 Clocking
 --------
@@ -378,7 +525,8 @@ wrapper on ``sg13g2_slgcp_1``, enabled by ``scan_en`` in shift. In
 a mux after the top's synchronizer and after each partition's retiming
 register, since those registers are scan flops and would otherwise pulse the
 reset during shift. Each partition has four chains and the spine four, on
-``scan_in[19:0]`` and ``scan_out[19:0]``. Mode ``shift`` holds ``scan_en`` and
+``scan_in[19:0]`` and ``scan_out[19:0]``. The spare flops are on these
+chains too. Mode ``shift`` holds ``scan_en`` and
 ``test_mode`` at 1 by case analysis, and mode ``func`` holds them at 0. A
 reset must follow a shift before traffic.
 

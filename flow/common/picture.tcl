@@ -14,6 +14,11 @@ if {[string match 6_* $::env(PICTURE_STAGE)]} {
   gui::set_display_controls "Instances/Physical/*" visible false
 }
 
+# Spare groups, or other cells named by a pattern, in the highlight colour
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+}
+
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
