@@ -197,6 +197,12 @@ synthesis settings). The difference comes from the ``keep`` attribute that
 release 1.2 put on ``group_wait`` for its ECO. With the attribute restored,
 the 2.0 RTL gives exactly 19,557 cells (run sp1).
 
+RTL freeze. The RTL of release 2.0 is frozen at commit a129898. It reopened
+the 1.0 freeze for two reasons: release 1.0 misses the latency bound on
+slices with three or more erased tracks (run el1), and release 1.1 added the
+MASK command. Both changes had gone in as ECOs on the routed top, and 2.0
+writes them into the RTL.
+
 The outlines of both levels were derived from the synthesized area, not from
 the estimates, so the floorplan does not change. Totalled over the die, the
 smaller partitions outweigh the larger top.

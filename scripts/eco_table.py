@@ -6,8 +6,9 @@ Each BUILD is a build folder (or a clone's build link). BEFORE_BUILD holds the e
 top, checks across the hierarchy and scan flush, AFTER_BUILD the later release's; the same folder may serve as
 both. The releases are 1.0 and 1.1 unless --releases names others: 1.0 reads signoff/warbler_rru, checks/ and
 scan_shift/, 1.1 signoff/warbler_rru_mask, checks_mask/ and scan_shift_mask/, 1.2 signoff/warbler_rru_first,
-checks_first/ and scan_shift_first/. With 1.2 the table adds the bench's latency for each count of erased tracks
-in the erased_latency run, for 1.1 from make erased-latency (signoff/erased_latency_1.1). Prints an
+checks_first/ and scan_shift_first/, and 2.0, a rebuild, the folders of 1.0. With 1.2 or 2.0 the table adds the
+bench's latency for each count of erased tracks in the erased_latency run, for 1.0 and 1.1 from make erased-latency
+of their commits (signoff/erased_latency_1.x), and the spare cells of each level from the final netlists. Prints an
 reStructuredText table; every figure that cannot be read stops the script with an error rather than printing a
 blank. --markdown prints a Markdown table instead (for the README).
 """
@@ -47,7 +48,9 @@ RELEASES = {
     "1.0": ("warbler_rru", "checks", "scan_shift"),
     "1.1": ("warbler_rru_mask", "checks_mask", "scan_shift_mask"),
     "1.2": ("warbler_rru_first", "checks_first", "scan_shift_first"),
+    "2.0": ("warbler_rru", "checks", "scan_shift"),
 }
+WITH_ERASED = ("1.2", "2.0")
 ERASED = range(9)
 
 
@@ -58,7 +61,7 @@ def bench(build, release, figures):
         if f"bench_{name}" not in figures:
             raise SystemExit(f"{release}: no figure bench_{name}")
         rows[f"bench {name} (cycles)"] = str(int(figures[f"bench_{name}"]))
-    if release == "1.2":
+    if release in WITH_ERASED:
         values = [figures.get(f"bench_latency_cycles_e{erased}") for erased in ERASED]
     else:
         path = os.path.join(build, "signoff", f"erased_latency_{release}", "bench",
@@ -68,6 +71,17 @@ def bench(build, release, figures):
         raise SystemExit(f"{release}: the latency of some count of erased tracks is missing")
     rows["bench latency_cycles by erased tracks, e 0 to 8 (cycles)"] = " ".join(str(int(value)) for value in values)
     return rows
+
+
+def spares(build, signoff):
+    """Spare groups and cells in the final netlist of each level (the top's configuration, and head_channel)."""
+    counts = []
+    for level in ("head_channel", signoff):
+        path = os.path.join(build, "signoff", level, "layout", "final.v")
+        with open(path) as handle:
+            names = re.findall(r"^\s*sg13g2_\w+\s+(spare_(\d+)_\w+)", handle.read(), re.MULTILINE)
+        counts.append(f"{len({group for _, group in names})} groups, {len(names)} cells")
+    return counts
 
 
 def side(build, signoff, checks, scan):
@@ -92,6 +106,8 @@ def side(build, signoff, checks, scan):
         "worst clock slew, sign-off (ps)": f"{figures['clock_slew_ps']:.0f}",
         "power (mW)": f"{figures['power_mw']:.2f}",
         "wire length (um)": f"{figures['wire_length_um']:,.0f}",
+        "spare cells, partition": spares(build, signoff)[0],
+        "spare cells, top": spares(build, signoff)[1],
         "_chains": chains(os.path.join(build, scan, "chains.txt")),
         "_figures": figures,
     }
@@ -110,7 +126,7 @@ def main():
     before = side(arguments[0], *RELEASES[releases[0]])
     after = side(arguments[1], *RELEASES[releases[1]])
     rows = [(name, before[name], after[name]) for name in before if not name.startswith("_")]
-    if "1.2" in releases:
+    if any(release in WITH_ERASED for release in releases):
         before_bench = bench(arguments[0], releases[0], before["_figures"])
         after_bench = bench(arguments[1], releases[1], after["_figures"])
         rows += [(name, before_bench[name], after_bench[name]) for name in before_bench]
@@ -118,6 +134,8 @@ def main():
                for index in sorted(before["_chains"]) if before["_chains"][index] != after["_chains"][index]]
     rows.append(("scan chains changed (flops)", "", "; ".join(changed) or "none"))
     for figure in ("cells_added", "cells_moved", "cells_removed", "cells_resized", "nets_rerouted"):
+        if figure not in after["_figures"]:
+            continue
         rows.append((figure.replace("_", " ") + " (sign-off)", "", str(after["_figures"][figure])))
     titles = ("figure",) + releases
     if markdown:
