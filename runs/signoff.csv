@@ -1,7 +1,7 @@
 name,figure,value
-head_channel,bench_close_cycles,13
-head_channel,bench_latency_cycles,17
-head_channel,bench_slice_cycles,571
+head_channel,bench_close_cycles,20
+head_channel,bench_latency_cycles,16
+head_channel,bench_slice_cycles,570
 head_channel,bench_two_pass_cycles,1091
 head_channel,cell_area_um2,453629
 head_channel,core_area_um2,1.20018e+06

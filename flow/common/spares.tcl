@@ -247,6 +247,8 @@ if {$clock_net eq "NULL"} {
 
 # GROUPS
 set group 0
+set held_cells {}
+set held_nets {}
 set spare_area 0
 foreach anchor $anchors {
   set site [find_site {*}$anchor]
@@ -315,23 +317,31 @@ foreach anchor $anchors {
     if {[$master findMTerm SCD] ne "NULL"} {
       [$inst findITerm CLK] connect $clock_net
     } else {
-      $inst setDoNotTouch 1
+      lappend held_cells $inst
     }
   }
   foreach inst $instances {
     if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
+      lappend held_cells $inst
     }
   }
   foreach level {lo hi} {
-    foreach net [dict get $tie_nets $level] {
-      $net setDoNotTouch 1
-    }
+    lappend held_nets {*}[dict get $tie_nets $level]
   }
   puts [format "Spare group %s: %d cells at (%.2f, %.2f) um, %.2f x %.2f um" $prefix [llength $instances] \
     [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] [expr {$shape_width / double($dbu)}] \
     [expr {$shape_height / double($dbu)}]]
   incr group
+}
+
+# The grid was joined to the cells before the spares were added. global_connect skips a cell that may not be
+# touched, so the spares are held only after it.
+global_connect
+foreach inst $held_cells {
+  $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 
 # UTILIZATION

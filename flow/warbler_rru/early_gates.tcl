@@ -14,6 +14,11 @@ proc eco_mean {values} {
 proc eco_register_clock_pins {gate} {
   set pins {}
   set nets [list [[$gate findITerm GCLK] getNet]]
+
+  # A spare gate's output is open
+  if {[lindex $nets 0] eq "NULL"} {
+    return {}
+  }
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
