@@ -77,8 +77,9 @@ proc delay_early_gates {delay_cell early_by} {
   set inserted 0
   dict for {net gates} $early_nets {
     set name clock_eco_delay_[incr inserted]
-    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [lmap gate $gates {string cat $gate /CLK}]] \
-      -buffer_name $name -net_name ${name}_net]
+    # One pin at a time: a list of names quotes the backslash of an escaped bracket once more (g_mask\[2\]).
+    set load_pins [lmap gate $gates {get_pins $gate/CLK}]
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $load_pins -buffer_name $name -net_name ${name}_net]
     # insert_buffer may append a number to the name. Beside the first gate; legalization then moves it to a free site.
     set cell [$block findInst [get_full_name $buffer]]
     set box [[$block findInst [lindex $gates 0]] getBBox]
