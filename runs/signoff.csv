@@ -10,7 +10,7 @@ head_channel,excepted_endpoints,0
 head_channel,exceptions,2
 head_channel,hold_slack_ns,0.051288
 head_channel,period_ns,8.333
-head_channel,power_mw,23.2506
+head_channel,power_mw,24.3885
 head_channel,setup_slack_ns,0.125159
 head_channel,synth_cells,10539
 head_channel,timed_endpoints,17530
