@@ -11,10 +11,11 @@ outline.
 
 Release 2.0 keeps the outlines, pins, partitions, clock structure and
 constraints of release 1.0, and adds groups of spare cells at both levels.
-Its build is running and its figures are not yet measured. Until they are,
-every figure below is release 1.0's and names the run that made it, which is
-the clean run ms3, with the partition p24e, the top t11h and the checks
-across the hierarchy on both (h7). Figures that follow from the committed
+Its clean build is run ms8. The partition is signed off there (p25r), and
+the top is not (t12h; see the open items). Where this note gives 2.0's
+figures it names ms8's runs; the others are release 1.0's, from the clean run
+ms3 with the partition p24e, the top t11h and the checks across the
+hierarchy on both (h7), and are yet to be measured on 2.0. Figures that follow from the committed
 floorplan scripts are marked as derived.
 
 Outline and pins
@@ -273,8 +274,11 @@ Each group holds 21 cells:
      - 1
      - the two resets
 
-Each tie cell drives at most 8 inputs, and every output is open. The exact
-places of the groups will come from the routed build of release 2.0. The
+Each tie cell drives at most 8 inputs, and every output is open. Each group's place is
+printed by the floorplan (``Spare group`` lines of the power-grid step) and
+marked in ``doc/images/head_channel_6_final.png`` and
+``doc/images/warbler_rru_6_final.png`` (run ms8). The plan says how a
+metal-only change uses each kind. The
 chain lengths of 2.0 are given in Scan chains.
 
 Reset and test mode
@@ -344,23 +348,23 @@ and the constraints give every port a quarter of the period in shift.
    * - 0 to 3
      - ``u_channel0``, its ``scan_in[3:0]``
      - 944, 945, 944, 945
-     - not yet measured
+     - 953 each (34 spare flops)
    * - 4 to 7
      - ``u_channel1``
      - 944, 945, 944, 945
-     - not yet measured
+     - 953 each (34 spare flops)
    * - 8 to 11
      - ``u_channel2``
      - 944, 945, 944, 945
-     - not yet measured
+     - 953 each (34 spare flops)
    * - 12 to 15
      - ``u_channel3``
      - 944, 945, 944, 945
-     - not yet measured
+     - 953 each (34 spare flops)
    * - 16 to 19
      - spine
      - 609 each
-     - not yet measured
+     - 649, 649, 649, 650 (58 spare flops)
 
 In release 1.0 each partition has 3,778 flops in its chains, and the
 stitching gives the two odd ones to its second and fourth chains. The
@@ -567,8 +571,12 @@ rcheck found the cause, and in release 2.0 the top's last round repairs.
 Known limits and open items
 ---------------------------
 
-- Release 2.0 is being built, and its figures are not yet measured. The
-  figures in this note are release 1.0's.
+- The top of 2.0 is not signed off (run ms8, t12h). The spare flops of its
+  station groups have no register near them, so their clock leaves are up
+  to 850 um long (245 ps of slew at typical against 150) and two of their
+  chain links carry over 300 fF. A rebuild of the top with station groups
+  without flops, or with a leaf buffer of their own, is the fix. The
+  hand-off views of 2.0 are not yet written.
 - The top's ``mutants`` check stands at 25 of 30 against 26 on the 2.0 RTL
   (run dv1), with the draw and survivors of release 1.2, where three
   attempts missed the bar. No survivor changes anything at the ports. The

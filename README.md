@@ -16,15 +16,19 @@ changes at both levels.
 
 The routed die of release 1.0, drawn by `make die-picture` from run t11h (3894.72 x 1595.16 um, routing layers only).
 
-**Status: release 2.0 is being built and is not signed off.** Its clean
-`make signoff` is running, and its figures are not yet measured. The figures
-below come from release 1.0's clean build ms3 (commit 08bac9a, partition
-p24e, top t11h, checks h7). That build gave SIGNOFF PASS at both levels, but
-its bench never timed the latency of a slice with erased tracks. Releases 1.0
-and 1.1 miss the latency bound with three or more (run el1), so neither is
-claimed as signed off. Release 1.2 meets it but is not signed off, since its `mutants`
-check is open at 25 of 30. Runs (Release history, 1.0 to 1.2) gives the
-history.
+**Status: release 2.0 is not signed off.** Its clean `make signoff` (run
+ms8, commit 7c717b6, brought to ad2c473 before the top's flow began) built
+both levels to GDS. The partition gave SIGNOFF PASS with `--release` (run
+p25r, 30 checks), once its power with the spare cells was recorded. The top
+(run t12h, 27 checks passing) is not signed off: beside the pending
+`mutants` row, the spare flops of its station groups break the clock slew
+limit (245 ps against 150) and two of them the capacitance limit, and its
+`record` figures were still 1.0's. These misses are listed in
+`signoff/pending` with their cause. The figures in the first table
+below are 2.0's where a run of ms8 gives them; the second table keeps
+release 1.0's (clean build ms3, commit 08bac9a). Releases 1.0 and 1.1 miss the
+latency bound with three or more erased tracks (run el1), and 1.2 is not
+signed off (`mutants` 25 of 30). The run record gives the history.
 
 ## Releases
 
@@ -35,12 +39,32 @@ Each release is built in a clone or worktree at its commit.
 | 1.0 | 2075b09 or 9936b21 (ms3 at 08bac9a) | `make signoff` | ms3, ms4, ms5 | SIGNOFF PASS on both levels, latency bound missed with three or more erased tracks (el1) |
 | 1.1, MASK command | d77f9d3 or 496b2b3 | `make signoff`, then `make release-1.1` | mr1, mr2 | top SIGNOFF PASS (mask2), partition 1.0's, latency bound missed as in 1.0 (el1) |
 | 1.2, first group request after the solve | 496b2b3 | `make signoff`, `make release-1.1`, then `make release-1.2` | mr2 | latency bound met, not signed off (`mutants` 25 of 30, first2r, m4) |
-| 2.0, both changes in the RTL, spare cells | the head | `make signoff` | being built | not yet measured |
+| 2.0, both changes in the RTL, spare cells | 7c717b6 to ad2c473 | `make signoff` | ms8 (p25, p25r, t12, t12h) | partition SIGNOFF PASS (p25r); top not signed off (see below) |
 
 ## Targets and results
 
-The figures are release 1.0's unless a row names another release. Those of
-2.0 are not yet measured.
+Release 2.0, run ms8:
+
+| target | goal | measured | run |
+| --- | --- | --- | --- |
+| slice time, one pass | at most 600 cycles | 570 | `workload`, p25 |
+| latency, group request to codeword | at most 20 cycles for every erased count | 16 (16 or 17 for 0 to 8 erased tracks, RTL, dv1) | p25, dv1 |
+| close time | at most 24 cycles | 20 | `close_race`, p25 |
+| coverage, mutants, partition | 90%, 85% caught | 100%, 100%, 27 of 30 | p25r |
+| mutants, top | 85% caught | 25 of 30, pending | dv1 |
+| partition setup, hold | met | +0.019 ns slow, +0.059 ns fast | p25r |
+| partition power, IR drop | none, 1.5% | 24.39 mW, 0.113% | p25r |
+| partition placed cells, spares | about 2% spares | 21,502 with 357 spares in 17 groups | p25r, sp1 |
+| top setup, hold | met | +0.483 ns slow, +0.032 ns fast | t12h |
+| top clock slew | at most 150 ps | 245 ps at 14 spare and station pins, pending | t12h |
+| top capacitance | at most 300 fF | 341 fF at two spare flop outputs, pending | t12h |
+| top power, IR drop | none, 1.5% | 113.25 mW, 0.165% | t12h |
+| top placed cells, spares | about 2% spares | 29,777 with 609 spares in 29 groups | t12h, sp1 |
+| top cells synthesized, registers | none | 19,676 and 2,539 (1.2: 19,557 and 2,539) | sp1 |
+| DRC, LVS, gate simulation | clean, every test from every start | clean and passing on both levels (the kit's extra DRC rules not run on 2.0) | p25r, t12h |
+| die | 1.0's outlines | 805.44 x 1512.00 um and 3894.72 x 1595.16 um | p25r, t12h |
+
+Release 1.0, clean build ms3 (commit 08bac9a):
 
 | target | goal | measured | run, commit |
 | --- | --- | --- | --- |
@@ -104,17 +128,23 @@ level. Both commands end with `N passed, N failed`.
 
 ## Open items
 
-- Release 2.0 is being built, and its figures are not yet measured.
-- `signoff/pending` holds one row, the top's `mutants` at 25 of 30 against
+- The top's spare flops in the edge bands and channels have no register
+  near them, so the tree builder hung them on leaf nets up to 850 um long:
+  clock slew 245 ps at typical against 150 (run t12). The planned fix is a
+  station group without flops or clock gate, or its own leaf buffer, and a
+  rebuild of the top (record ms8).
+- `signoff/pending` also holds the top's `mutants` at 25 of 30 against
   26 on the 2.0 RTL (run dv1), with the survivors of release 1.2, where
   three attempts missed the bar (records b2 and m4). Like the partition's
   three (record m3), no survivor changes anything at the ports. While the
-  row stands, 2.0 will not be signed off.
+  row stands, the top of 2.0 cannot give SIGNOFF PASS.
 - The kit's extra DRC rules are left out of the top's full run (over 10,000
   cells) and run alone with `make drc-extra`. They passed on the tops of
-  1.0, 1.1 and 1.2 (x2, x4, x5) and have not yet run on 2.0's.
-- The margins of 1.0 are small, with hold slack +0.013 ns at fast on the
-  top and setup slack +0.125 ns at slow in the partition.
+  1.0, 1.1 and 1.2 (x2, x4, x5) and have not run on 2.0's, since they take
+  over four hours on one core (x5).
+- The partition's setup slack is +0.019 ns at slow in 2.0 (p25r), against
+  +0.125 ns in 1.0, on the path from the input budget of `inner_cmd_ready`
+  to the command station's clock gate. Why it lost 0.1 ns is not yet read.
 - The partition comes out smaller and the top larger than the plan's
   estimates. The locked limits of 28,000 and 32,000 cells are twice the
   specification's estimates.
