@@ -62,6 +62,9 @@ Release 2.0, run ms8:
 | top placed cells, spares | about 2% spares | 29,777 with 609 spares in 29 groups | t12h, sp1 |
 | top cells synthesized, registers | none | 19,676 and 2,539 (1.2: 19,557 and 2,539) | sp1 |
 | DRC, LVS, gate simulation | clean, every test from every start | clean and passing on both levels (the kit's extra DRC rules not run on 2.0) | p25r, t12h |
+| flat timing, both levels | met | +0.221 ns setup at slow, +0.032 ns hold at fast, both modes | ms8 |
+| clock insertion, skew | at most 5.1 ns, 0.8 ns | 4.117 ns and 0.724 ns at slow | ms8 |
+| SRAM to capture skew (review R9) | at most 0.2 ns | 0.237 ns at slow in `u_sram1`, pending | ms8 |
 | die | 1.0's outlines | 805.44 x 1512.00 um and 3894.72 x 1595.16 um | p25r, t12h |
 
 Release 1.0, clean build ms3 (commit 08bac9a):
@@ -128,6 +131,9 @@ level. Both commands end with `N passed, N failed`.
 
 ## Open items
 
+- The SRAM to capture skew of review R9 is 0.237 ns at slow in 2.0 (ms8),
+  against 0.2. The scan flush and the four-state run of 2.0 had not ended
+  when this was written.
 - The top's spare flops in the edge bands and channels have no register
   near them, so the tree builder hung them on leaf nets up to 850 um long:
   clock slew 245 ps at typical against 150 (run t12). The planned fix is a
