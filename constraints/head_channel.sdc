@@ -46,13 +46,14 @@ set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
 # Every stream port faces a registered station of a neighbour, the spine or a die pin. The delays count from the mean
-# clock arrival of the partition's registers and are valid in all four placements.
+# clock arrival of the partition's registers and are valid in all four placements (doc/budgets.rst).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The outer end of the output stream meets the die pins' budget in P3, so it takes more than the other boundaries.
+# The outer end of the output stream meets the die pins' out_* budget in P3 through the top's port buffer and the
+# edge band: 4.2 + 0.05 + 0.21 + 0.3 = 4.76 ns for the outputs and 4.69 ns for out_ready, so it takes 4.8 ns.
 set boundary_delay 4.25
-set outer_output_delay 4.6
+set outer_output_delay 4.8
 if {$MODE eq "shift"} {
   set boundary_delay 20.1
   set outer_output_delay 20.1

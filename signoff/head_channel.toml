@@ -31,8 +31,8 @@ vars = { MODE = "shift" }
 [[timing.port]]
 name = ["outer_out_*"]
 modes = ["func"]
-input_ns = [-0.3, 4.6]
-output_ns = [-0.3, 4.6]
+input_ns = [-0.3, 4.8]
+output_ns = [-0.3, 4.8]
 
 [[timing.port]]
 name = ["outer_head_in*", "outer_cmd_*", "rst_n", "scan_*", "test_mode"]

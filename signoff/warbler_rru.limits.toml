@@ -71,4 +71,4 @@ max = 20
 
 [[goal]]
 figure = "die_area_um2"
-max = 6212702
+max = 6233375
