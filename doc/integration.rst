@@ -313,8 +313,9 @@ A reset must follow a shift before traffic. A chip-level simulation must
 give ``rst_n`` a falling edge after time zero, with ``test_mode`` high while
 it falls, as the testbench does (record g1). The RTL and the gate models
 take each asynchronous clear from the fall of its input, so a clear that is
-low from time zero leaves a register in its random state until the first
-clock edge.
+low from time zero leaves a register in its random state until its own
+clock's first edge, which a register behind a clock gate may not get during
+the reset.
 
 Slice timing
 ------------

@@ -193,7 +193,8 @@ by ``n`` at its header beat, and other packets by ``n`` at their CRC beat.
 Sealing fixes the erased tracks of a slice. A sealed slice takes no more
 copies. Each head holds at most two slices in its buffers, open or sealed or
 in decode. A packet that needs a third waits, with ``headP_ready`` low, until
-the oldest slice of that head has been sent out. Other heads go on.
+the last group of columns of that head's oldest slice has been read. Other
+heads go on.
 
 Commands
 --------
@@ -253,21 +254,26 @@ Packets are taken in order:
 
 The block holds one taken DECODE ahead of the slice in decode. While that
 place is full, the next command header waits, and ``cmd_ready`` drops once the
-stations in front of the parser are full.
+stations in front of the parser are full. With the place empty and no header
+waiting in the stations, every command beat is taken in the cycle it is
+offered.
 
 Ordering rules. The buffer manager follows two rules:
 
 - DECODE for slice ``s`` is sent only after the last beat of slice ``s`` was
-  accepted on all four heads.
+  accepted on all four heads. A copy of ``s`` that a head is sent after a
+  block of a later slice is not waited for, since that block can wait for
+  ``s`` to leave. Its outcome is free, as for a copy whose header follows
+  DECODE ``s``.
 - A block of slice ``s`` is sent only after the last codeword of slice
   ``s-6`` (modulo 16) was accepted, and no copy is sent of a slice more than 8
-  slices older than the newest slice sent on any head. A head then never
-  takes a new id for an old one or the reverse.
+  slices older than the newest slice sent on any head or named by a DECODE
+  sent. A head then never takes a new id for an old one or the reverse.
 
 A copy of slice ``s`` whose header beat was accepted before DECODE ``s`` was
 accepted is always judged by the rules above, even when its later beats follow
-DECODE ``s``, because the close of ``s`` waits for a packet of ``s`` that is in
-progress. Its sender must then finish the packet, or the slice is never sent
+DECODE ``s``, because the close of ``s`` waits for a packet of ``s`` in
+progress that is not stale at its header. Its sender must then finish the packet, or the slice is never sent
 out. A copy of slice ``s`` whose header is accepted in the cycle of DECODE
 ``s`` or later breaks the first rule. It is merged if its header reaches its
 partition before the close request of ``s`` and dropped otherwise, so for it
@@ -349,8 +355,8 @@ of a slice three cycles after its DECODE is accepted on an idle decoder.
 The request for the first group of four columns waits until the solve of
 the slice's erasure map is near, so that its first column reaches the
 syndrome register no earlier than the solve's results. With the
-decoder idle when DECODE is accepted in cycle ``A`` and no block in progress
-on any head, the map lands in the spine in cycle ``A+9`` and the first group
+decoder idle when DECODE is accepted in cycle ``A`` (no head packet in
+progress at ``A``, and no head beat accepted after cycle ``A-10``), the map lands in the spine in cycle ``A+9`` and the first group
 request leaves in the cycle that the slice's erased track count ``e`` gives.
 ``e`` counts the tracks erased by the heads and the forced tracks, each once.
 
@@ -379,8 +385,9 @@ landed at ``A+9``, in cycle ``A+e*e+e+13``, and the first column
 follows the request into the syndrome register after 13 cycles, so it does
 not wait there. For ``e`` of 3 the first codeword leaves one cycle after the
 solve allows it, and for ``e`` of 4 to 6 in the cycle it allows.
-``close_cycles`` is the cycles from DECODE acceptance to the first codeword,
-less ``latency_cycles``. It is 11 with the heads quiet and no erased track.
+``close_cycles`` is 11 with the heads quiet, and for a slice with no erased
+track it equals the cycles from DECODE acceptance to the first codeword, less
+``latency_cycles``.
 With a block in progress on a head the close and the map are later, and the
 first group request follows the map by the same number of cycles.
 
@@ -422,7 +429,8 @@ place, the outcome is as follows. Each case has a testbench run, named by its
        head, with ties, flagged and corrupt copies)
    * - The header of a copy of slice ``s`` accepted before DECODE ``s``, with
        its later beats after it
-     - Judged by the copy rules. The close of ``s`` waits for the CRC beat.
+     - Judged by the copy rules. The close of ``s`` waits for the CRC beat of
+       a copy that is not stale at its header.
      - ``close_race`` (slices 12, 13 and 17: header 1 and 2 cycles ahead of
        DECODE, on heads 3 and 2)
    * - The header of a copy of slice ``s`` accepted in the cycle of DECODE
@@ -531,8 +539,8 @@ place, the outcome is as follows. Each case has a testbench run, named by its
      - The head opens the slice and closes it with all 8 tracks erased.
      - ``lost_slice``, ``close_race`` (slice 15 on head 3)
    * - A block that needs a third slice on its head
-     - Waits with ``headP_ready`` low until the oldest slice of that head has
-       been sent out.
+     - Waits with ``headP_ready`` low until the last group of columns of that
+       head's oldest slice has been read.
      - ``early_next_slice``, ``reset``
    * - A beat offered on any input stream during reset, or in the cycle in
        which ``rst_n`` rises

@@ -562,7 +562,7 @@ the RTL:
 
 - A late copy of an old slice can alias as a newer id once the ids wrap. The
   buffer manager therefore sends no copy of a slice more than 8 older than
-  its newest, and no block of slice ``s`` before slice ``s-6`` has come out.
+  the newest slice that it has sent or named in a DECODE, and no block of slice ``s`` before slice ``s-6`` has come out.
 - A close can move a head's newest id while a packet is being received. The
   stale test is taken at the header beat and kept to the CRC beat, or an old
   id judged late looks ahead and opens slices.
