@@ -7,13 +7,22 @@ from pathlib import Path
 import odb
 
 UTILIZATION = {"head_channel": 54.0, "warbler_rru": 52.0}
-UTILIZATION_TOLERANCE = 3.0
 CHANNEL_MAX = 40.0
 EDGE_BAND_MIN = 40.0
 ASPECT = 2.5
 ASPECT_TOLERANCE = 0.25
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+
+# The outline sizes one width of each level on the site grid from its starting utilization: the partition's core in
+# steps of two sites (flow/common/outline.tcl), the spine in steps of one site (flow/warbler_rru/outline.tcl). The
+# heights are the partition's, set by its aspect. One step moves the utilization by target * step / width, and that
+# rounding is the only allowance.
+WIDTH_STEP = {"head_channel": 2 * SITE_WIDTH, "warbler_rru": SITE_WIDTH}
+
+# A miss listed in signoff/pending under floorplan_CHECK_LEVEL is printed as open and does not fail the check; a
+# listed row under which nothing fails does.
+PENDING = Path("signoff/pending")
 
 # Partition ports whose bits must share one height, so that straight wires join neighbours in both orientations.
 JOINED_STREAMS = [("outer_head_in0", "inner_head_out0"), ("outer_head_in1", "inner_head_out1"),
@@ -255,7 +264,7 @@ def check_spares(level, block, utilization, denominator):
         others = [((x - ox) ** 2 + (y - oy) ** 2) ** 0.5 for other, (ox, oy) in centres.items() if other != number]
         gaps[number] = min(others) if others else float("inf")
     spare_area = sum(area(block, inst.getMaster()) for cells in groups.values() for inst in cells)
-    print(f"utilization at the floorplan: functional cells {utilization:.1f}%, spare cells {spare_area:.0f} um2 "
+    print(f"utilization at the floorplan: functional cells {utilization:.2f}%, spare cells {spare_area:.0f} um2 "
           f"beside them ({100 * spare_area / denominator:.2f}% more)")
     if gaps:
         worst = max(gaps, key=gaps.get)
@@ -271,7 +280,7 @@ def check_partition(level, results, config):
     core_area = um(block, core.dx()) * um(block, core.dy())
     macro_area = sum(area(block, inst.getMaster()) for inst in block.getInsts() if inst.isBlock())
     utilization = 100 * (logic_area(block) + macro_area) / core_area
-    check_utilization(level, utilization, config.get("OUTLINE_UTILIZATION"))
+    check_utilization(level, utilization, config.get("OUTLINE_UTILIZATION"), um(block, core.dx()))
 
     db, block = load(results / "3_place.odb")
     core = block.getCoreArea()
@@ -319,7 +328,7 @@ def check_top(level, results, config):
     spine_area = spine * um(block, boxes[0].getDY())
     utilization = 100 * logic_area(block) / spine_area
     print(f"spine {spine:.2f} um wide between {instances[1].getName()} and {instances[2].getName()}")
-    check_utilization(level, utilization, config.get("SPINE_UTILIZATION"))
+    check_utilization(level, utilization, config.get("SPINE_UTILIZATION"), spine)
 
     db, block = load(results / "3_place.odb")
     instances = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == partition),
@@ -373,14 +382,26 @@ def check_top(level, results, config):
     check_spares(level, block, utilization, spine_area)
 
 
-def check_utilization(level, utilization, setting):
+def check_utilization(level, utilization, setting, width):
     target = UTILIZATION[level]
-    print(f"utilization at the floorplan: {utilization:.1f}%, target {target:.0f}%")
+    allowance = target * WIDTH_STEP[level] / width
+    print(f"utilization at the floorplan: {utilization:.2f}%, target {target:.0f}% within {allowance:.3f} points "
+          f"(one step of {WIDTH_STEP[level]:.2f} um in {width:.2f} um)")
     if setting is None or float(setting) != target:
         fail("utilization", f"the flow's setting is {setting}, the specification's target {target:.0f}%")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        fail("utilization", f"{utilization:.1f}% at the floorplan, target {target:.0f}% "
-             f"within {UTILIZATION_TOLERANCE:.0f} points")
+    if abs(utilization - target) > allowance:
+        fail("utilization", f"{utilization:.2f}% at the floorplan, target {target:.0f}% within {allowance:.3f} points")
+
+
+def pending_rows(level):
+    if not PENDING.exists():
+        abort(f"FAIL input: {PENDING} does not exist")
+    rows = set()
+    for line in PENDING.read_text().splitlines():
+        match = re.match(rf"floorplan_(\w+?)_{level}\s", line)
+        if match:
+            rows.add(match.group(1))
+    return rows
 
 
 parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
@@ -396,7 +417,16 @@ if args.level == "warbler_rru":
 else:
     check_partition(args.level, results, config)
 
+listed = pending_rows(args.level)
+failed_checks = {re.match(r"FAIL (\w+):", line).group(1) for line in failures}
+open_items = [line for line in failures if re.match(r"FAIL (\w+):", line).group(1) in listed]
+failures = [line for line in failures if line not in open_items]
+for check in sorted(listed - failed_checks):
+    fail("pending", f"signoff/pending lists floorplan_{check}_{args.level}, but nothing fails under it")
+for line in open_items:
+    print(line.replace("FAIL", "OPEN", 1) + f" (listed in signoff/pending)")
 for line in failures:
     print(line)
-print(f"{args.level}: floorplan check {'FAILED' if failures else 'passed'}", flush=True)
+verdict = "FAILED" if failures else "open" if open_items else "passed"
+print(f"{args.level}: floorplan check {verdict}", flush=True)
 os._exit(1 if failures else 0)

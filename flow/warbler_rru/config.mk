@@ -43,8 +43,8 @@ export REMOVE_ABC_BUFFERS = 1
 # The die is built around the partition's outline with the spine at its starting utilization.
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/outline.tcl
 export SPINE_UTILIZATION = 52
-# The outline of release 1.0 (run ms3), which the die-area goal holds. The 2.0 logic asks for 445.92 um at 52%.
-export SPINE_WIDTH       = 432.96
+# The outline of release 2.0: the spine that the 2.0 synthesis gives at 52%, which the die-area goal holds.
+export SPINE_WIDTH       = 445.92
 export EDGE_BAND         = 40
 export CHANNEL_WIDTH     = 40
 export OUTLINE_MARGIN    = 3.84 3.78
@@ -67,8 +67,8 @@ export SPARE_PITCH  = 200
 export SPARE_WIDTH  = 28.8
 export SPARE_CLOCK  = clk
 # The spine, and the boundary stations in the channels and edge bands beside the partitions.
-export SPARE_REGIONS = 1700 320 2195 1580  3.84 1180 40.32 1580  845.76 1180 885.6 1580 \
-  3009.12 1180 3048.96 1580  3854.4 1180 3890.88 1580
+export SPARE_REGIONS = 1700 320 2208 1580  3.84 1180 40.32 1580  845.76 1180 885.6 1580 \
+  3022.08 1180 3061.92 1580  3867.36 1180 3903.84 1580
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
