@@ -315,18 +315,11 @@ Output and command streams
 --------------------------
 
 The output stream enters P2 from the spine and leaves the die from P3. Its
-outer end therefore carries the top's 4.2 ns, and the budget of
-``outer_out_*`` is raised to 4.6 ns. The link from P2 to P3 then has
-4.6 + 4.25 = 8.85 ns against the 8.433 ns it needs.
-
-At P3 the 4.6 ns does not cover the top's port buffer. The outputs need
-4.2 + 0.05 + 0.21 + 0.3 = 4.76 ns and ``out_ready`` needs
-4.2 + 0.05 + 0.14 + 0.3 = 4.69 ns, so the budget is 0.16 ns short on paper.
-The top's own timing of these paths, through the partition's timing view,
-met setup in run t7, so the partition's paths to and from these ports are
-shorter than their budget allows. A budget of 4.8 ns would cover the need
-and leave the link 4.8 + 4.25 = 9.05 ns. The constraints and the sign-off
-configuration still carry 4.6 ns, and this stays open until they change.
+outer end carries the top's 4.2 ns through the top's port buffer and the
+edge band: the outputs need 4.2 + 0.05 + 0.21 + 0.3 = 4.76 ns and
+``out_ready`` needs 4.2 + 0.05 + 0.14 + 0.3 = 4.69 ns. The budget of
+``outer_out_*`` is therefore 4.8 ns, which leaves the link from P2 to P3
+4.8 + 4.25 = 9.05 ns against the 8.433 ns it needs.
 
 .. list-table:: ``inner_out_*`` (in)
    :header-rows: 1
@@ -342,7 +335,7 @@ configuration still carry 4.6 ns, and this stays open until they change.
      - 4.25 / 4.25
    * - P3
      - P2 ``outer_out`` station
-     - link with 4.6
+     - link with 4.8
      - 4.25 / 4.25
    * - P0, P1
      - tied at the top
@@ -364,15 +357,15 @@ configuration still carry 4.6 ns, and this stays open until they change.
    * - P2
      - P3 ``inner_out`` station
      - link with 4.25
-     - 4.6 / 4.6
+     - 4.8 / 4.8
    * - P3
      - die pins ``out_*`` (top: 4.2 ns, min 0)
-     - 4.76 / 4.69 (open)
-     - 4.6 / 4.6
+     - 4.76 / 4.69
+     - 4.8 / 4.8
    * - P0, P1
      - left open (ready tied high)
      - none
-     - 4.6 / 4.6
+     - 4.8 / 4.8
    * - all
      - minimum
      - -0.3 / -0.3
@@ -466,6 +459,66 @@ path from timing. Before the register, run p5 timed the strap's twenty
 levels from its 4.25 ns budget under a one-cycle bound and missed by
 0.415 ns.
 
+Die pins
+--------
+
+Every partition port that faces a die pin in some placement, by the rule
+``ID, OD >= B + W + P + D`` with ``W`` 0.05 ns and ``D`` 0.3 ns, in ``func``.
+``P`` is the top's port buffer (0.14 ns into an input, 0.16 ns out, 0.21 ns
+for ``out_*`` at 20 fF). The minimum of every such port is -0.3 ns against
+``Bmin - D = -0.3`` ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 22 16 16 16
+
+   * - partition port
+     - place
+     - die pins, top budget ``B``
+     - need, in / out
+     - budget
+     - spare
+   * - ``outer_head_in*``
+     - P0
+     - ``head0..3_*``, 3.3 ns
+     - 3.79 / 3.81
+     - 4.25
+     - 0.44
+   * - ``outer_cmd_*``
+     - P3
+     - ``cmd_*``, 3.7 ns
+     - 4.19 / 4.21
+     - 4.25
+     - 0.04
+   * - ``outer_out_*``
+     - P3
+     - ``out_*``, 4.2 ns
+     - 4.69 / 4.76
+     - 4.8
+     - 0.04
+   * - ``scan_in``, ``scan_out``
+     - all
+     - ``scan_in``, ``scan_out``, 25% of the period (2.08 ns)
+     - 2.57 / 2.59
+     - 4.25
+     - 1.66
+   * - ``rst_n``
+     - all
+     - ``rst_n`` in ``shift`` only, through the test mux; in ``func`` the
+       top's synchronizer drives it
+     - see Reset, test and strap
+     - 4.25
+     - none needed
+   * - ``scan_en``, ``test_mode``
+     - all
+     - held by case analysis in both modes
+     - none
+     - 4.25
+     - none needed
+
+In ``shift`` the top gives every die pin 25% of the period, 10 ns, so a die
+pin needs about 10.5 ns there, and every port has 20.1 ns.
+
 Drivers and loads
 -----------------
 
@@ -505,8 +558,8 @@ wherever a port buffer drives, since a ``sg13g2_buf_1`` gives a 0.08 to
 0.09 ns edge into 10 fF where ``sg13g2_buf_4`` gives 0.05 ns. The receiving
 port buffer is then about 0.02 ns slower than the receiver's own check
 assumed. A link has 8.5 - 8.433 = 0.067 ns to spare, which covers it. The
-die-pin cases have the spare shown in their tables, 0.04 ns at least,
-except ``outer_out_*`` at P3, which is open as described above. On the spine side
+die-pin cases have the spare shown in the table of die pins, 0.04 ns at
+least. On the spine side
 the top times every path through the partition's timing view with its own
 drivers and loads, so the budget's driver and load serve only the
 partition's own check there.
@@ -529,7 +582,7 @@ Results
      - driver
      - load
    * - ``outer_out_*``
-     - 4.6 (open, 4.8 needed)
+     - 4.8
      - 20.1
      - -0.3
      - -0.3
@@ -552,7 +605,7 @@ Results
 
 Each delay applies to the inputs and the outputs of its group, and counts
 from the partition's mean clock arrival. The partition is left
-``T - Us - 4.25 = 3.83`` ns on each side of a station in ``func`` (3.48 ns
+``T - Us - 4.25 = 3.83`` ns on each side of a station in ``func`` (3.28 ns
 behind ``outer_out_*``). A lane that crosses the 805 um partition needs
 about 0.35 ns of clock to output and 0.5 ns of buffered wire, so a station
 may stand anywhere along its corridor.

@@ -29,8 +29,8 @@ Outline and pins
      - value
      - source
    * - outline
-     - 3894.72 x 1595.16 um (2.44:1)
-     - run t11h
+     - 3907.68 x 1595.16 um (2.45:1)
+     - run ms9
    * - margin between outline and rows, east and west / north and south
      - 3.84 / 3.78 um
      - derived
@@ -62,15 +62,15 @@ channels of 39.84 um between them (run ms3, ``make utilization``):
      - head 1, tracks 8 to 15
    * - spine
      - none
-     - 1730.88 to 2163.84
+     - 1730.88 to 2176.80
      - the top's own cells
    * - ``u_channel2``
      - MY
-     - 2203.68
+     - 2216.64
      - head 2, tracks 16 to 23
    * - ``u_channel3``
      - MY
-     - 3048.96
+     - 3061.92
      - head 3, tracks 24 to 31
 
 The x positions are derived from the floorplan script and the outline of run
@@ -102,11 +102,11 @@ t11h), 0.84 um apart within a stream.
    * - north
      - ``clk``
      - Metal4
-     - x 1947.36 um, the centre
+     - x 1954.08 um, the centre
    * - north
      - ``rst_n``, ``scan_in[19:16]``, ``scan_out[19:16]``, ``test_mode``
      - Metal4
-     - from x 1966.56 um eastward, 9.6 um apart, in that order
+     - from x 1973.28 um eastward, 9.6 um apart, in that order
    * - north
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - Metal4
@@ -591,8 +591,5 @@ Known limits and open items
 - In release 1.0 the top's hold slack is +0.013 ns at fast after its ECO
   round, and the partition's setup slack +0.125 ns at slow. These small
   margins must be checked again on 2.0's figures.
-- The partition's budget on ``outer_out_*`` is 4.6 ns, and with the top's
-  port buffer the die pins of the output stream need 4.76 ns. The top met
-  setup on these paths in run t11h. The budget note gives the figures.
 - The block has no status port. Dropped blocks show only as erased tracks.
 - The SRAMs have no test access from the die pins.

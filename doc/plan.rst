@@ -340,11 +340,13 @@ plan gives each crossing bus.
 Top. The spine lies between P1 and P2. Channels between partitions are at
 most 40 um, and a 40 um band along the die edges carries the pins, the clock
 trunk and the test routing. The top's outline comes from the partitions'
-outline and the spine at 52% utilization: 340,098 um2 of spine cells gave a
-spine 432.96 um wide and a die of 3894.72 x 1595.16 um (2.44:1). That
-outline is frozen (``SPINE_WIDTH``), since the die-area goal holds it. The
-2.0 logic has 350,330 um2 and would ask for 445.92 um at 52%, so the spine
-starts at 53.5%.
+outline and the spine at 52% utilization: 350,330 um2 of spine cells give a
+spine 445.92 um wide and a die of 3907.68 x 1595.16 um (2.45:1), and the
+spine starts at 51.96% (run ms9). That outline is frozen (``SPINE_WIDTH``),
+and the die-area goal holds it. The partition starts at 54.09%: its
+die-area goal holds its die at 805.44 um, where its synthesis asks for
+806.40 um, and that is 0.02 points more than one step of the outline's grid
+allows. It is listed as a miss.
 
 Spare cells
 -----------
@@ -428,9 +430,9 @@ group at the centre of its cell of the grid:
      - 5
      - 196
    * - ``warbler_rru``
-     - spine, 1700 320 2195 1580
+     - spine, 1700 320 2208 1580
      - 21
-     - 165 x 180
+     - 169 x 180
    * - ``warbler_rru``
      - boundary stations in the four edge bands and channels, y 1180 to 1580
      - 8
@@ -446,8 +448,8 @@ Each group is 21 cells in four rows of at most 28.8 um, so that it fits a
 grid, each at the nearest free sites to its grid point, and fixes them, so
 that placement packs the logic around them and no later stage moves or
 removes them. Instances are named ``spare_NN_KIND_K``. The floorplan keeps
-54% (partition) and 53.5% (spine) for the functional cells, and the spares
-add 0.44% and 1.4% beside them.
+54.09% (partition) and 51.96% (spine) for the functional cells, and the
+spares add 0.44% and 1.35% beside them (run ms9).
 
 Connections. Every input is held by a tie cell, at most eight inputs to a
 tie (the library's fanout limit), and outputs are left open. The two flops
