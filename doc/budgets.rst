@@ -615,8 +615,8 @@ Boundary slack
 
 The budgets are checked by flat timing across both levels. The table holds
 the worst slack of the flat paths that cross the boundary of each copy, in
-ns, from ``make flat-timing`` in run h7 (partition p24e in each copy of the
-top t11h, each copy with its own SPEF, clean run ms3). A path crosses a
+ns, from ``make flat-timing`` in clean run ms9 (partition p26 in each copy of
+the top t13h, each copy with its own SPEF). A path crosses a
 copy's boundary when it starts or ends outside the copy and passes one of
 its pins. Every copy meets the budgets in both modes at both corners, and
 flat timing has no miss. The rows are printed by
@@ -624,15 +624,14 @@ flat timing has no miss. The rows are printed by
 logs. The worst boundary path of each copy in ``func`` at slow (setup) and
 fast (hold), from the same logs:
 
-- ``u_channel0``: setup +0.892 ns, ``head2_valid`` to
-  ``u_head_lanes.u_outer2_station.spare_valid``; hold +0.353 ns.
-- ``u_channel1``: setup +3.112 ns, ``u_channel0``'s
-  ``u_outer3_station.out_valid`` to ``u_outer2_station.spare_valid``; hold
-  +0.083 ns.
-- ``u_channel2``: setup +1.005 ns, ``u_command_station.out_valid`` to the
-  gate of ``g_request[2].u_station``; hold +0.104 ns.
-- ``u_channel3``: setup +0.348 ns, ``out_ready`` to
-  ``u_output_station.in_ready``; hold +0.381 ns.
+- ``u_channel0``: setup +0.874 ns, ``head1_valid`` to
+  ``u_head_lanes.u_outer1_station.out_valid``; hold +0.381 ns.
+- ``u_channel1``: setup +2.270 ns, ``u_outer2_station.in_ready`` to
+  ``u_channel0``'s ``u_outer3_station`` clock gate; hold +0.096 ns.
+- ``u_channel2``: setup +0.810 ns, ``u_command_station.out_valid`` to
+  ``g_request[2].u_station.spare_valid``; hold +0.046 ns.
+- ``u_channel3``: setup +0.365 ns, ``out_ready`` to the clock gate of
+  ``u_output_station``; hold +0.391 ns.
 
 .. list-table::
    :header-rows: 1
@@ -646,50 +645,49 @@ fast (hold), from the same logs:
      - hold, fast
    * - ``u_channel0`` (P0, R0)
      - ``func``
-     - +0.892
-     - +1.110
-     - +3.251
-     - +0.353
+     - +0.874
+     - +1.097
+     - +3.249
+     - +0.381
    * - ``u_channel0`` (P0, R0)
      - ``shift``
-     - +22.816
-     - +1.110
-     - +27.179
-     - +0.353
+     - +23.525
+     - +1.097
+     - +27.374
+     - +0.381
    * - ``u_channel1`` (P1, R0)
      - ``func``
-     - +3.112
-     - +0.372
-     - +4.965
-     - +0.083
+     - +2.270
+     - +0.404
+     - +4.983
+     - +0.096
    * - ``u_channel1`` (P1, R0)
      - ``shift``
-     - +22.222
-     - +0.372
-     - +26.949
-     - +0.083
+     - +22.752
+     - +0.404
+     - +27.122
+     - +0.096
    * - ``u_channel2`` (P2, MY)
      - ``func``
-     - +1.005
-     - +0.445
-     - +4.967
-     - +0.104
+     - +0.810
+     - +0.229
+     - +4.991
+     - +0.046
    * - ``u_channel2`` (P2, MY)
      - ``shift``
-     - +22.153
-     - +0.445
-     - +26.960
-     - +0.104
+     - +23.241
+     - +0.230
+     - +27.270
+     - +0.046
    * - ``u_channel3`` (P3, MY)
      - ``func``
-     - +0.348
-     - +1.015
-     - +2.501
-     - +0.381
+     - +0.365
+     - +1.048
+     - +2.539
+     - +0.391
    * - ``u_channel3`` (P3, MY)
      - ``shift``
-     - +22.388
-     - +1.015
-     - +26.993
-     - +0.381
-
+     - +23.245
+     - +1.048
+     - +27.272
+     - +0.391

@@ -76,12 +76,12 @@ it on Metal4.
 Crossing buses
 --------------
 
-The table gives each crossing bus as routed in run t11h (clean run ms3), read from the top's
+The table gives each crossing bus as routed in run t13h (clean run ms9), read from the top's
 final database by ``make bus-routes`` (``scripts/bus_routes.py``), which
 follows each bus through the top's buffers and sums its wire by layer. A hop
 is the top's wire between two blocks; inside a partition a bus runs in the
 partition's own routing and is not shown. The share is that of the hop's
-wire length.
+wire length, for the data bits of the bus.
 
 .. list-table::
    :header-rows: 1
@@ -96,70 +96,75 @@ wire length.
      - west pin to P0
      - P0 lane register
      - 35
-     - pin to P0: Metal3 86%
+     - pin to P0: Metal3 77%
    * - head 1
      - west pin, across P0, to P1
      - P0, P1 lane registers
      - 35
-     - pin to P0: Metal3 81%; P0 to P1: Metal3 60%, Metal5 32%
+     - pin to P0: Metal3 75%; P0 to P1: Metal3 63%, Metal5 30%
    * - head 2
      - across P0, P1 and the spine, to P2
      - P0, P1, spine, P2 lane registers
      - 35
-     - pin to P0: Metal3 84%; P0 to P1: Metal3 52%, Metal5 41%; P1 to the
-       spine: Metal5 73%, Metal3 18%; spine to P2: Metal5 41%, Metal3 39%
+     - pin to P0: Metal3 83%; P0 to P1: Metal3 47%, Metal5 45%; P1 to the
+       spine: Metal5 60%, Metal3 35%; spine to P2: Metal3 55%, Metal2 18%,
+       Metal5 15%
    * - head 3
      - across P0, P1, the spine and P2, to P3
      - P0, P1, spine, P2, P3 lane registers
      - 35
-     - pin to P0: Metal3 79%; P0 to P1: Metal3 89%; P1 to the
-       spine: Metal3 51%, Metal5 25%; spine to P2: Metal5 89%; P2 to P3:
-       Metal5 93%
+     - pin to P0: Metal3 80%; P0 to P1: Metal3 89%; P1 to the
+       spine: Metal3 38%, Metal5 31%, Metal2 18%; spine to P2: Metal5 88%;
+       P2 to P3: Metal5 94%
    * - columns of P0
      - across P1 to the spine
      - P0 column queue, P1 column station, spine landing
      - 67
-     - P0 to P1: Metal3 90%; P1 to the spine: Metal4 63%, Metal5 13%,
-       Metal3 12%, TopMetal1 6%
+     - P0 to P1: Metal3 89%; P1 to the spine: Metal4 58%, Metal5 18%,
+       Metal3 11%, TopMetal1 7%
    * - columns of P3
      - across P2 to the spine
      - P3 column queue, P2 column station, spine landing
      - 67
-     - P3 to P2: Metal3 81%; P2 to the spine: Metal4 66%, Metal5 23%
+     - P3 to P2: Metal3 77%, Metal2 14%; P2 to the spine: Metal4 71%,
+       Metal5 18%
    * - requests to P0
      - spine across P1
      - spine request station, P1 request station, P0 request register
      - 14
-     - spine to P1: Metal4 57%, Metal5 18%, Metal3 12%; P1 to P0: Metal3 70%
+     - spine to P1: Metal4 53%, Metal3 20%, Metal5 15%; P1 to P0: Metal3 80%
    * - requests to P3
      - spine across P2
      - as P0's
      - 14
-     - spine to P2: Metal5 62%, Metal4 30%; P2 to P3: Metal3 82%
+     - spine to P2: Metal5 42%, Metal3 33%, Metal4 20%; P2 to P3: Metal3
+       71%, Metal4 13%, Metal5 11%
    * - output stream
      - spine across P2 and P3 to the east pins
      - spine output station, P2 and P3 stations
      - 212
-     - spine to P2: Metal4 39%, Metal3 37%, Metal2 18%; P2 to P3: Metal3
-       88%; P3 to the pins: Metal3 92%
+     - spine to P2: Metal3 47%, Metal4 32%, Metal2 17%; P2 to P3: Metal3
+       87%; P3 to the pins: Metal3 88%
    * - command stream
      - east pins across P3 and P2 to the spine
      - P3 and P2 stations, spine parser
      - 34
-     - pins to P3: Metal5 50%, Metal3 39%; P3 to P2: Metal5 80%; P2 to the
-       spine: Metal4 87% (12 of 32 data bits; the spine reads no more)
+     - pins to P3: Metal3 46%, Metal5 41%; P3 to P2: Metal5 80%; P2 to the
+       spine: Metal5 46%, Metal4 37% (18 of 32 data bits; the spine reads
+       no more)
 
 Where the plan and the routed top differ:
 
 - The hops between neighbouring partitions and to the die pins stay on the
   pins' layer, as planned, except heads 1 and 2 between P0 and P1, whose
-  Metal3 pins the router joined a third to two fifths on Metal5, and the
-  command stream's die pins, which are on Metal5 and are joined half on
-  Metal3.
+  Metal3 pins the router joined a third to a half on Metal5, and the
+  command stream's die pins, which are on Metal5 and are joined nearly half
+  on Metal3.
 - Every hop into or out of the spine leaves its pin layer. The spine's
-  landing and station registers sit up to 380 um below the pins (the
-  columns of P0 span 1080 to 1471 um in height), so the router takes the
-  vertical run on Metal4, and the horizontal one on Metal3 or Metal5.
+  landing and station registers sit up to 460 um below the pins (the
+  columns of P0 span 1041 to 1499 um in height at the spine), so the router
+  takes the vertical run on Metal4, and the horizontal one on Metal3 or
+  Metal5.
 - The requests to P0 were planned on Metal5 into P1 and run mostly on
   Metal4 in the spine, for the same reason.
 

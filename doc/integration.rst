@@ -9,13 +9,16 @@ to ``u_channel3``, 16 SRAMs in all) beside the spine logic, and brings its suppl
 up on TopMetal2. Nothing of the chip may be placed or routed inside its
 outline.
 
-Release 2.0 keeps the outlines, pins, partitions, clock structure and
-constraints of release 1.0, and adds groups of spare cells at both levels.
-Its clean build is run ms8. The partition is signed off there (p25r), and
-the top is not (t12h; see the open items). Where this note gives 2.0's
-figures it names ms8's runs; the others are release 1.0's, from the clean run
-ms3 with the partition p24e, the top t11h and the checks across the
-hierarchy on both (h7), and are yet to be measured on 2.0. Figures that follow from the committed
+Release 2.0 keeps the partition's outline, the pin order, the clock
+structure and the constraints of release 1.0, adds groups of spare cells at
+both levels, and widens the spine to 445.92 um, so that the top starts at
+52% (the die is 12.96 um wider than 1.0's, and P2, P3 and every pin east of
+the spine's centre move east by that much or about half of it). Its clean build
+is run ms9. The partition is signed off there (p26, p26r), and the top is
+not (t13h, t13r; see the open items). Where this note gives 2.0's figures
+it names ms9's runs; the others are release 1.0's, from the clean run ms3
+with the partition p24e, the top t11h and the checks across the hierarchy
+on both (h7), and are yet to be measured on 2.0. Figures that follow from the committed
 floorplan scripts are marked as derived.
 
 Outline and pins
@@ -144,26 +147,26 @@ pin to every flop and SRAM clock pin:
      - fast
      - run
    * - earliest sink
-     - 3.576 ns
-     - 1.568 ns
-     - h7
+     - 3.437 ns
+     - 1.521 ns
+     - ms9
    * - latest sink (limit 5.1 ns)
-     - 4.185 ns
-     - 1.877 ns
-     - h7
+     - 4.146 ns
+     - 1.899 ns
+     - ms9
    * - skew over all flops and SRAMs (limit 0.8 ns)
-     - 0.608 ns
-     - 0.310 ns
-     - h7
+     - 0.709 ns
+     - 0.378 ns
+     - ms9
    * - inside a partition, its pin to its latest sink (limit 3.0 ns)
-     - 2.261 to 2.286 ns
-     - 1.023 to 1.044 ns
-     - h7
+     - 2.320 to 2.353 ns
+     - 1.012 to 1.040 ns
+     - ms9
 
 The earliest sink is the latest less the skew. The buffer manager and the
 servo hang on the same root and are planned for up to 5.1 ns. If the root is
-balanced for 5.1 ns at those blocks, this branch needs about 0.92 ns more
-ahead of its pin at slow (5.1 less 4.185). The pin has no other clock, and
+balanced for 5.1 ns at those blocks, this branch needs about 0.95 ns more
+ahead of its pin at slow (5.1 less 4.146). The pin has no other clock, and
 shift runs on the same pin at 25 MHz.
 
 Power
@@ -190,23 +193,23 @@ all and leave nothing to the chip's own grid. The measured drops leave more:
      - run
    * - partition, with ideal supplies on its TopMetal1 pins
      - 1.5%
-     - 0.14%
-     - p24e
+     - 0.113%
+     - p26
    * - top, with ideal supplies on its TopMetal2 pins
      - 1.5%
-     - 0.14%
-     - t11h
+     - 0.130%
+     - t13h
    * - left to the chip
      - none by budget
-     - 2.72% as measured
-     - p24e, t11h
+     - 2.76% as measured
+     - p26, t13h
 
-The measured 2.72% is what the two levels leave of the 3% today. By budget
+The measured 2.76% is what the two levels leave of the 3% today. By budget
 each level may use its whole 1.5%, so the chip can count on the difference
 only if the levels' limits are lowered to what they use. Sign-off's power on
-the bench workload is 23.25 mW for the partition (run p24e) and 106.28 mW
-for the whole block (run t11h), which counts the four partition copies at
-93.00 mW through their views.
+the bench workload is 24.38 mW for the partition (run p26) and 113.27 mW
+for the whole block (run t13h), which counts the four partition copies at
+97.53 mW through their views.
 
 Halos and keep-outs
 -------------------
@@ -277,7 +280,7 @@ Each group holds 21 cells:
 Each tie cell drives at most 8 inputs, and every output is open. Each group's place is
 printed by the floorplan (``Spare group`` lines of the power-grid step) and
 marked in ``doc/images/head_channel_6_final.png`` and
-``doc/images/warbler_rru_6_final.png`` (run ms8). The plan says how a
+``doc/images/warbler_rru_6_final.png`` (run ms9). The plan says how a
 metal-only change uses each kind. The
 chain lengths of 2.0 are given in Scan chains.
 
@@ -469,7 +472,8 @@ Hand-off views
 files for each, from the final database of its level. The partition's LEF
 and Liberty are copied from the views that the top was built and signed off
 with. None of them is committed. They were last built from the databases of
-run ms3 (partition p24e, top t11h). The SDCs need no project or tool file,
+run ms9 (partition p26, top t13h), each corner's Liberty in a session of its
+own. The SDCs need no project or tool file,
 since the port budgets are numbers counted from one named register's clock
 pin.
 
@@ -572,12 +576,15 @@ rcheck found the cause, and in release 2.0 the top's last round repairs.
 Known limits and open items
 ---------------------------
 
-- The top of 2.0 is not signed off (run ms8, t12h). The spare flops of its
+- The top of 2.0 is not signed off (run ms9, t13h). The spare flops of its
   station groups have no register near them, so their clock leaves are up
-  to 850 um long (245 ps of slew at typical against 150) and two of their
+  to 870 um long (373 ps of slew at typical against 150) and two of their
   chain links carry over 300 fF. A rebuild of the top with station groups
-  without flops, or with a leaf buffer of their own, is the fix. The
-  hand-off views of 2.0 are not yet written.
+  without flops, or with a leaf buffer of their own, is the fix.
+- The SRAM to capture skew of review R9 is 0.235 ns at ``u_sram1`` and
+  0.202 ns at ``u_sram2`` at slow (run ms9), against 0.2.
+- The partition starts at 54.09% against 54%: its die-area goal holds its
+  width at 805.44 um, where its synthesis asks for 806.40 um.
 - The top's ``mutants`` check stands at 25 of 30 against 26 on the 2.0 RTL
   (run dv1), with the draw and survivors of release 1.2, where three
   attempts missed the bar. No survivor changes anything at the ports. The
@@ -588,8 +595,9 @@ Known limits and open items
   0 violations on the tops of releases 1.0, 1.1 and 1.2 (runs x2, x4 and
   x5) and have not yet run on 2.0's. The partition's full run includes
   them.
-- In release 1.0 the top's hold slack is +0.013 ns at fast after its ECO
-  round, and the partition's setup slack +0.125 ns at slow. These small
-  margins must be checked again on 2.0's figures.
+- Small margins in 2.0 (ms9): the top's hold slack is +0.036 ns at fast
+  after its ECO round, and the partition's setup slack +0.025 ns at slow,
+  on the input budget of ``inner_cmd_ready`` through a 1.09 ns hold delay
+  cell.
 - The block has no status port. Dropped blocks show only as erased tracks.
 - The SRAMs have no test access from the die pins.

@@ -30,19 +30,19 @@ warbler_rru,bench_latency_cycles_e7,16
 warbler_rru,bench_latency_cycles_e8,16
 warbler_rru,bench_slice_cycles,570
 warbler_rru,bench_two_pass_cycles,1091
-warbler_rru,cell_area_um2,459040
-warbler_rru,core_area_um2,6.17106e+06
-warbler_rru,die_area_um2,6.2127e+06
+warbler_rru,cell_area_um2,459132
+warbler_rru,core_area_um2,6.19164e+06
+warbler_rru,die_area_um2,6.23337e+06
 warbler_rru,excepted_endpoints,6
 warbler_rru,exceptions,4
-warbler_rru,hold_slack_ns,0.031689
+warbler_rru,hold_slack_ns,0.035764
 warbler_rru,max_delays_ns,8.333
 warbler_rru,period_ns,8.333
-warbler_rru,power_mw,113.249
-warbler_rru,setup_slack_ns,0.483379
+warbler_rru,power_mw,113.274
+warbler_rru,setup_slack_ns,0.312038
 warbler_rru,synth_cells,19676
 warbler_rru,timed_endpoints,13407
-warbler_rru,wire_length_um,1.45546e+06
+warbler_rru,wire_length_um,1.42419e+06
 warbler_rru_first,bench_close_cycles,20
 warbler_rru_first,bench_forced_latency_cycles,16
 warbler_rru_first,bench_forced_slice_cycles,541

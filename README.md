@@ -12,23 +12,25 @@ Release 2.0, at the head, has the MASK command (opcode 0x4) and the first
 group request after the solve in its RTL, and spare cells for metal-only
 changes at both levels.
 
-![The routed die, run t11h](doc/images/warbler_rru_die.png)
+![The routed die, run ms9](doc/images/warbler_rru_die.png)
 
-The routed die of release 1.0, drawn by `make die-picture` from run t11h (3894.72 x 1595.16 um, routing layers only).
+The routed die of release 2.0, drawn by `make die-picture` from run ms9 (top t13h, 3907.68 x 1595.16 um, routing layers only).
 
 **Status: release 2.0 is not signed off.** Its clean `make signoff` (run
-ms8, commit 7c717b6, brought to ad2c473 before the top's flow began) built
-both levels to GDS. The partition gave SIGNOFF PASS with `--release` (run
-p25r, 30 checks), once its power with the spare cells was recorded. The top
-(run t12h, 27 checks passing) is not signed off: beside the pending
-`mutants` row, the spare flops of its station groups break the clock slew
-limit (245 ps against 150) and two of them the capacitance limit, and its
-`record` figures were still 1.0's. These misses are listed in
-`signoff/pending` with their cause. The figures in the first table
-below are 2.0's where a run of ms8 gives them; the second table keeps
-release 1.0's (clean build ms3, commit 08bac9a). Releases 1.0 and 1.1 miss the
-latency bound with three or more erased tracks (run el1), and 1.2 is not
-signed off (`mutants` 25 of 30). The run record gives the history.
+ms9, commit f14b561, brought to ace192c before the top's flow began) built
+both levels to GDS at the starting utilizations of the specification. The
+partition gave SIGNOFF PASS, and SIGNOFF PASS with `--release` (runs p26,
+p26r, 30 checks). The top gives SIGNOFF OPEN (run t13r, 27 checks
+passing): its `mutants` row, and the spare flops of its station groups,
+which break the clock slew limit (373 ps against 150) and two of them the
+capacitance limit (321 fF against 300), are listed in `signoff/pending`
+with their cause. Across the hierarchy the SRAM to capture skew of review
+R9 misses at slow (0.235 ns against 0.2), and the partition starts at
+54.09% against 54% because its die-area goal holds its width; both are
+listed too. The first table below gives 2.0's figures from ms9; the second
+keeps release 1.0's (clean build ms3, commit 08bac9a). Releases 1.0 and 1.1
+miss the latency bound with three or more erased tracks (run el1), and 1.2
+is not signed off (`mutants` 25 of 30). The run record gives the history.
 
 ## Releases
 
@@ -39,33 +41,36 @@ Each release is built in a clone or worktree at its commit.
 | 1.0 | 2075b09 or 9936b21 (ms3 at 08bac9a) | `make signoff` | ms3, ms4, ms5 | SIGNOFF PASS on both levels, latency bound missed with three or more erased tracks (el1) |
 | 1.1, MASK command | d77f9d3 or 496b2b3 | `make signoff`, then `make release-1.1` | mr1, mr2 | top SIGNOFF PASS (mask2), partition 1.0's, latency bound missed as in 1.0 (el1) |
 | 1.2, first group request after the solve | 496b2b3 | `make signoff`, `make release-1.1`, then `make release-1.2` | mr2 | latency bound met, not signed off (`mutants` 25 of 30, first2r, m4) |
-| 2.0, both changes in the RTL, spare cells | 7c717b6 to ad2c473 | `make signoff` | ms8 (p25, p25r, t12, t12h) | partition SIGNOFF PASS (p25r); top not signed off (see below) |
+| 2.0, both changes in the RTL, spare cells | f14b561 to ace192c | `make signoff` | ms9 (p26, p26r, t13, t13h, t13r) | partition SIGNOFF PASS (p26r); top SIGNOFF OPEN, not signed off (see below) |
 
 ## Targets and results
 
-Release 2.0, run ms8:
+Release 2.0, run ms9 (commit f14b561 to ace192c):
 
 | target | goal | measured | run |
 | --- | --- | --- | --- |
-| slice time, one pass | at most 600 cycles | 570 | `workload`, p25 |
-| latency, group request to codeword | at most 20 cycles for every erased count | 16 (16 or 17 for 0 to 8 erased tracks, RTL, dv1) | p25, dv1 |
-| close time | at most 24 cycles | 20 | `close_race`, p25 |
-| coverage, mutants, partition | 90%, 85% caught | 100%, 100%, 27 of 30 | p25r |
-| mutants, top | 85% caught | 25 of 30, pending | dv1 |
-| partition setup, hold | met | +0.019 ns slow, +0.059 ns fast | p25r |
-| partition power, IR drop | none, 1.5% | 24.39 mW, 0.113% | p25r |
-| partition placed cells, spares | about 2% spares | 21,502 with 357 spares in 17 groups | p25r, sp1 |
-| top setup, hold | met | +0.483 ns slow, +0.032 ns fast | t12h |
-| top clock slew | at most 150 ps | 245 ps at 14 spare and station pins, pending | t12h |
-| top capacitance | at most 300 fF | 341 fF at two spare flop outputs, pending | t12h |
-| top power, IR drop | none, 1.5% | 113.25 mW, 0.165% | t12h |
-| top placed cells, spares | about 2% spares | 29,777 with 609 spares in 29 groups | t12h, sp1 |
-| top cells synthesized, registers | none | 19,676 and 2,539 (1.2: 19,557 and 2,539) | sp1 |
-| DRC, LVS, gate simulation | clean, every test from every start | clean and passing on both levels (the kit's extra DRC rules not run on 2.0) | p25r, t12h |
-| flat timing, both levels | met | +0.221 ns setup at slow, +0.032 ns hold at fast, both modes | ms8 |
-| clock insertion, skew | at most 5.1 ns, 0.8 ns | 4.117 ns and 0.724 ns at slow | ms8 |
-| SRAM to capture skew (review R9) | at most 0.2 ns | 0.237 ns at slow in `u_sram1`, pending | ms8 |
-| die | 1.0's outlines | 805.44 x 1512.00 um and 3894.72 x 1595.16 um | p25r, t12h |
+| slice time, one pass | at most 600 cycles | 570 | `workload`, p26 |
+| latency, group request to codeword | at most 20 cycles for every erased count | 16 (16 or 17 for 0 to 8 erased tracks) | t13h |
+| close time | at most 24 cycles | 20 | `close_race`, p26 |
+| coverage, mutants, partition | 90%, 85% caught | 100%, 100%, 27 of 30 | p26 |
+| coverage, mutants, top | 90%, 85% caught | 99.40%, 99.09%, 25 of 30, pending | t13h, dv1 |
+| starting utilization | 54% partition, 52% spine | 54.09% (die-area goal holds the width; pending), 51.96% | ms9, f1 |
+| partition setup, hold | met | +0.025 ns slow, +0.056 ns fast | p26 |
+| partition budgets | valid in all four placements | `outer_out_*` 4.8 ns covers P3's die pins (4.76 ns); every die-facing port in doc/budgets.rst | p26, ms9 |
+| partition power, IR drop | none, 1.5% | 24.38 mW, 0.113% | p26 |
+| partition placed cells, spares | about 2% spares | 21,493 with 357 spares in 17 groups | p26 |
+| top setup, hold | met | +0.312 ns slow, +0.036 ns fast | t13h |
+| top clock slew | at most 150 ps | 373 ps at 13 spare flop clock pins, pending | t13h |
+| top capacitance | at most 300 fF | 321 and 318 fF at two spare flop outputs, pending | t13h |
+| top power, IR drop | none, 1.5% | 113.27 mW, 0.130% | t13h |
+| top placed cells, spares | about 2% spares | 29,746 with 609 spares in 29 groups | t13h |
+| top cells synthesized, registers | none | 19,676 and 2,539 (1.2: 19,557 and 2,539) | t13h, sp1 |
+| DRC, LVS, gate simulation | clean, every test from every start | clean and passing on both levels | p26, t13h |
+| flat timing, both levels | met | +0.188 ns setup at slow, +0.043 ns hold at fast, both modes | ms9 |
+| clock insertion, skew | at most 5.1 ns, 0.8 ns | 4.146 ns and 0.709 ns at slow | ms9 |
+| SRAM to capture skew (review R9) | at most 0.2 ns | 0.235 ns at slow in `u_sram1`, pending | ms9 |
+| scan flush, four-state | every chain, never unknown | 20 of 20 chains, 729 cycles none unknown | ms9 |
+| die | locked die-area goals | 805.44 x 1512.00 um and 3907.68 x 1595.16 um | p26, t13h |
 
 Release 1.0, clean build ms3 (commit 08bac9a):
 
@@ -131,26 +136,32 @@ level. Both commands end with `N passed, N failed`.
 
 ## Open items
 
-- The SRAM to capture skew of review R9 is 0.237 ns at slow in 2.0 (ms8),
-  against 0.2. The scan flush and the four-state run of 2.0 had not ended
-  when this was written.
+- The partition starts at 54.09% against 54%, 0.02 points beyond one step
+  of its outline's grid: the die-area goal holds its width at 805.44 um,
+  where its synthesis asks for 806.40 um (run ms9, record f1). It is listed
+  in `signoff/pending`, which the floorplan check reads.
 - The top's spare flops in the edge bands and channels have no register
-  near them, so the tree builder hung them on leaf nets up to 850 um long:
-  clock slew 245 ps at typical against 150 (run t12). The planned fix is a
-  station group without flops or clock gate, or its own leaf buffer, and a
-  rebuild of the top (record ms8).
+  near them, so the tree builder hung them on leaf nets up to 870 um long:
+  clock slew 373 ps at typical against 150, and chain links of the same
+  length that load two of them with 321 and 318 fF (run t13h). The planned
+  fix is a station group without flops or clock gate, or its own leaf
+  buffer, and a rebuild of the top (records ms8, ms9).
+- The SRAM to capture skew of review R9 is 0.235 ns at `u_sram1` and
+  0.202 ns at `u_sram2` at slow (ms9), against 0.2. Which branch of the
+  partition's tree puts their latest capture flops one level deeper is not
+  yet read.
 - `signoff/pending` also holds the top's `mutants` at 25 of 30 against
   26 on the 2.0 RTL (run dv1), with the survivors of release 1.2, where
   three attempts missed the bar (records b2 and m4). Like the partition's
   three (record m3), no survivor changes anything at the ports. While the
   row stands, the top of 2.0 cannot give SIGNOFF PASS.
+- The partition's setup slack is +0.025 ns at slow (p26), on the input
+  budget of `inner_cmd_ready` to the command station's clock gate, through
+  a 1.09 ns hold delay cell that the flow put on that input. Why hold
+  repair put it there is not yet read.
 - The kit's extra DRC rules are left out of the top's full run (over 10,000
   cells) and run alone with `make drc-extra`. They passed on the tops of
-  1.0, 1.1 and 1.2 (x2, x4, x5) and have not run on 2.0's, since they take
-  over four hours on one core (x5).
-- The partition's setup slack is +0.019 ns at slow in 2.0 (p25r), against
-  +0.125 ns in 1.0, on the path from the input budget of `inner_cmd_ready`
-  to the command station's clock gate. Why it lost 0.1 ns is not yet read.
+  1.0, 1.1 and 1.2 (x2, x4, x5); on 2.0's GDS see the run record (ms9).
 - The partition comes out smaller and the top larger than the plan's
   estimates. The locked limits of 28,000 and 32,000 cells are twice the
   specification's estimates.
