@@ -20,7 +20,7 @@ The routed die of release 2.0, drawn by `make die-picture` from run ms9 (top t13
 ms9, commit f14b561, brought to ace192c before the top's flow began) built
 both levels to GDS at the starting utilizations of the specification. The
 partition gave SIGNOFF PASS, and SIGNOFF PASS with `--release` (runs p26,
-p26r, 30 checks). The top gives SIGNOFF OPEN (run t13r, 27 checks
+p26r, 30 checks). The top gives SIGNOFF OPEN (run t13f, 28 checks
 passing): its `mutants` row, and the spare flops of its station groups,
 which break the clock slew limit (373 ps against 150) and two of them the
 capacitance limit (321 fF against 300), are listed in `signoff/pending`
@@ -41,7 +41,7 @@ Each release is built in a clone or worktree at its commit.
 | 1.0 | 2075b09 or 9936b21 (ms3 at 08bac9a) | `make signoff` | ms3, ms4, ms5 | SIGNOFF PASS on both levels, latency bound missed with three or more erased tracks (el1) |
 | 1.1, MASK command | d77f9d3 or 496b2b3 | `make signoff`, then `make release-1.1` | mr1, mr2 | top SIGNOFF PASS (mask2), partition 1.0's, latency bound missed as in 1.0 (el1) |
 | 1.2, first group request after the solve | 496b2b3 | `make signoff`, `make release-1.1`, then `make release-1.2` | mr2 | latency bound met, not signed off (`mutants` 25 of 30, first2r, m4) |
-| 2.0, both changes in the RTL, spare cells | f14b561 to ace192c | `make signoff` | ms9 (p26, p26r, t13, t13h, t13r) | partition SIGNOFF PASS (p26r); top SIGNOFF OPEN, not signed off (see below) |
+| 2.0, both changes in the RTL, spare cells | f14b561 to ace192c | `make signoff` | ms9 (p26, p26r, t13, t13h, t13r, t13f) | partition SIGNOFF PASS (p26r); top SIGNOFF OPEN, not signed off (see below) |
 
 ## Targets and results
 
