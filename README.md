@@ -70,6 +70,7 @@ Release 2.0, run ms9 (commit f14b561 to ace192c):
 | clock insertion, skew | at most 5.1 ns, 0.8 ns | 4.146 ns and 0.709 ns at slow | ms9 |
 | SRAM to capture skew (review R9) | at most 0.2 ns | 0.235 ns at slow in `u_sram1`, pending | ms9 |
 | scan flush, four-state | every chain, never unknown | 20 of 20 chains, 729 cycles none unknown | ms9 |
+| stricter antenna deck | ratio at most 220 may stand | partition no marker, top worst 201.6 | ms9 |
 | die | locked die-area goals | 805.44 x 1512.00 um and 3907.68 x 1595.16 um | p26, t13h |
 
 Release 1.0, clean build ms3 (commit 08bac9a):
