@@ -273,7 +273,8 @@ Ordering rules. The buffer manager follows two rules:
 A copy of slice ``s`` whose header beat was accepted before DECODE ``s`` was
 accepted is always judged by the rules above, even when its later beats follow
 DECODE ``s``, because the close of ``s`` waits for a packet of ``s`` in
-progress that is not stale at its header. Its sender must then finish the packet, or the slice is never sent
+progress that is not stale at its header. Its sender must then finish the
+packet, or the slice is never sent
 out. A copy of slice ``s`` whose header is accepted in the cycle of DECODE
 ``s`` or later breaks the first rule. It is merged if its header reaches its
 partition before the close request of ``s`` and dropped otherwise, so for it
@@ -356,7 +357,8 @@ The request for the first group of four columns waits until the solve of
 the slice's erasure map is near, so that its first column reaches the
 syndrome register no earlier than the solve's results. With the
 decoder idle when DECODE is accepted in cycle ``A`` (no head packet in
-progress at ``A``, and no head beat accepted after cycle ``A-10``), the map lands in the spine in cycle ``A+9`` and the first group
+progress at ``A``, and no head beat accepted after cycle ``A-10``), the map
+lands in the spine in cycle ``A+9`` and the first group
 request leaves in the cycle that the slice's erased track count ``e`` gives.
 ``e`` counts the tracks erased by the heads and the forced tracks, each once.
 
