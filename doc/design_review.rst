@@ -95,7 +95,9 @@ First review
      - The first floorplan gave 52.6% and 45.9% utilization and a 2.65:1 die.
      - medium
      - Outline recomputed from the first synthesis.
-     - floorplan check in CI (utilization of both levels, aspect ratio)
+     - floorplan check in CI (utilization of both levels within one step of
+       the outline's grid, aspect ratio); the partition's 54.09% is listed
+       (record f1)
    * - R9
      - The SRAM read path has about 1.0 ns of slack at slow. A macro and its
        capture registers on separate branches, one behind a clock gate, could
