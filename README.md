@@ -148,9 +148,11 @@ level. Both commands end with `N passed, N failed`.
   fix is a station group without flops or clock gate, or its own leaf
   buffer, and a rebuild of the top (records ms8, ms9).
 - The SRAM to capture skew of review R9 is 0.235 ns at `u_sram1` and
-  0.202 ns at `u_sram2` at slow (ms9), against 0.2. Which branch of the
-  partition's tree puts their latest capture flops one level deeper is not
-  yet read.
+  0.202 ns at `u_sram2` at slow (ms9), against 0.2. The partition's tree
+  step balances them on placement estimates (0.057 and 0.143 ns there), and
+  on the routed partition the macro's clock comes about 0.2 ns earlier
+  against its capture registers; nothing balances them again after routing
+  (record ms9).
 - `signoff/pending` also holds the top's `mutants` at 25 of 30 against
   26 on the 2.0 RTL (run dv1), with the survivors of release 1.2, where
   three attempts missed the bar (records b2 and m4). Like the partition's
