@@ -160,8 +160,9 @@ level. Both commands end with `N passed, N failed`.
   row stands, the top of 2.0 cannot give SIGNOFF PASS.
 - The partition's setup slack is +0.025 ns at slow (p26), on the input
   budget of `inner_cmd_ready` to the command station's clock gate, through
-  a 1.09 ns hold delay cell that the flow put on that input. Why hold
-  repair put it there is not yet read.
+  a hold delay cell on that input that takes 1.09 ns at slow. Hold needs
+  about 0.01 ns there at fast (record ms9); the cell sits ahead of the
+  branch to the gate.
 - The kit's extra DRC rules are left out of the top's full run (over 10,000
   cells) and run alone with `make drc-extra`. They passed on the tops of
   1.0, 1.1 and 1.2 (x2, x4, x5); on 2.0's GDS see the run record (ms9).
