@@ -18,7 +18,7 @@ The routed die of release 2.0, drawn by `make die-picture` from run ms9 (top t13
 
 **Status: release 2.0 is not signed off.** Its clean `make signoff` (run
 ms9, commit f14b561, brought to ace192c before the top's flow began) built
-both levels to GDS at the starting utilizations of the specification. The
+both levels to GDS, with the spine at the specification's 52%. The
 partition gave SIGNOFF PASS, and SIGNOFF PASS with `--release` (runs p26,
 p26r, 30 checks). The top gives SIGNOFF OPEN (run t13f, 28 checks
 passing): its `mutants` row, and the spare flops of its station groups,
