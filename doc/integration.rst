@@ -591,10 +591,9 @@ Known limits and open items
   row stands in the pending list, so release 2.0 will not be signed off
   while it stands.
 - The kit's extra DRC rules are left out of the top's full run (a design of
-  over 10,000 cells) and take over four hours on one core. They passed with
-  0 violations on the tops of releases 1.0, 1.1 and 1.2 (runs x2, x4 and
-  x5) and have not yet run on 2.0's. The partition's full run includes
-  them.
+  over 10,000 cells) and take hours on one core. They passed with 0
+  violations on the tops of releases 1.0, 1.1, 1.2 and 2.0 (runs x2, x4, x5
+  and x6). The partition's full run includes them.
 - Small margins in 2.0 (ms9): the top's hold slack is +0.036 ns at fast
   after its ECO round, and the partition's setup slack +0.025 ns at slow,
   on the input budget of ``inner_cmd_ready`` through a 1.09 ns hold delay

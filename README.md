@@ -65,7 +65,7 @@ Release 2.0, run ms9 (commit f14b561 to ace192c):
 | top power, IR drop | none, 1.5% | 113.27 mW, 0.130% | t13h |
 | top placed cells, spares | about 2% spares | 29,746 with 609 spares in 29 groups | t13h |
 | top cells synthesized, registers | none | 19,676 and 2,539 (1.2: 19,557 and 2,539) | t13h, sp1 |
-| DRC, LVS, gate simulation | clean, every test from every start | clean and passing on both levels | p26, t13h |
+| DRC, LVS, gate simulation | clean, every test from every start | clean and passing on both levels, the kit's extra DRC rules on the top too | p26, t13h, x6 |
 | flat timing, both levels | met | +0.188 ns setup at slow, +0.043 ns hold at fast, both modes | ms9 |
 | clock insertion, skew | at most 5.1 ns, 0.8 ns | 4.146 ns and 0.709 ns at slow | ms9 |
 | SRAM to capture skew (review R9) | at most 0.2 ns | 0.235 ns at slow in `u_sram1`, pending | ms9 |
@@ -164,8 +164,8 @@ level. Both commands end with `N passed, N failed`.
   about 0.01 ns there at fast (record ms9); the cell sits ahead of the
   branch to the gate.
 - The kit's extra DRC rules are left out of the top's full run (over 10,000
-  cells) and run alone with `make drc-extra`. They passed on the tops of
-  1.0, 1.1 and 1.2 (x2, x4, x5); on 2.0's GDS see the run record (ms9).
+  cells) and run alone with `make drc-extra`, which took 2 h 24 min on one
+  core for 2.0's top (x6, passed).
 - The partition comes out smaller and the top larger than the plan's
   estimates. The locked limits of 28,000 and 32,000 cells are twice the
   specification's estimates.
